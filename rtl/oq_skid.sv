@@ -1,0 +1,125 @@
+// Fabric lane skid buffer
+
+module oq_skid #(
+  parameter int SKID_DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // fabric lane
+  input  logic         lane_valid,
+  input  logic [255:0] lane_data,
+  input  logic [15:0]  lane_hdr,
+  output logic         lane_credit,
+
+  // head entry to the write arbiter
+  output logic         head_valid,
+  output logic         head_beat,
+  output logic [15:0]  head_hdr,
+  output logic [255:0] head_data,
+  input  logic         pop,
+
+  // one pulse per accepted beat
+  output logic         beat_accepted
+);
+
+  localparam int ENTRY_WIDTH = 1 + 16 + 256;
+
+  logic                   input_valid;
+  logic                   input_beat;
+  logic [15:0]            input_hdr;
+  logic [255:0]           input_data;
+  logic                   next_beat;
+  logic [ENTRY_WIDTH-1:0] input_entry;
+  logic [ENTRY_WIDTH-1:0] entry [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0]  entry_valid;
+  logic [SKID_DEPTH-1:0]  shifted_valid;
+  logic [SKID_DEPTH-1:0]  write_here;
+  logic [2:0]             credits_owed;
+  logic                   credit_due;
+
+  // Register the lane at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= lane_data;
+    input_hdr <= lane_hdr;
+    input_beat <= next_beat;
+  end
+
+  // Number the beats of each cell from the end of reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_beat <= 1'b0;
+    end else if (lane_valid) begin
+      next_beat <= !next_beat;
+    end
+  end
+
+  assign input_entry = {input_beat, input_hdr, input_data};
+  assign beat_accepted = input_valid;
+
+  // Shift the entries towards the head on a pop
+  assign shifted_valid = pop ? (entry_valid >> 1) : entry_valid;
+
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (i == 0) begin
+        write_here[i] = input_valid && !shifted_valid[i];
+      end else begin
+        write_here[i] = input_valid && !shifted_valid[i] && shifted_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= shifted_valid | write_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (write_here[i]) begin
+        entry[i] <= input_entry;
+      end else if (pop && i < SKID_DEPTH - 1) begin
+        entry[i] <= entry[i + 1];
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[0];
+  assign {head_beat, head_hdr, head_data} = entry[0];
+
+  // Return the initial credits, then one in the cycle after every pop
+  assign credit_due = pop || credits_owed != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_owed <= 3'(SKID_DEPTH);
+      lane_credit <= 1'b0;
+    end else begin
+      credits_owed <= credits_owed + 3'(pop) - 3'(credit_due);
+      lane_credit <= credit_due;
+    end
+  end
+
+  // Catch a sender that ignores its credits
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(input_valid && shifted_valid[SKID_DEPTH-1]))
+        else $error("skid overflow");
+      assert (!(pop && !entry_valid[0]))
+        else $error("pop of an empty skid");
+    end
+  end
+
+endmodule
