@@ -1,0 +1,177 @@
+=============
+Design review
+=============
+
+The plan of Achinsk-OQ was reviewed before any design work by reviewers who
+had only the requirements and the plan. Each finding below was worked through
+as a concrete case, and the plan was then fixed. R1 to R15 come from that
+review. S1 to S3 come from a second review of the refined reset, error and
+settings rules, and each of them held for the plan.
+
+The last column names the testbench runs by their ``+test`` names, or the
+check that covers the finding. The run list can still change, so update the
+column with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run names)
+   * - R1
+     - One class of 64-byte cells at quantum 256. The quantum was added in a
+       write cycle, which then made no grant, so four cells left every ten
+       cycles (204.8 Gb/s). Quantum 64 gave 128 Gb/s and eight classes
+       248 Gb/s.
+     - high
+     - Quanta are added in the read cycle between two grants. A quantum of at
+       least 64 makes a class eligible by the next write cycle.
+     - ``workload``, ``drr``
+   * - R2
+     - A class holds A and B, B the tail. Granting A moved B up and read B's
+       link word although B was the tail. B was granted in the next write
+       cycle while C was enqueued, the stale word became the head, C was lost
+       and a wrong pointer reached the MAC. An enqueue that met a dequeue on a
+       one-cell class also left the class without a head.
+     - high
+     - A refill read is made only when the class keeps two or more cells after
+       the move. An enqueue into a class with fewer than two cells after a
+       dequeue in the same cycle writes the head or second register directly.
+     - ``queue_corners``, ``random``
+   * - R3
+     - In capture, each controller's scan_clk gate was enabled through a
+       scan_clk synchronizer. The ring domain's capture pulse also clocked
+       both fast domains, and on leaving capture the fast chains shifted two
+       bits fewer than the ring chains.
+     - high
+     - The scan_clk gate takes ``test_mode`` and ``scan_en`` directly, and
+       the tester changes ``scan_en`` only while scan_clk is low. The PLL gate
+       opens for two cycles only after the synchronized fall of ``scan_en``.
+     - clock-controller simulation
+   * - R4
+     - A fabric reset with write pointer 37 and read pointer 30. The Gray
+       write pointer jumped to 0 while the buffer side still sampled it, a
+       mixed sample read as 63, and 26 stale cells reached packet memory and
+       the MAC. A buffer reset gave the mirror case.
+     - high
+     - Either reset clears both halves of the cell queue, with their pointer
+       synchronizers, and the slot state. S1 refines the sequence.
+     - ``fabric_reset``, ``buffer_reset``
+   * - R5
+     - A buffer reset while the MAC held pointers 100 to 139. Their late
+       releases entered the FIFO while the never-used counter handed out 100
+       to 139 again, so two cells shared an address and 2,088 pointers were
+       free.
+     - high
+     - The MAC's descriptor and release state is reset with
+       ``buffer_rst_n``, as an integration rule. A release that would make
+       more than 2048 pointers free is dropped and counted.
+     - ``buffer_reset``
+   * - R6
+     - Releases have no ready signal, and the free memory took one write
+       every other cycle. 144 back-to-back releases overflowed the eight-entry
+       staging queue and lost 64 pointers for good. After 32 such bursts no
+       pointer was left.
+     - high
+     - A free word holds two pointers, so the free list keeps up with a
+       release in every cycle.
+     - ``pointers``
+   * - R7
+     - A counter read had to leave the node one ring cycle after the request,
+       but the snapshot handshake into buffer_clk and back takes two to three
+       ring cycles. The response carried the previous read's value.
+     - high
+     - Requests for the node are taken off the ring and answered in the first
+       empty slot once the value is ready. The master keeps one request to
+       the node in flight, and a write acknowledge waits for the buffer
+       domain.
+     - ``ring_regs``
+   * - R8
+     - A 14 um channel and 40.7 um of pointer macros put the link memory's
+       west face at x = 55 um of a 110 um core, where the front-buffer column
+       was drawn. The buffer-domain logic had no room.
+     - high
+     - The front-buffer column sits just east of the keep-out (x about 32 to
+       40 um). The column widths are derived in the specification, and the
+       space above and below the pointer macros is used.
+     - floorplan check, first placement's congestion map and picture
+   * - R9
+     - The kit's 2048x39 model ORs a write into the old word and starts
+       unknown. A reused pointer's link word written with 5 and then 10 read
+       back as 15, with a false ECC error.
+     - medium
+     - The project writes its own model of both macro kinds from their Liberty
+       files.
+     - ``pointers``, ``random``
+   * - R10
+     - Both pointer macros faced west, so the free memory's pins faced the
+       link memory's blocked back, with no rows for its logic or hold buffers.
+     - medium
+     - The free memory is mirrored to face east into the channel, which holds
+       the free list and the release staging.
+     - floorplan check
+   * - R11
+     - About 8,180 flops at 0.29 um2 and 42,000 logic cells of at least
+       0.044 um2 do not fit the 4,600 um2 of cells first planned.
+     - medium
+     - 5,700 um2 of cells and a 114 x 228 um core are carried until the first
+       synthesis.
+     - floorplan check (utilization)
+   * - R12
+     - SKID_DEPTH was to be set from the synthesized count, but about 4,700
+       instances (tree, scan-shift and macro hold buffers) come after
+       synthesis.
+     - medium
+     - The block is counted at synthesis and at first placement, and the
+       depth is set with the measured growth counted.
+     - cell counts in the runs table and the size plan
+   * - R13
+     - A beat sent in the first cycle after ``fabric_rst_n`` rose fell inside
+       the reset synchronizer, and the lane lost a credit.
+     - medium
+     - The block returns SKID_DEPTH credits per lane after its reset ends,
+       and the sender starts from none.
+     - ``fabric_reset``
+   * - R14
+     - A double-bit error in a free word handed out a wrong pointer.
+     - medium
+     - A free word with a double-bit error has its pointers dropped and
+       counted. A link word with one stops its class until a buffer reset.
+     - ``ecc``
+   * - R15
+     - A disabled class that still held cells gained a quantum at every
+       addition, without bound.
+     - low
+     - A disabled class gets no quanta and keeps its deficit.
+     - ``drr``
+   * - S1
+     - ``fabric_rst_n`` alone reset the buffer half of the cell queue by an
+       asynchronous assertion into synchronously reset registers while the
+       drain ran. For one cycle the read pointer and the synchronized write
+       pointer could differ, and a stale slot was drained as a false cell.
+       The arbiter side had the mirror case.
+     - high
+     - Each side's front-path reset is synchronized into that side's clock. Each
+       side first blocks its handshake, and clears its pointer half only
+       while it sees the other side blocked.
+     - ``fabric_reset``, ``buffer_reset``
+   * - S2
+     - A class stopped by a double-bit link error kept taking cells until it
+       held all 2,048 pointers. Because it stayed eligible, it could also
+       keep the quanta from being added and starve the other classes.
+     - high
+     - The drain discards and counts a stopped class's cells before a pointer
+       is attached, and a stopped class is treated as disabled for
+       eligibility and quanta.
+     - ``ecc``
+   * - S3
+     - The settings in force after a buffer reset were undefined and could
+       differ from what the ring read back.
+     - medium
+     - Settings live only in the buffer domain, a buffer reset returns them to
+       their defaults, and a ring read returns the values in force through
+       the snapshot handshake.
+     - ``buffer_reset``, ``ring_regs``

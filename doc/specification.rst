@@ -1,0 +1,756 @@
+========================
+Achinsk-OQ specification
+========================
+
+Achinsk-OQ is the egress output-queue buffer manager of one 200GbE slice of a
+12.8 Tb/s Ethernet switch, which carries 64 such slices. It takes 64-byte cells
+from four fabric lanes, parks them in a small two-clock front buffer, and writes
+each cell as one 512-bit word into the chip's shared packet memory in the slot
+that the memory grants. The pointers of the written cells are kept in eight
+class queues, and a deficit round-robin (DRR) scheduler hands them to the egress
+MAC as descriptors. The MAC returns each pointer when it has read the cell.
+
+The front buffer absorbs the bursts of the four lanes, so the shared memory
+sees writes at a steady rate in the slots it grants. The same two-level
+arrangement is described in "A 10Gbps/port 8x8 Shared Bus Switch with embedded
+DRAM Hierarchical Output Buffer" (Lee, Lee and Yoo), section 2.
+
+The block is one flat level, ``achinsk_oq``, in ASAP7, with about 50,000
+placed instances and six SRAM macros. You will find what is seen at the ports
+and registers, and the outcome wherever requests meet, in the interface
+specification. Figures that rest on the macros' abstract or typical-only views
+are marked *(estimate)*.
+
+
+Throughput
+==========
+
+A cell is 64 bytes, or 512 bits. The drain writes one cell every two buffer_clk
+cycles, and the scheduler grants one descriptor every two cycles, so both sides
+of the block run at the same rate.
+
+===================================  ==========================================
+Quantity                             Derivation
+===================================  ==========================================
+Cell slot period                     2 cycles x 1.0 ns = 2 ns
+Drain and dequeue rate               512 bit / 2 ns = 256 Gb/s
+Cell slot rate                       1 / 2 ns = 500 Mcell/s
+200GbE cell rate                     200 Gb/s / 512 bit = 390.625 Mcell/s
+Slot rate over 200GbE cell rate      500 / 390.625 = 1.28
+Fabric write rate (all lanes)        256 bit / 0.8 ns = 320 Gb/s
+===================================  ==========================================
+
+The arbiter writes one beat per fabric_clk cycle, which is 1.25 times the drain
+rate. Under a sustained burst the front buffer therefore fills, and the credits
+then pace the lanes to the drain rate. Nothing is lost when it is full.
+
+
+Units and pipeline
+==================
+
+Module names begin with ``oq_``. Kit cells and macros are instantiated
+only inside the wrappers listed in the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - Module
+     - Instances
+     - Clock
+     - Function
+   * - ``oq_skid``
+     - ``u_skid0`` to ``u_skid3``
+     - fabric
+     - Skid buffer of one lane, SKID_DEPTH entries of beat index, header and
+       data. Returns one credit for each entry that leaves.
+   * - ``oq_write_arbiter``
+     - ``u_write_arb``
+     - fabric
+     - Round robin over lanes, one beat per cycle. Allocates a slot on a
+       cell's first beat and pushes the finished cell into the cell queue.
+   * - ``oq_front_buffer``
+     - ``u_front_buffer``
+     - both
+     - Four ``fakeregfile_128x64`` banks, 256 bits per beat, address
+       ``{slot[5:0], beat}``. Written on fabric_clk, read on buffer_clk.
+   * - ``oq_cell_queue``
+     - ``u_cell_queue``
+     - both
+     - 64-entry asynchronous FIFO of finished cells ``{slot, header}`` with
+       Gray pointers both ways. Runs the front-path reset protocol.
+   * - ``oq_drain``
+     - ``u_drain``
+     - buffer
+     - Reads the two beats of the oldest cell, assembles 512 bits, attaches a
+       free pointer and holds the cell until a slot grant.
+   * - ``oq_queue_manager``
+     - ``u_queue_mgr``
+     - buffer
+     - Eight class queues as linked lists in the link memory. Enqueue,
+       dequeue and refill.
+   * - ``oq_free_list``
+     - ``u_free_list``
+     - buffer
+     - Never-used counter, free-cell FIFO in the free memory, release staging
+       and pointer prefetch.
+   * - ``oq_scheduler``
+     - ``u_scheduler``
+     - buffer
+     - DRR over the eight classes and the descriptor output.
+   * - ``oq_ring_node``
+     - ``u_ring_node``
+     - ring
+     - Register-ring node with the register banks of the buffer and fabric
+       domains.
+   * - ``oq_clock_controller``
+     - ``u_fabric_occ``, ``u_buffer_occ``
+     - fabric, buffer
+     - On-chip clock controller of each fast domain.
+   * - Wrappers
+     - 
+     - 
+     - ``oq_sram_2048x39``, ``oq_regfile_128x64``, ``oq_clock_gate``,
+       ``oq_clock_mux`` (instance ``u_ring_clock_mux``), ``oq_sync``,
+       ``oq_reset_sync``, ``oq_ecc_encode``, ``oq_ecc_decode``.
+
+The top level takes two parameters, SKID_DEPTH for the entries per skid and
+RING_NODE_ID for the node's address on the register ring. Their defaults and
+legal values are listed in the interface specification.
+
+
+Fabric side
+-----------
+
+Each lane's beats enter its skid, which holds the beat index, the 16-bit header
+and the 256-bit data. The beat index alternates 0, 1 from the end of a fabric
+reset and is kept at the skid input, so the arbiter knows each beat's place in
+its cell even after a front-path reset. The header is taken from beat 0.
+
+The arbiter takes at most one beat per fabric cycle, in round-robin order over
+the lanes whose head can go. A beat 0 can go when one of the 64 slots is free,
+and it takes that slot. A beat 1 goes to the slot of its lane's open cell. A
+beat 1 without an open cell (its beat 0 was lost to a front-path reset) is
+popped and discarded. When a cell's beat 1 is written, ``{slot, header}`` is
+pushed into the cell queue. A slot is freed when the buffer side pops its cell.
+
+The write path has a register at each skid's head and one at the front-buffer
+pins. The 4:1 mux that gathers lanes from both sides of the keep-out therefore
+has a full fabric cycle.
+
+Buffer side
+-----------
+
+A free-running phase bit divides buffer_clk cycles into write cycles and read
+cycles, named after the link memory. In a write cycle the link memory is
+written and the free memory is read. In a read cycle the link memory is read
+and the free memory is written. Neither single-port macro is ever asked for two
+accesses in one cycle.
+
+The drain reads beat 0 and beat 1 of the oldest finished cell on consecutive
+cycles, pops the cell queue and assembles the 512-bit word with beat 0 in the
+low half. When the cell enters the output register it takes a pointer from the
+free list's prefetch. A slot grant then lets it write the cell to packet memory,
+and the enqueue request goes to the queue manager with the write.
+
+The enqueue runs in the first write cycle at or after the packet-memory write
+and completes the pointer update in that one cycle. The link word of the
+class's old tail is written, and the tail register and count take the new cell.
+A cell becomes visible to the scheduler only after its enqueue.
+
+Class queues
+------------
+
+Each class holds in registers its head cell and its second cell (pointer and
+header each), its tail pointer and its count (0 to 2048). The link word of cell
+P holds the pointer and header of the cell after P.
+
+A dequeue takes the head from its registers and moves the second cell up. If
+the class still holds at least two cells after the move, not counting an
+enqueue in the same cycle, the next cycle reads the link word of the new head,
+which names the new second cell. The word arrives two cycles after the grant.
+A refill that arrives in the cycle of the class's next move is bypassed into
+the head, so back-to-back dequeues of one class never wait for the memory. No
+other link read is made, so the stale link word of a tail is not used.
+
+An enqueue into a class that holds fewer than two cells after any dequeue in
+the same cycle writes the head or second register directly. It still writes
+the link word of its predecessor. The outcomes for classes of 0 to 3 cells are
+listed in the interface specification.
+
+Scheduler
+---------
+
+The scheduler implements DRR with a quantum in bytes per class. The rules
+below are exact.
+
+#. The byte count of a cell is ``header[8:3] + 1`` (1 to 64).
+#. Each class has a quantum (setting QUANTUM, 16 bits), a deficit counter of
+   17 bits, an enable bit (setting CLASS_ENABLE) and a stopped bit, which is
+   set by a double-bit error in its link word and cleared only by a buffer
+   reset. A class is active when it is enabled and not stopped.
+#. A class is eligible when it is active, holds at least one enqueued cell,
+   and its deficit is at least the byte count of its head cell.
+#. Grants are made only in write cycles, at most one per write cycle, and only
+   while the descriptor output has room.
+#. The grant goes to the first eligible class at or after the round-robin
+   pointer, in the order pointer, pointer + 1, up to pointer + 7, modulo 8.
+   The pointer is then set to the granted class, and that class's deficit is
+   reduced by the byte count of the granted cell. The pointer resets to 0.
+#. In each read cycle, if no active class will be eligible in the next write
+   cycle, each active class that holds a cell has its quantum added to its
+   deficit. A deficit then stays below 64 + 65,535, so its 17 bits cannot
+   overflow. The test is made on the state that
+   the next write cycle starts with, so a cell whose enqueue completes in that
+   write cycle is not counted.
+#. The deficit of a class that holds no cell is zero. It is cleared when the
+   class's last cell is granted and stays zero until a cell is enqueued.
+#. An inactive class is never granted, gets no quantum and keeps its deficit.
+#. The grant registers the descriptor ``{pointer, header}``, and ``dq_valid``
+   rises in the next cycle. The output holds a two-entry skid so that
+   ``dq_ready`` feeds only a register.
+
+A quantum is at least 64 and a cell at most 64 bytes. After one addition each
+active class that holds a cell is therefore eligible, and no write cycle passes
+without a grant while such a class exists and the descriptor output has room.
+Grant to ``dq_valid`` takes one cycle, within the limit of four cycles that the
+requirements set.
+
+Free list
+---------
+
+The free list owns the 2048 cell pointers. Its rules are exact.
+
+#. After a buffer reset all 2048 pointers are free. A never-used counter hands
+   out 0, 1, 2 and so on up to 2047, and only then does the free-cell FIFO
+   hand out released pointers. The reset therefore needs no pass over the
+   memory.
+#. A four-entry prefetch register holds the next pointers to hand out. The
+   drain takes one when a cell enters its output register.
+#. A released pointer is staged in an eight-entry queue. In each read cycle
+   in which it holds at least two pointers, the staging queue writes a pair
+   of them as one free word. One write every two cycles thus keeps up with a
+   release in every cycle, and releases need no ready signal. A lone staged
+   pointer goes straight to the prefetch once the FIFO is empty.
+#. A release that would make more than 2048 pointers free (FREE_COUNT,
+   staged pointers included, already at 2048) is dropped and counted in
+   DROPPED_RELEASES.
+#. A pointer released in a cycle is never handed out in the same cycle. Which
+   free pointer is handed out next is otherwise the free list's choice.
+#. FREE_COUNT starts at 2048. It falls by one for each pointer the drain
+   takes, rises by one for each release that is accepted, and falls by two
+   for each free word dropped for a double-bit error.
+
+The free memory has room for 2048 pairs, twice the 2048 pointers that can be
+free, so the FIFO cannot overflow.
+
+Register ring node
+------------------
+
+The node sits on the chip's daisy-chained register ring. It passes packets for
+other nodes through one register, takes requests addressed to itself off the
+ring, and answers in the first empty slot once the value is ready. The settings
+(quanta, class enable mask, error injection) are held only in the buffer
+domain, and the counters in the domain whose events they count. A ring access
+crosses into that domain by a request and acknowledge handshake over held data.
+A read takes a snapshot of the value in force there, and a write is
+acknowledged only once the buffer domain has taken it. The packet format,
+timing and register map are in the interface specification.
+
+
+Memories and error correction
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 16 16 12
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clocks
+     - Use
+   * - ``u_front_buffer.u_bank0`` to ``u_bank3``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - write fabric, read buffer
+     - Front buffer. Bank k holds bits [64k+63:64k] of a beat. Write mask
+       tied high.
+   * - ``u_queue_mgr.u_link_ram``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - buffer
+     - Link memory, one word per pointer
+   * - ``u_free_list.u_free_ram``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - buffer
+     - Free-cell FIFO, two pointers per word
+
+The front buffer holds 64 cells of two 256-bit beats, which fills the
+4 x 128 x 64 = 32,768 bits of the four banks.
+
+Both 2048x39 macros store a 32-bit payload under a (39,32) single-error
+correcting, double-error detecting code. Bits [31:0] of the stored word are the
+payload and bits [38:32] the check bits.
+
+===========  ======================================================
+Word         Payload [31:0]
+===========  ======================================================
+Link word    ``{5'b0, header[15:0], next_pointer[10:0]}``
+Free word    ``{8'b0, valid1, pointer1[10:0], valid0, pointer0[10:0]}``
+===========  ======================================================
+
+The code is a Hsiao code. Each check bit is the even parity of a fixed set of
+payload bits, chosen so that the parity-check matrix has three ones in the
+column of each payload bit and a single one in the column of each check bit.
+On a read the decoder recomputes the check bits, and the syndrome is their
+difference from the stored ones.
+
+* A zero syndrome means no error.
+* A syndrome equal to one column means a single-bit error in that bit. The
+  payload is corrected, and ECC_SINGLE counts the error even when the flipped
+  bit is a check bit.
+* A nonzero syndrome of even weight means a double-bit error.
+* An odd-weight syndrome that matches no column means three or more bits in
+  error. It is handled as a double-bit error.
+
+Parity-check matrix
+-------------------
+
+Each check bit is the XOR of the payload bits listed in its row. The table
+follows the encoder's column table in the RTL, and the two must change
+together.
+
+==========  ==========  ===================================================
+Check bit   Stored bit  Payload bits in its parity
+==========  ==========  ===================================================
+c0          32          0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13
+c1          33          0, 1, 2, 3, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23
+c2          34          0, 4, 5, 6, 7, 14, 15, 16, 17, 24, 25, 26, 27, 28
+c3          35          1, 4, 8, 9, 10, 14, 18, 19, 20, 24, 25, 29, 30, 31
+c4          36          2, 5, 8, 11, 12, 15, 18, 21, 22, 24, 26, 27, 29, 30
+c5          37          6, 9, 11, 13, 16, 19, 21, 23, 25, 26, 28, 29, 31
+c6          38          3, 7, 10, 12, 13, 17, 20, 22, 23, 27, 28, 30, 31
+==========  ==========  ===================================================
+
+Error outcomes
+--------------
+
+A single-bit error is corrected and counted in ECC_SINGLE. A double-bit error
+is counted in ECC_DOUBLE and sets STATUS bit 0, which stays set until a buffer
+reset. Its further effect depends on the memory:
+
+* In a free word, the word's two pointers are dropped, and FREE_COUNT falls
+  by two. They come back only with a buffer reset.
+* In a link word, the class whose refill read the word is stopped, because its
+  list can no longer be trusted. STATUS bit 8 + class is set. A stopped class
+  is never granted again until a buffer reset and is treated as disabled for
+  eligibility and quanta. The drain discards its new cells before a pointer is
+  attached and counts them in DROPPED_CELLS, so a stopped class cannot take
+  the whole pointer space. Its queued cells keep their pointers until the
+  buffer reset.
+
+The ERROR_INJECT setting inverts one or two chosen bits of the next word
+written to either macro, so that each path of the decoder can be driven from
+the ports. Its fields are in the interface specification.
+
+Simulation models
+-----------------
+
+The kit's models of both macro kinds are unusable. The regfile's model has
+another macro's ports, and the 2048x39 model ORs a write into the old word. The
+project writes its own model of each from the Liberty file, in which a write
+replaces the word, contents start unknown, and read data are unknown after a
+cycle without a read. The design must not rely on read data held from an
+earlier read.
+
+Both macro kinds have a single typical timing view. They carry the 10% cell
+derate of a typical-only view, and their read data appear 218 ps after the
+clock edge *(estimate)*.
+
+
+Clocks, modes and resets
+========================
+
+=================  =======  ===========  ==================  ======================
+Clock              Period   Setup /      Source              Reaches registers
+                   (ns)     hold                             through
+                            uncertainty
+                            (ps)
+=================  =======  ===========  ==================  ======================
+``fabric_clk``     0.8      25 / 8       fabric PLL          ``u_fabric_occ``
+``buffer_clk``     1.0      30 / 8       shared-buffer PLL   ``u_buffer_occ``
+``ring_clk``       4.0      120 / 8      register ring       ``u_ring_clock_mux``
+``scan_clk``       10       120 / 8      tester              all three, in test
+                                                             modes
+=================  =======  ===========  ==================  ======================
+
+The three functional clocks are mutually asynchronous. The crossings are of
+four kinds:
+
+* a two-flop synchronizer (``oq_sync``) on an independent bit, such as each
+  side's front-path state,
+* a Gray pointer of the cell queue, from fabric to buffer and back,
+* data held under a synchronized request and acknowledge handshake (ring
+  accesses to the buffer and fabric domains),
+* a reset, through the domain's ``oq_reset_sync``.
+
+The front buffer's data cross inside the macros. A cell is read only after its
+Gray write pointer has passed the synchronizer, so the read cannot meet the
+write of the same word.
+
+Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of
+the faster clock's period and ``set_false_path -hold``, never with clock
+groups.
+
+Modes
+-----
+
+========  =============  ===========  ==============================  ================
+Mode      ``test_mode``  ``scan_en``  Fast domains                    Ring domain
+========  =============  ===========  ==============================  ================
+func      0              0            PLL clocks                      ring_clk
+shift     1              1            scan_clk                        scan_clk
+capture   1              0            two PLL pulses, one period      scan_clk
+                                      apart
+========  =============  ===========  ==============================  ================
+
+Each clock controller ORs two gated clocks. The scan_clk gate is enabled by
+``test_mode`` and ``scan_en`` directly, without a synchronizer, so scan_clk
+reaches a fast domain only in shift. The ring domain's capture pulse on
+scan_clk does not reach the fast domains.
+
+The PLL gate's enable comes from a pulse counter in the PLL domain. The fall
+of ``scan_en``, synchronized into that domain, opens the gate for exactly two
+cycles, and the gate stays shut while ``scan_en`` is high. In func the PLL gate
+is held open. The two gates cannot be open together, so switching into or out
+of shift cannot cut a pulse short. The clocks keep their names in all modes,
+and the controllers' internal select nets carry each mode's case analysis.
+
+The flops are stitched into 16 scan chains, each inside one clock domain, so no
+chain needs a lockup latch. The chains are shared out between the domains by
+flop count and stitched in layout, so ``scan_out`` is tied low in the RTL.
+
+Resets
+------
+
+``fabric_rst_n``, ``buffer_rst_n`` and ``ring_rst_n`` are active low and
+asserted asynchronously. Each domain has its own ``oq_reset_sync``, which
+captures the port asynchronously, releases through a two-flop chain, and
+registers its output once more, so that its reset asserts and releases in step
+with the clock. All other registers reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. In test modes the synchronizer output is
+bypassed by the reset port. The cycle in which each port first accepts a
+transfer is given in the interface specification.
+
+The front-buffer path is reset by either ``fabric_rst_n`` or
+``buffer_rst_n``. It contains the slot state, the arbiter's per-lane cell
+state, both halves of the cell queue with their pointer synchronizers, and
+the drain's read of a head cell that it has not popped yet. The combined reset
+is synchronized into each of the two clocks. Because the two sides see it at
+different times, each side runs the following sequence, and a pointer half is
+cleared only while the other side is known to be stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - State
+     - Entered when
+     - Action
+   * - RUN
+     - its front reset is released and the side has spent at least four
+       of its clock cycles in CLEAR
+     - normal operation
+   * - BLOCK
+     - its front reset is asserted
+     - The fabric side pushes no cell and writes nothing new into the front
+       buffer. The buffer side pops nothing and abandons a head cell it has
+       started to read.
+   * - CLEAR
+     - the other side is seen out of RUN, through a two-flop synchronizer
+     - The side clears its pointer half and its pointer synchronizer. The
+       fabric side also frees all slots and each lane's open cell.
+
+When the buffer side enters BLOCK it counts the finished cells it could see,
+an abandoned head cell included, into DROPPED_CELLS, unless the buffer domain
+itself is in reset. Cells finished in the last few buffer_clk cycles before the
+block can be lost uncounted, but the counter never counts more cells than were
+lost.
+
+A reset of one domain alone has the following effect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset alone
+     - Cleared
+     - Kept
+   * - ``fabric_rst_n``
+     - Skids, arbiter, credit logic, LANE_BEATS counters and the front-buffer
+       path. Finished cells not yet drained are dropped and counted. The block
+       then returns SKID_DEPTH credits on each lane, and the sender starts
+       from none.
+     - Cells in the drain's output register and all queued cells, buffer
+       settings and counters.
+   * - ``buffer_rst_n``
+     - Drain, class queues, free list (all 2048 pointers free), scheduler,
+       descriptor output, settings (back to their reset values), buffer
+       counters and STATUS, and the front-buffer path. All slots are freed,
+       and a lane in mid-cell drops that cell's remaining beat, whose credit
+       is still returned.
+     - Skid contents and their credits, LANE_BEATS counters.
+   * - ``ring_rst_n``
+     - Ring node, its pass-through register and any request in flight.
+     - Settings, counters and traffic. A ring read returns the settings in
+       force.
+
+A buffer reset frees every pointer, including those the egress MAC still
+holds, so the MAC's descriptor and release state must be reset with it. The
+integration notes give this rule.
+
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, twice as tall as wide, with the long west and
+east edges facing the fabric and the packet memory.
+
+Core size
+---------
+
+Utilization is the synthesized standard-cell area plus the six macros, over
+the core area less the keep-out, measured at the floorplan before scan
+insertion. The standard-cell area is an estimate of 5,700 um2 (about 8,200
+flops at 0.29 um2 and 42,000 other cells) until the first synthesis.
+
+========================================  =====================================
+Step                                      Value
+========================================  =====================================
+Front-buffer banks                        4 x 8.36 x 33.6 = 1,123.58 um2
+Pointer macros                            2 x 20.33 x 166.6 = 6,773.96 um2
+Macros                                    7,897.5 um2
+Cells and macros                          5,700 + 7,897.5 = 13,597.5 um2
+Core less keep-out at 54%                 13,597.5 / 0.54 = 25,180.6 um2
+Core with the 30 x 20 um keep-out         25,180.6 + 600 = 25,780.6 um2
+Width at 2:1                              sqrt(25,780.6 / 2) = 113.5 um
+Outline                                   114 x 228 um (53.6% at these areas)
+========================================  =====================================
+
+The outline is computed again from the first synthesis, checked against the
+column widths below, and frozen with the RTL.
+
+Columns
+-------
+
+::
+
+                     north: clocks, resets, ring, test
+       +-------------------------------------------------------+
+       | skid 0    |FB| write regs,     |link|free| channel:    |
+       | skid 1    |  | cell queue,     |RAM |RAM | free list,  | east:
+       |-----------|  | drain,          |    |    | release     | pm_*,
+       | KEEP-OUT  |  | queue manager,  |<-  |  ->| staging,    | dq_*,
+       |-----------|  | scheduler,      |pins|pins| east port   | rel_*
+       | skid 2    |  | ring node       |    |    | registers   |
+       | skid 3    |  |                 |    |    |             |
+       +-------------------------------------------------------+
+
+================================  ==========  =================================
+Column, west to east              Width (um)  Contents
+================================  ==========  =================================
+Keep-out and halo                 32          process monitor, skids above and
+                                              below it
+Front-buffer column               8.4         four banks, x = 32 to 40.4
+Buffer-domain logic               18.9        write registers, cell queue,
+                                              drain, queue manager, scheduler,
+                                              ring node
+Pointer macros                    40.7        link and free memory side by side
+Channel                           14          free list, release staging, east
+                                              port registers
+Total                             114
+================================  ==========  =================================
+
+The logic column is what the 114 um width leaves, close to the 20 um that the
+logic needs. The pointer macros leave 228 - 166.6 = 61.4 um of height, 30.7 um
+above and 30.7 um below them, which also holds queue-manager and free-list
+logic. The channel is at least 14 um wide, so its rows get tap cells.
+
+Keep-out and macros
+-------------------
+
+The keep-out for the die's process monitor is 30 um deep from the west edge and
+20 um tall, centred on the edge's midpoint (x = 0 to 30, y = 104 to 124 at the
+planned outline). It is a placement blockage with routing blockages on M1 to
+M5. Signals may cross it on M6 and M7, and the power rails stop at it.
+
+Both macro kinds have all signal pins on their west edge in the kit's
+orientation, and they block M1 to M4 only. The front-buffer banks are stacked
+in one column just east of the keep-out, centred vertically (y = 46.8 to
+181.2), and mirrored so that their pins face east towards the drain. The lane
+write data cross the column on M6 into the write registers at the pins.
+
+The pointer macros stand upright side by side and are centred vertically
+(y = 30.7 to 197.3). The link memory keeps its pins facing west, towards the
+queue manager. The free memory is mirrored to face east into the channel, which
+holds the free list, the release staging and the east port registers.
+
+The drain bus (512 data bits, 11 address bits and the valid) crosses both
+pointer macros on M6 as a full-cycle path from the drain's assembly register to
+the output register in the channel. At the M6 pitch of 0.064 um its 524 wires
+take 33.5 um of the macros' 166.6 um height. The output register then has the
+whole 650 ps that the output delay leaves (see Port budgets).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 12 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - 4 lanes x (valid 1 + data 256 + header 16 + credit 1 = 274)
+     - 1,096
+     - M4, M6
+   * - east
+     - packet memory (grant 1 + valid 1 + address 11 + data 512 = 525),
+       descriptors (valid 1 + pointer 11 + header 16 + ready 1 = 29),
+       releases (valid 1 + pointer 11 = 12)
+     - 566
+     - M4, M6
+   * - north
+     - ring in and out (2 x (1 + 2 + 16 + 32) = 102), clocks 4, resets 3,
+       test (test_mode 1 + scan_en 1 + scan_in 16 + scan_out 16 = 34)
+     - 143
+     - M5, M7
+
+Lanes 0 and 1 sit north of the keep-out and lanes 2 and 3 south of it, in the
+order 0, 1, 2, 3 from north to south. Each half of the west edge has 104 um for
+548 pins, so each of M4 and M6 carries one pin every 0.38 um, about eight M4
+tracks or six M6 tracks. The east edge has one pin every 0.40 um and the north
+edge one every 0.80 um. The clock pins sit over their domains, ``fabric_clk``
+west of the centre and ``buffer_clk`` east of it.
+
+Power grid
+----------
+
+The standard cells take M1 rails. Sparse straps on M5 and M6 join them to an
+M8 and M9 mesh, and the block's VDD and VSS pins are on M9. Signals route on
+M1 to M7 only.
+
+
+Timing budgets
+==============
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+derates on cells and nets, the 10% derate on the macros, the uncertainties of
+the clock table and scan flops in place. SLVT cells are at most 25% of all
+cells. Placement starts from LVT and RVT and spends SLVT only on the worst
+paths.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the domain's registers.
+Registers on port paths must lie within 30 ps of that mean.
+
+==========================================  ======  ==========  ===================
+Interface                                   Period  External    Left in the block
+                                            (ps)    delay (ps)  (ps)
+==========================================  ======  ==========  ===================
+Lanes in (valid, data, header)              800     400         800 - 400 = 400
+Credits out                                 800     360         800 - 360 = 440
+Slot grant, releases, ``dq_ready`` in       1000    450         1000 - 450 = 550
+Drain bus out (``pm_wr_*``)                 1000    350         1000 - 350 = 650
+Descriptors out (``dq_valid``, ptr, hdr)    1000    450         1000 - 450 = 550
+Ring in and out                             4000    2000        4000 - 2000 = 2000
+==========================================  ======  ==========  ===================
+
+The setup uncertainty of the clock and the port register's offset from the mean
+come out of the last column. For the drain bus that leaves 650 - 30 - 30 =
+590 ps for the output register's clock to output and the wire to the east pins,
+which is why that register sits in the channel.
+
+Clock tree
+----------
+
+Insertion delay is at most 350 ps from the pin, through the controller, and
+skew at most 80 ps in each fast domain, at SS.
+
+===========================================  ==========
+Part of the fast-domain clock path           Budget (ps)
+===========================================  ==========
+Pin to controller on an M7 trunk             40
+Controller                                   60
+Tree on M5 to M7, non-default rule           220
+Margin                                       30
+Total                                        350
+===========================================  ==========
+
+Each controller sits at the centroid of its domain's sinks. The front-buffer
+banks take their write clock from the fabric tree and their read clock from the
+buffer tree, balanced with the domain's registers rather than on a separate
+tree *(estimate: the banks' clock pin load comes from the typical view)*.
+If an LVT tree misses the insertion budget, the controllers and clock buffers
+may use SLVT, which costs well under 1% of the cells.
+
+Memory paths
+------------
+
+Each memory read (218 ps after the edge, *estimate*) feeds only a register, or
+the ECC decoder and then a register. All register-to-register paths fit in
+the period less the uncertainty, with scan flops, clock gates and the derates
+in. Slack on paths that start or end at a macro is an estimate.
+
+
+Power and IR drop
+=================
+
+Static IR drop is at most 3% per rail, which is 0.03 x 0.63 V = 18.9 mV on VDD
+and on VSS at SS. The drop is measured from the block's M9 pins.
+
+===================================  =========  =========================
+Load                                 Power      Current at 0.63 V
+===================================  =========  =========================
+Front-buffer bank (4)                4 mW each  6.35 mA each, 25.4 mA
+Pointer macro (2)                    3 mW each  4.76 mA each, 9.5 mA
+Macros in total                      22 mW      34.9 mA
+Standard cells                       to be       to be measured from the
+                                     measured    workload activity
+===================================  =========  =========================
+
+The macro powers are the planning figures of the requirements, not values from
+the macros' views. The IR-drop result is an estimate until the macros have
+characterized power.
+
+
+Size plan
+=========
+
+SKID_DEPTH moves the size the most, about 2,200 cells for each step of one
+entry *(plan estimate)*. The block is counted at the first synthesis and again
+at the first placement. The clock tree, scan-shift hold buffers and macro hold
+buffers add about 4,700 instances *(plan estimate)* after synthesis. SKID_DEPTH
+is then set, within 2 to 6, to come nearest 50,000 placed instances with that
+growth counted. If no legal depth comes near, the planned size is corrected
+here, and no logic is added or removed to reach it.
+
+================================================  ===============  ================
+Quantity                                          Plan estimate    Measured
+================================================  ===============  ================
+Standard-cell area at synthesis (um2)             5,700            to be measured
+Cells at synthesis, SKID_DEPTH = 4                about 45,300     to be measured
+Cells per SKID_DEPTH step                         about 2,200      to be measured
+Instances at first placement                      n/a              to be measured
+Instances added by tree, scan and hold buffers    about 4,700      to be measured
+Placed instances after the tree                   about 50,000     to be measured
+Flops in scan chains                              about 8,200      to be measured
+SKID_DEPTH chosen                                 4                to be measured
+Core outline (um)                                 114 x 228        to be measured
+================================================  ===============  ================
