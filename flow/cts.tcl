@@ -1,0 +1,137 @@
+# Clock tree and post-tree repair
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_place.odb {ss ff}
+
+set block [ord::get_db_block]
+
+# Clock net that a controller's output drives
+proc controller_net {controller} {
+  foreach name [list $controller.u_clock_mux.u_or $controller.u_or] {
+    set or_gate [[ord::get_db_block] findInst $name]
+    if {$or_gate ne "NULL"} {
+      return [[$or_gate findITerm Y] getNet]
+    }
+  }
+  error "cts: no clock mux output in $controller"
+}
+
+# Move each controller to the centroid of its sinks
+# The controller's gates, its flops and the logic that drives its gate enables go to
+# the middle of the registers that it clocks; the legalizer then finds them room. The
+# pin reaches the controller over one long trunk.
+foreach controller {u_fabric_occ u_buffer_occ u_ring_clock_mux} {
+  set net [controller_net $controller]
+  set x 0.0
+  set y 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  set x [expr {round($x / $sinks)}]
+  set y [expr {round($y / $sinks)}]
+
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[string match $controller.* [$inst getName]]} {
+      lappend moved $inst
+    }
+  }
+  foreach gate $moved {
+    set enable [$gate findITerm ENA]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+      foreach driver [[$enable getNet] getITerms] {
+        if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isSequential]} {
+          lappend moved [$driver getInst]
+        }
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x $y
+  }
+  puts [format "cts: %s and %d cells to (%.1f, %.1f) um, the centroid of %d sinks" \
+    $controller [expr {[llength $moved] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $sinks]
+}
+detailed_placement
+
+# Take the memory clock pins off the trees
+# The tree builder would give the macros a tree of their own, clocked well ahead of
+# the registers. Each pin is hung after the tree on the leaf that clocks the register
+# nearest to it in its own domain.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach sink [[$iterm getNet] getITerms] {
+      set register [$sink getInst]
+      if {[$sink isOutputSignal] || [[$register getMaster] isBlock] || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      set box [$register getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $distance
+      }
+    }
+    lappend macro_clocks [list $iterm [[$nearest getInst] getName] [[$nearest getMTerm] getName] $nearest_distance]
+    $iterm disconnect
+  }
+}
+
+# Build the trees
+# The tree's own nets lie on M5 to M7 under a double-spacing rule; the nets at the
+# registers route on the signal layers. The controllers' gates are not copied, so that
+# each domain keeps one clock mux. Clock wires are estimated as M5, not by the
+# platform's average, which is nearly three times as resistive.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 50 -apply_ndr full -no_gate_clones
+
+# Hang each memory clock pin on its register's leaf
+foreach item $macro_clocks {
+  lassign $item iterm register pin distance
+  set leaf [[[$block findInst $register] findITerm $pin] getNet]
+  $iterm connect $leaf
+  puts [format "cts: %s/%s on %s with %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $register [expr {$distance / 1000.0}]]
+}
+
+# Time the built tree, with port budgets from the mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_latency > $reports_dir/cts_latency.txt
+report_clock_skew > $reports_dir/cts_skew.txt
+
+# Repair setup, then hold at both corners
+repair_timing -setup
+# Keep 5 ps of hold in hand for what detailed routing and extraction take away.
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_slacks $reports_dir/cts_setup.txt "the clock tree, both corners"
+report_clock_slacks $reports_dir/cts_hold.txt "the clock tree, both corners" min
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/cts_hold_paths.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/cts_paths.txt
+report_cell_counts $reports_dir/cells_cts.txt "the clock tree"
+
+save_stage 7_cts

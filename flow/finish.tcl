@@ -1,0 +1,33 @@
+# Final extraction, timing and netlist
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 9_route.odb {ss ff}
+
+# Extract the routed wires, once for both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/$design.spef
+read_spef $results_dir/$design.spef
+
+# Report the routed timing
+report_clock_slacks $reports_dir/final_setup.txt "routing, extracted, both corners"
+report_clock_slacks $reports_dir/final_hold.txt "routing, extracted, both corners" min
+foreach corner {ss ff} {
+  report_clock_latency -corner $corner > $reports_dir/final_latency_$corner.txt
+  report_clock_skew -corner $corner > $reports_dir/final_skew_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/final_hold_paths.txt
+report_cell_counts $reports_dir/cells_final.txt routing
+
+# Estimate the static drop with the default activity
+# M8 and M9 have no resistance in the kit's files; take those of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $reports_dir/final_ir_$net.csv
+}
+
+# Write the final database, DEF and netlist
+write_verilog -remove_cells {FILLER*} $results_dir/$design.v
+save_stage 10_final

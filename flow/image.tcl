@@ -1,0 +1,18 @@
+# Picture of the placed layout
+
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "6_place"}]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_2048x39 fakeregfile_128x64} {
+  read_lef $platform_dir/lef/$lef.lef
+}
+read_def $results_dir/$stage.def
+
+# Show cells, macros and pins, without the supply grid
+save_image -width 500 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $results_dir/$stage.png
+puts "image: wrote $results_dir/$stage.png"
