@@ -1,0 +1,98 @@
+# Clock insertion and skew
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set insertion_limit 350.0
+set skew_limit 80.0
+set controllers {
+  fabric_clk u_fabric_occ
+  buffer_clk u_buffer_occ
+}
+
+# Load the layout at the slow corner
+read_libraries {ss}
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted, $::env(CLOCK_SPEF)"
+} elseif {![catch {estimate_parasitics -global_routing}]} {
+  set parasitics "estimated from global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, since the layout has no routes"
+}
+
+# Measure the nominal tree, without the variation derates of the constraints
+unset_timing_derate
+puts "clock measure: [file tail $::env(CLOCK_DB)] at SS, parasitics $parasitics, no derate"
+
+set passed 0
+set failed 0
+proc judge {ok text} {
+  upvar passed passed failed failed
+  if {$ok} {
+    incr passed
+    puts "clock measure: pass: $text"
+  } else {
+    incr failed
+    puts "clock measure: FAIL: $text"
+  }
+}
+
+foreach {clock controller} $controllers {
+  # every register and macro clock pin behind the controller
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match "${controller}.*" [get_full_name [get_property $pin instance]]]} {
+      lappend sinks $pin
+    }
+  }
+  foreach pin [get_pins -hierarchical */* -filter "is_clock == 1"] {
+    set cell [get_property [get_property $pin instance] liberty_cell]
+    if {$cell ne "" && [regexp {^fake} [get_name $cell]] && $clock in [lmap c [get_property $pin clocks] {get_name $c}]} {
+      lappend sinks $pin
+    }
+  }
+  set sinks [lsort -unique $sinks]
+
+  # arrival of the rising edge at each sink
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  if {[llength $arrivals] == 0} {
+    judge 0 "$clock reaches no register behind $controller"
+    continue
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set sum 0.0
+  foreach item $arrivals {
+    set sum [expr {$sum + [lindex $item 0]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set root_pin [get_pins -quiet ${controller}.u_clock_mux.u_or/Y]
+  set root [expr {[llength $root_pin] ? [format %.1f [get_property $root_pin arrival_max_rise]] : "unknown"}]
+
+  # report and judge
+  puts [format "clock measure: %s: %d sinks, %d timed; controller output at %s ps" $clock [llength $sinks] [llength $arrivals] $root]
+  puts [format "  earliest %7.1f ps  %s" $earliest $earliest_pin]
+  puts [format "  mean     %7.1f ps" $mean]
+  puts [format "  latest   %7.1f ps  %s" $latest $latest_pin]
+  judge [expr {[llength $arrivals] == [llength $sinks]}] "$clock times [llength $arrivals] of [llength $sinks] sinks"
+  judge [expr {$latest <= $insertion_limit}] [format "%s insertion %.1f ps, at most %.0f" $clock $latest $insertion_limit]
+  judge [expr {$latest - $earliest <= $skew_limit}] [format "%s skew %.1f ps, at most %.0f" $clock [expr {$latest - $earliest}] $skew_limit]
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
