@@ -9,7 +9,7 @@ module oq_reset_sync (
 
   logic first_stage;
   logic second_stage;
-  logic rst_register;
+  logic released;
 
   // Clear asynchronously, release through two flops
   always_ff @(posedge clock or negedge reset_n) begin
@@ -22,12 +22,40 @@ module oq_reset_sync (
     end
   end
 
-  // Register the output so that it also asserts on a clock edge
+  // Register the release so that the reset also asserts on a clock edge
   always_ff @(posedge clock) begin
-    rst_register <= !second_stage;
+    released <= second_stage;
   end
 
-  // The reset port drives the domain directly in test modes, so scan can control it.
-  assign rst = test_mode ? !reset_n : rst_register;
+  // Select the reset port in test modes, so that scan can control the domain.
+  // The select is built from kit cells: synthesis folded a behavioural mux into
+  // the reset logic of the registers, and timing analysis then saw the raw port
+  // reach them in functional mode, where test_mode is held at 0.
+  logic test_mode_n;
+  logic port_reset;
+  logic synchronized_reset;
+
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  NOR2xp33_ASAP7_75t_R u_port_select (
+    .A (reset_n),
+    .B (test_mode_n),
+    .Y (port_reset)
+  );
+
+  NOR2xp33_ASAP7_75t_R u_synchronized_select (
+    .A (test_mode),
+    .B (released),
+    .Y (synchronized_reset)
+  );
+
+  OR2x2_ASAP7_75t_R u_reset_or (
+    .A (port_reset),
+    .B (synchronized_reset),
+    .Y (rst)
+  );
 
 endmodule

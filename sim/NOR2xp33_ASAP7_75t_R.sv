@@ -1,0 +1,11 @@
+// NOR gate cell model
+
+module NOR2xp33_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = !(A | B);
+
+endmodule
