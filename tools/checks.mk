@@ -1,0 +1,75 @@
+# Own checks that run in the simulator and the layout tool
+
+RESULTS_DIR ?= build/achinsk_oq
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SCAN_CHAIN_FILE ?= $(RESULTS_DIR)/scan_chains.txt
+CHECK_BUILD ?= $(RESULTS_DIR)/checks
+CHECK_STAGE ?= 6_place
+CHECK_DB ?= $(RESULTS_DIR)/$(CHECK_STAGE).odb
+CLOCK_DB ?= $(RESULTS_DIR)/8_route.odb
+CLOCK_SPEF ?=
+SCAN_CUT_CHAIN ?= 5
+SIMULATE ?= poppy sim
+CHECK_LAYOUT ?= laypnr -no_init -no_splash -threads 4 -exit
+
+check_netlist := $(CHECK_BUILD)/$(CHECK_STAGE).v
+cell_models := $(addprefix $(CHECK_BUILD)/models/cells_,R.v L.v SL.v)
+netlist_models = $(abspath $(cell_models) sim/fakeram7_2048x39.sv sim/fakeregfile_128x64.sv)
+
+.PHONY: scan-sim scan-sim-cut reset-x clock-measure occ-sim
+
+# Cell models of the kit, one copy for each threshold flavor
+# Only the RVT models ship, so the other flavors take renamed copies without the
+# shared primitives.
+$(CHECK_BUILD)/models/cells_R.v:
+	@mkdir -p $(@D)
+	cat $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v > $@
+
+$(CHECK_BUILD)/models/cells_%.v:
+	@mkdir -p $(@D)
+	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Netlist of the stitched layout
+$(check_netlist): $(CHECK_DB) flow/scan_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$(CHECK_DB) SCAN_NETLIST=$@ $(CHECK_LAYOUT) flow/scan_netlist.tcl
+
+# Shift a random pattern through every chain and compare what comes out
+scan-sim: $(check_netlist) $(cell_models)
+	@echo "scan-sim: every chain of $(check_netlist)"
+	@mkdir -p $(CHECK_BUILD)/shift
+	set -o pipefail; cd $(CHECK_BUILD)/shift && $(SIMULATE) --top scan_shift_tb -nospecify \
+	  $(abspath tb/scan_shift_tb.sv $(check_netlist)) $(netlist_models) \
+	  +chains=$(abspath $(SCAN_CHAIN_FILE)) 2>&1 | tee shift.log
+
+# Show that the simulation fails on a netlist with one chain cut
+scan-sim-cut: $(check_netlist) $(cell_models)
+	@echo "scan-sim-cut: chain $(SCAN_CUT_CHAIN) cut in the middle must fail, and only it"
+	@mkdir -p $(CHECK_BUILD)/cut
+	python3 scripts/scan_chain_cut.py $(check_netlist) $(SCAN_CHAIN_FILE) $(CHECK_BUILD)/cut/netlist.v --chain $(SCAN_CUT_CHAIN)
+	@cd $(CHECK_BUILD)/cut && $(SIMULATE) --top scan_shift_tb -nospecify $(abspath tb/scan_shift_tb.sv) netlist.v \
+	  $(netlist_models) +chains=$(abspath $(SCAN_CHAIN_FILE)) > cut.log 2>&1; status=$$?; sed "s/^/  case | /" cut.log; \
+	if [ $$status -eq 0 ]; then echo "scan-sim-cut: the simulation passed a cut chain"; exit 1; fi; \
+	if ! grep -q "chain $(SCAN_CUT_CHAIN) FAILED" cut.log; then echo "scan-sim-cut: chain $(SCAN_CUT_CHAIN) was not found broken"; exit 1; fi; \
+	if [ "$$(grep -c ' FAILED' cut.log)" -ne 1 ]; then echo "scan-sim-cut: other chains failed too"; exit 1; fi; \
+	echo "scan-sim-cut: failed as expected, on chain $(SCAN_CUT_CHAIN) alone"
+
+# Check in four states that no control output is unknown after any reset
+reset-x: $(check_netlist) $(cell_models)
+	@echo "reset-x: control outputs of $(check_netlist) after each reset"
+	@mkdir -p $(CHECK_BUILD)/reset_x
+	set -o pipefail; cd $(CHECK_BUILD)/reset_x && $(SIMULATE) --top reset_x_tb -nospecify \
+	  $(abspath tb/reset_x_tb.sv $(check_netlist)) $(netlist_models) 2>&1 | tee reset_x.log
+
+# Measure insertion delay and skew of the fast clocks
+clock-measure: $(CLOCK_DB)
+	@mkdir -p $(CHECK_BUILD)
+	set -o pipefail; CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_LAYOUT) scripts/clock_measure.tcl \
+	  2>&1 | tee $(CHECK_BUILD)/clock_measure.log
+
+# Simulate both clock controllers through func, shift and capture
+occ-sim:
+	@mkdir -p $(CHECK_BUILD)/occ
+	set -o pipefail; $(SIMULATE) -f tb/occ_tb.f --top occ_tb --timescale 1ns/1ps --seed 1 2>&1 | tee $(CHECK_BUILD)/occ/occ.log
