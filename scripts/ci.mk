@@ -1,0 +1,45 @@
+# Continuous integration
+
+CI_CONFIG ?= signoff/achinsk_oq.toml
+CI_OUT ?= build/signoff
+CI_CHECKS := function flow floorplan equivalence early controllers
+
+.PHONY: ci ci-function ci-layout ci-flow ci-floorplan ci-equivalence ci-early ci-controllers
+
+# Run the bench side and the layout side together
+ci:
+	@echo "ci: $(CI_CHECKS)"
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+# Bench, coverage and mutants in sign-off
+ci-function:
+	signoff run $(CI_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci-function
+
+# Flow through placement, then the checks that read its result
+ci-layout:
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory ci-floorplan
+	@$(MAKE) --no-print-directory ci-equivalence
+	@$(MAKE) --no-print-directory ci-early
+	@$(MAKE) --no-print-directory ci-controllers
+
+ci-flow:
+	@echo "ci: flow through placement"
+	$(MAKE) --no-print-directory place
+
+ci-floorplan:
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
+
+ci-equivalence:
+	@echo "ci: placed netlist against the RTL"
+	$(MAKE) --no-print-directory equiv
+
+ci-early:
+	@echo "ci: constraints and taps of the placed design"
+	signoff run $(CI_CONFIG) --early $(RESULTS_DIR)/6_place.def -j 4 --out $(CI_OUT)/ci-early
+
+ci-controllers:
+	@echo "ci: clock controller simulation"
+	$(MAKE) --no-print-directory occ-sim
