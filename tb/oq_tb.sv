@@ -49,6 +49,8 @@ module oq_tb;
   logic fabric_rst_n = 1'b0;
   logic buffer_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   // fabric lanes
   logic [3:0]   lane_valid;
@@ -88,8 +90,8 @@ module oq_tb;
     .fabric_rst_n   (fabric_rst_n),
     .buffer_rst_n   (buffer_rst_n),
     .ring_rst_n     (ring_rst_n),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
     .lane0_valid    (lane_valid[0]),
@@ -217,13 +219,25 @@ module oq_tb;
   real fabric_half [2];
   real ring_half [2];
 
+  // Each rising edge of fabric_clk, buffer_clk and scan_clk notes its time before the edge is
+  // made, so that an output that changes on the edge finds the time already set.
+  realtime fabric_rise_time = 0.0;
+  realtime buffer_rise_time = 0.0;
+  realtime scan_rise_time = 0.0;
+  bit      scan_clock_manual = 1'b0;
+
+  // The lanes, the egress MAC and the ring master below stand aside while the test modes run.
+  bit      scan_test = 1'b0;
+
   // Give fabric_clk and ring_clk periods 1 ps long, so that their phases against buffer_clk drift.
   initial begin
     fabric_half[0] = 0.400;
     fabric_half[1] = 0.401;
     #(0.137);
     forever begin
-      #(fabric_half[0]) fabric_clk = 1'b1;
+      #(fabric_half[0]);
+      fabric_rise_time = $realtime;
+      fabric_clk = 1'b1;
       #(fabric_half[1]) fabric_clk = 1'b0;
     end
   end
@@ -234,7 +248,9 @@ module oq_tb;
     end
     #(0.050);
     forever begin
-      #(buffer_period / 2.0) buffer_clk = 1'b1;
+      #(buffer_period / 2.0);
+      buffer_rise_time = $realtime;
+      buffer_clk = 1'b1;
       #(buffer_period / 2.0) buffer_clk = 1'b0;
     end
   end
@@ -249,9 +265,17 @@ module oq_tb;
     end
   end
 
+  // The test modes take scan_clk over and give it pulses of their own.
   initial begin
     #(0.023);
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #5.0;
+      if (!scan_clock_manual) begin
+        if (!scan_clk)
+          scan_rise_time = $realtime;
+        scan_clk = ~scan_clk;
+      end
+    end
   end
 
   // reset timing
@@ -387,7 +411,7 @@ module oq_tb;
     return data;
   endfunction
 
-  always @(negedge fabric_clk) begin
+  always @(negedge fabric_clk iff !scan_test) begin
     fabric_cycle++;
     for (int lane = 0; lane < LANES; lane++) begin
       logic credit;
@@ -563,7 +587,7 @@ module oq_tb;
     return POINTERS - held_count - free_lost_max - recent_release.size();
   endfunction
 
-  always @(negedge buffer_clk) begin
+  always @(negedge buffer_clk iff !scan_test) begin
     bit ready;
     bit mac_in_reset;
     bit flush;
@@ -797,7 +821,7 @@ module oq_tb;
     return valid && !kind[1] && addr[15:8] == NODE_ID;
   endfunction
 
-  always @(negedge ring_clk) begin
+  always @(negedge ring_clk iff !scan_test) begin
     ring_cycle++;
 
     // this cycle's output, from the node's view of the last cycle's input
@@ -2076,6 +2100,276 @@ module oq_tb;
     phase($sformatf("%0d ring packets passed on unchanged", ring_passed));
   endtask
 
+  // test modes
+
+  localparam int DOMAIN_FABRIC = 0;
+  localparam int DOMAIN_BUFFER = 1;
+  localparam int DOMAIN_RING = 2;
+
+  // The two capture pulses of a fast domain follow the synchronized fall of scan_en within a
+  // few of its cycles, and the bench gives scan_clk its pulse well after this window.
+  localparam real CAPTURE_WINDOW_NS = 10.0;
+  localparam int  SCAN_READ_LIMIT = 40;
+
+  realtime     scan_en_fall_time = 0.0;
+  int          scan_output_changes [3];
+  int          scan_pass_percent;
+  bit          scan_node_busy;
+  bit          scan_request_pending;
+  bit          scan_request_sent;
+  bit          scan_response_ready;
+  bit          scan_response_lost;
+  logic [15:0] scan_request_addr;
+  logic [31:0] scan_response_data;
+
+  // In shift every domain runs on scan_clk. In capture each fast domain takes only the two PLL
+  // pulses after the fall of scan_en, and the ring domain takes scan_clk. Outputs come straight
+  // from registers, so an output may change only on a rising edge of the clock its domain takes.
+  function automatic void check_output_edge(int domain, string name);
+    realtime now;
+    realtime edge_time;
+    string   clock_name;
+    now = $realtime;
+    if (!scan_test || test_mode !== 1'b1)
+      return;
+    if (domain == DOMAIN_RING || scan_en !== 1'b0) begin
+      edge_time = scan_rise_time;
+      clock_name = "scan_clk";
+    end else if (domain == DOMAIN_FABRIC) begin
+      edge_time = fabric_rise_time;
+      clock_name = "fabric_clk";
+    end else begin
+      edge_time = buffer_rise_time;
+      clock_name = "buffer_clk";
+    end
+    if (now != edge_time)
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of %s, with scan_en %b", name,
+                     now - edge_time, clock_name, scan_en));
+    else if (domain != DOMAIN_RING && scan_en === 1'b0 && now > scan_en_fall_time + CAPTURE_WINDOW_NS)
+      fail($sformatf("%s changed on %s %0.3f ns after the fall of scan_en, later than its capture pulses", name,
+                     clock_name, now - scan_en_fall_time));
+    else
+      scan_output_changes[domain]++;
+  endfunction
+
+  always @(lane_credit)
+    check_output_edge(DOMAIN_FABRIC, "a lane credit");
+
+  always @(pm_wr_valid or dq_valid)
+    check_output_edge(DOMAIN_BUFFER, "pm_wr_valid or dq_valid");
+
+  always @(ring_out_valid or ring_out_kind or ring_out_addr or ring_out_data)
+    check_output_edge(DOMAIN_RING, "ring_out");
+
+  // One scan_clk cycle of a test mode, with scan_clk low on entry and on return. In shift a
+  // stitched netlist holds chain data in the ring registers, so only capture checks the ring slot.
+  task automatic scan_step(bit fast_capture);
+    logic        sent_valid;
+    logic [1:0]  sent_kind;
+    logic [15:0] sent_addr;
+    logic [31:0] sent_data;
+    bit          sent_request;
+
+    // choose the ring packet
+    ring_in_valid = 1'b0;
+    ring_in_kind = 2'(random_word(STREAM_RING));
+    ring_in_addr = 16'(random_word(STREAM_RING));
+    ring_in_data = random_word(STREAM_RING);
+    sent_request = 0;
+    if (ring_rst_n && scan_request_pending && !scan_node_busy) begin
+      ring_in_valid = 1'b1;
+      ring_in_kind = KIND_READ;
+      ring_in_addr = scan_request_addr;
+      scan_request_pending = 0;
+      scan_request_sent = 1;
+      sent_request = 1;
+    end else if (chance(STREAM_RING, scan_pass_percent)) begin
+      ring_in_valid = 1'b1;
+      if (!ring_in_kind[1] && ring_in_addr[15:8] == NODE_ID)
+        ring_in_addr[15:8] = NODE_ID + 8'(random_range(STREAM_RING, 1, 200));
+    end
+    sent_valid = ring_in_valid;
+    sent_kind = ring_in_kind;
+    sent_addr = ring_in_addr;
+    sent_data = ring_in_data;
+
+    // raise scan_en with scan_clk held low, so that nothing shifts, and let it fall
+    #2.0;
+    if (fast_capture) begin
+      scan_en = 1'b1;
+      #12.0;
+      scan_en = 1'b0;
+      scan_en_fall_time = $realtime;
+      #14.0;
+    end
+
+    // give scan_clk its pulse
+    scan_rise_time = $realtime;
+    scan_clk = 1'b1;
+    #5.0;
+    scan_clk = 1'b0;
+    #3.0;
+
+    // check the ring slot of the pulse
+    if (scan_en !== 1'b0)
+      return;
+    if (!ring_rst_n) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid is %b while the ring domain is in reset in capture", ring_out_valid));
+      if (scan_request_sent)
+        scan_response_lost = 1;
+      scan_request_sent = 0;
+      scan_node_busy = 0;
+    end else if (sent_request) begin
+      scan_node_busy = 1;
+      if (ring_out_valid !== 1'b0)
+        fail("ring slot after a request taken by the node is not empty in capture");
+    end else if (sent_valid) begin
+      if (ring_out_valid !== 1'b1 || ring_out_kind !== sent_kind || ring_out_addr !== sent_addr ||
+          ring_out_data !== sent_data)
+        fail($sformatf("ring packet kind %0d addr %h data %h not passed on unchanged in capture (out %b %0d %h %h)",
+                       sent_kind, sent_addr, sent_data, ring_out_valid, ring_out_kind, ring_out_addr,
+                       ring_out_data));
+    end else if (ring_out_valid === 1'b1) begin
+      if (!scan_node_busy || !scan_request_sent)
+        fail($sformatf("ring packet kind %0d addr %h from the node with no request in flight in capture",
+                       ring_out_kind, ring_out_addr));
+      else if (ring_out_kind !== KIND_READ_RESPONSE || ring_out_addr !== scan_request_addr)
+        fail($sformatf("ring response kind %0d addr %h to a read of %h in capture", ring_out_kind, ring_out_addr,
+                       scan_request_addr));
+      scan_response_data = ring_out_data;
+      scan_response_ready = 1;
+      scan_request_sent = 0;
+      scan_node_busy = 0;
+    end else if (ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid is unknown in capture");
+    end
+  endtask
+
+  task automatic scan_steps(int count, bit fast_capture);
+    repeat (count)
+      scan_step(fast_capture);
+  endtask
+
+  // A read over the ring in capture. The first held_steps cycles give the fast domains no pulse.
+  task automatic scan_read(logic [7:0] offset, logic [31:0] expected, int held_steps, string label);
+    int steps;
+    scan_request_addr = {NODE_ID, offset};
+    scan_request_pending = 1;
+    scan_request_sent = 0;
+    scan_response_ready = 0;
+    scan_response_lost = 0;
+    steps = 0;
+    while (!scan_response_ready && !scan_response_lost && steps < SCAN_READ_LIMIT) begin
+      scan_step(steps >= held_steps);
+      steps++;
+    end
+    scan_request_pending = 0;
+    if (!scan_response_ready)
+      fail($sformatf("%s: no response to the read of register %h within %0d scan_clk cycles", label, offset,
+                     steps));
+    else if (scan_response_data !== expected)
+      fail($sformatf("%s: register %h reads %0d (%h), expected %0d (%h)", label, offset, scan_response_data,
+                     scan_response_data, expected, expected));
+    else
+      phase($sformatf("%s: register %h reads %0d after %0d scan_clk cycles", label, offset, scan_response_data,
+                      steps));
+  endtask
+
+  function automatic void check_credits(logic [3:0] expected, string label);
+    if (lane_credit !== expected)
+      fail($sformatf("%s: lane credits (lane 3 to 0) are %b, expected %b", label, lane_credit, expected));
+  endfunction
+
+  // Shift and capture as seen at the ports: the reset ports bypass their synchronizers, each
+  // capture gives each fast domain exactly two cycles, and the ring runs on scan_clk alone.
+  task automatic test_scan_modes();
+    phase("test modes: capture, the block reset through the ports");
+    scan_test = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_valid[lane] = 1'b0;
+    pm_slot_grant = 1'b0;
+    dq_ready = 1'b0;
+    rel_valid = 1'b0;
+    ring_in_valid = 1'b0;
+    scan_pass_percent = 50;
+    scan_node_busy = 0;
+    scan_request_pending = 0;
+    scan_request_sent = 0;
+    for (int domain = 0; domain < 3; domain++)
+      scan_output_changes[domain] = 0;
+    @(negedge scan_clk);
+    scan_clock_manual = 1;
+    #1.0;
+    test_mode = 1'b1;
+    #20.0;
+
+    // reset every domain, then release the ring and buffer domains
+    fabric_rst_n = 1'b0;
+    buffer_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      scan_step(1);
+      check_credits(4'h0, "fabric domain in reset");
+      if (pm_wr_valid !== 1'b0 || dq_valid !== 1'b0)
+        fail($sformatf("pm_wr_valid %b and dq_valid %b while the buffer domain is in reset in capture",
+                       pm_wr_valid, dq_valid));
+    end
+    buffer_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_steps(4, 1);
+
+    // read a buffer register: the ring on scan_clk, the buffer domain on its capture pulses
+    scan_read(REG_CLASS_ENABLE, 32'h0000_00FF, 0, "capture");
+
+    // Reset the ring alone with the buffer domain stopped. That domain still owes the
+    // acknowledge of the reset's restart, and the next request must wait for it.
+    ring_rst_n = 1'b0;
+    scan_step(0);
+    ring_rst_n = 1'b1;
+    scan_read(REG_FREE_COUNT, POINTERS, 4, "first read after a ring reset in capture");
+
+    // end the fabric reset: SKID_DEPTH credits, one in each of the first capture pulses
+    fabric_rst_n = 1'b1;
+    for (int capture = 1; capture <= SKID_DEPTH / 2 + 1; capture++) begin
+      scan_step(1);
+      check_credits(2 * capture <= SKID_DEPTH ? 4'hF : 4'h0,
+                    $sformatf("capture %0d after the fabric reset", capture));
+    end
+    phase("credits on every lane in exactly the first SKID_DEPTH capture pulses");
+
+    // send two beats on every lane in each capture, one cell of class 1 each time
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_valid[lane] = 1'b1;
+      lane_data[lane] = beat_data(lane, MAX_CELLS - 1, 1'b0);
+      lane_hdr[lane] = make_header(1, 64, 1'b1, 1'b1, 5'd0);
+    end
+    scan_steps(SKID_DEPTH / 2, 1);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_valid[lane] = 1'b0;
+    scan_steps(8, 1);
+    for (int lane = 0; lane < LANES; lane++)
+      scan_read(REG_LANE_BEATS + 8'(lane), 2 * (SKID_DEPTH / 2), 0, "beats sent in capture");
+    scan_read(REG_FREE_COUNT, POINTERS - 1, 0, "one cell waits in the drain for a slot grant");
+
+    // Shift with a fabric reset ending in it. The RTL runs its logic on scan_clk here, and a
+    // stitched netlist shifts its chains, so only the edges of the outputs are checked.
+    phase("test modes: shift");
+    scan_en = 1'b1;
+    fabric_rst_n = 1'b0;
+    scan_steps(2, 0);
+    fabric_rst_n = 1'b1;
+    scan_steps(SKID_DEPTH + 2, 0);
+
+    // leave shift, which gives the fast domains their two capture pulses
+    scan_en = 1'b0;
+    scan_en_fall_time = $realtime;
+    #20.0;
+    phase($sformatf("outputs changed %0d times in the fabric domain, %0d in the buffer domain and %0d in the ring domain, each on its clock",
+                    scan_output_changes[DOMAIN_FABRIC], scan_output_changes[DOMAIN_BUFFER],
+                    scan_output_changes[DOMAIN_RING]));
+  endtask
+
   // run control
 
   initial begin
@@ -2223,7 +2517,10 @@ module oq_tb;
       "drr": test_drr();
       "fabric_reset": test_fabric_reset();
       "buffer_reset": test_buffer_reset();
-      "ring_reset": test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        test_scan_modes();
+      end
       "full_buffer": test_full_buffer();
       "pointers": test_pointers();
       "ecc": test_ecc();
