@@ -9,8 +9,7 @@ review. S1 to S3 come from a second review of the refined reset, error and
 settings rules, and each of them held for the plan.
 
 The last column names the testbench runs by their ``+test`` names, or the
-check that covers the finding. The run list can still change, so update the
-column with it.
+check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +49,9 @@ column with it.
      - The scan_clk gate takes ``test_mode`` and ``scan_en`` directly, and
        the tester changes ``scan_en`` only while scan_clk is low. The PLL gate
        opens for two cycles only after the synchronized fall of ``scan_en``.
-     - clock-controller simulation
+     - clock-controller simulation (``make occ-sim``), and the test-mode
+       part of ``ring_reset``, which checks every output edge against the
+       clock its domain must take in shift and capture
    * - R4
      - A fabric reset with write pointer 37 and read pointer 30. The Gray
        write pointer jumped to 0 while the buffer side still sampled it, a
@@ -157,7 +158,9 @@ column with it.
      - Each side's front-path reset is synchronized into that side's clock. Each
        side first blocks its handshake, and clears its pointer half only
        while it sees the other side blocked.
-     - ``fabric_reset``, ``buffer_reset``
+     - ``fabric_reset``, ``buffer_reset``, and the sign-off crossing check,
+       which holds each raw reset port to reset synchronizers alone in
+       functional mode
    * - S2
      - A class stopped by a double-bit link error kept taking cells until it
        held all 2,048 pointers. Because it stayed eligible, it could also

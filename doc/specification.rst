@@ -741,16 +741,21 @@ is then set, within 2 to 6, to come nearest 50,000 placed instances with that
 growth counted. If no legal depth comes near, the planned size is corrected
 here, and no logic is added or removed to reach it.
 
-================================================  ===============  ================
-Quantity                                          Plan estimate    Measured
-================================================  ===============  ================
-Standard-cell area at synthesis (um2)             5,700            to be measured
-Cells at synthesis, SKID_DEPTH = 4                about 45,300     to be measured
-Cells per SKID_DEPTH step                         about 2,200      to be measured
-Instances at first placement                      n/a              to be measured
-Instances added by tree, scan and hold buffers    about 4,700      to be measured
-Placed instances after the tree                   about 50,000     to be measured
-Flops in scan chains                              about 8,200      to be measured
-SKID_DEPTH chosen                                 4                to be measured
-Core outline (um)                                 114 x 228        to be measured
-================================================  ===============  ================
+================================================  ===============  ================================
+Quantity                                          Plan estimate    Measured (run)
+================================================  ===============  ================================
+Standard-cell area at synthesis (um2)             5,700            5,905 (F4)
+Cells at synthesis, SKID_DEPTH = 4                about 45,300     38,967 (F4)
+Cells per SKID_DEPTH step                         about 2,200      4,200 at synthesis,
+                                                                   4,400 placed (D1)
+Instances at first placement                      n/a              48,221 (F4)
+Instances added by tree, scan and hold buffers    about 4,700      3,531 (F4)
+Instances after routing, without fill             about 50,000     51,752 (F4)
+Flops in scan chains                              about 8,200      10,893 (F4)
+SKID_DEPTH chosen                                 4                4 (D1)
+Core outline (um)                                 114 x 228        115.02 x 232.20 (F4)
+================================================  ===============  ================================
+
+Measured, one step of depth moves about twice the plan's figure, and depth 4
+stays nearest 50,000 (about 52,100 routed cells against 47,500 at depth 3).
+The runs named in the table are recorded in the runs folder.
