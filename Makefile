@@ -39,7 +39,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid global check repair place cts groute route finish views image cells clean_layout FORCE
+.PHONY: all synth floorplan grid global check repair place cts groute route finish views image cells signoff clean_layout FORCE
 
 all: place
 
@@ -207,6 +207,33 @@ $(RESULTS_DIR)/6_place.png: $(STAMPS)/image.sha
 # Cell counts at synthesis and at placement
 cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt
+
+# Sign-off
+# The build runs from the RTL to the GDS, the views and the picture. The sign-off
+# command then runs in full, and the project's own checks run on the routed layout.
+# Every check runs even when an earlier one fails, and the target fails at the end if
+# any did. The configuration reads the layout from build/achinsk_oq, so this target
+# refuses any other build folder. The checks run in a plain make, not $(MAKE), so that
+# make -n only lists the sign-off run and does not start it.
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan
+SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
+SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
+
+signoff: views image
+	@test "$(RESULTS_DIR)" = "build/$(DESIGN_NAME)" || { echo "signoff: $(SIGNOFF_CONFIG) reads build/$(DESIGN_NAME), not $(RESULTS_DIR)"; exit 1; }
+	@mkdir -p $(SIGNOFF_CHECK_LOGS)
+	@failed=""; \
+	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/signoff.log || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check on the routed layout"; \
+	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed (logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
+	echo "signoff: the sign-off run and all $(words $(SIGNOFF_CHECKS)) own checks passed"
 
 clean_layout:
 	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(STAMPS) $(REPORTS_DIR) $(LOGS)

@@ -90,10 +90,11 @@ set lane_inputs [get_ports {lane?_valid lane?_data* lane?_hdr*}]
 set lane_outputs [get_ports lane?_credit]
 set descriptor_outputs [get_ports {dq_valid dq_ptr* dq_hdr*}]
 
-if {$functional} {
-  # Port budgets count from the mean clock arrival at the registers.
-  source /opt/signoff/sdc.tcl
-
+# Port budgets
+# The ports count from the mean arrival of their domain's clock at the registers. In
+# capture they keep their functional budgets, with the ring domain on scan_clk.
+source /opt/signoff/sdc.tcl
+if {$sdc_mode ne "shift"} {
   # Fabric lanes
   set fabric_arrival [at_mean_arrival fabric_clk]
   set_input_delay {*}$fabric_arrival -max 400 $lane_inputs
@@ -119,20 +120,22 @@ if {$functional} {
   set_input_delay {*}$buffer_arrival -min 0 [get_ports rel_*]
 
   # Register ring
-  set ring_arrival [at_mean_arrival ring_clk]
+  set ring_arrival [at_mean_arrival $ring_clock]
   set_input_delay {*}$ring_arrival -max 2000 [get_ports ring_in_*]
   set_input_delay {*}$ring_arrival -min 0 [get_ports ring_in_*]
   set_output_delay {*}$ring_arrival -max 2000 [get_ports ring_out_*]
   set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 } else {
-  # In test modes the tester holds the functional inputs and strobes the outputs
-  # against scan_clk. Bound every interface by the scan period, as asynchronous ports.
-  set test_inputs [concat $lane_inputs [get_ports {pm_slot_grant dq_ready rel_* ring_in_*}]]
-  set test_outputs [concat $lane_outputs $descriptor_outputs [get_ports {pm_wr_* ring_out_*}]]
-  set_max_delay -ignore_clock_latency 10000 -from $test_inputs
-  set_false_path -hold -from $test_inputs
-  set_max_delay -ignore_clock_latency 10000 -to $test_outputs
-  set_false_path -hold -to $test_outputs
+  # Functional ports in shift
+  # The tester holds the functional inputs and ignores the outputs while the chains
+  # shift. Time them as a tester would drive and strobe them, halfway through each
+  # scan_clk cycle. All three domains run on scan_clk, but the ring domain's flops see
+  # it about 250 ps before the others, so a budget near the edge would show hold
+  # misses at ports whose values nothing uses in this mode.
+  set scan_arrival [at_mean_arrival scan_clk]
+  set tester_delay [expr {10000 / 2}]
+  set_input_delay {*}$scan_arrival $tester_delay [concat $lane_inputs [get_ports {pm_slot_grant dq_ready rel_* ring_in_*}]]
+  set_output_delay {*}$scan_arrival $tester_delay [concat $lane_outputs $descriptor_outputs [get_ports {pm_wr_* ring_out_*}]]
 }
 
 # Resets
@@ -164,7 +167,4 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Clock-domain crossings
-# In shift every flop takes its scan input, so no crossing path is timed.
-if {$sdc_mode ne "shift"} {
-  source [file join [file dirname [info script]] crossings.sdc]
-}
+source [file join [file dirname [info script]] crossings.sdc]

@@ -52,16 +52,42 @@ proc read_libraries {corners} {
 }
 
 # Open the database of an earlier stage, with its timing
+# The flow's own constraints go into a mode named flow before they are read, because
+# the first set_mode of a session drops what the unnamed mode holds, and the test modes
+# may join later.
 proc load_stage {odb {corners {ss}} {with_sdc 1}} {
   global results_dir sdc_file platform_dir
   puts "flow: loading $odb"
   read_libraries $corners
   read_db $results_dir/$odb
   if {$with_sdc} {
+    set_mode flow
     read_sdc $sdc_file
   }
   source $platform_dir/setRC.tcl
   flow_barred_cells
+}
+
+# Time the test modes beside the flow's own
+# Shift runs every domain on scan_clk and capture the ring domain, so each has paths
+# that the flow's mode does not time. Each test mode gets a scene at every corner of
+# the session, and repair then works on all scenes at once. Capture is read first:
+# the port budgets take their reference from the clock's arrivals in every scene of
+# the session, and shift's scan_clk, which reaches all domains, would pull capture's
+# reference off the ring domain.
+set test_modes {capture shift}
+
+proc add_test_modes {corners} {
+  global sdc_file design test_modes
+  foreach mode $test_modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries [string toupper [string range $corner 0 1]]]
+    }
+    read_sdc [file join [file dirname $sdc_file] ${design}_$mode.sdc]
+    puts "flow: mode $mode timed at [join $corners {, }]"
+  }
+  set_mode flow
 }
 
 # Bar cells that layout must not add
@@ -134,25 +160,29 @@ proc report_cell_counts {file stage} {
 }
 
 # Worst slack and total negative slack of each path group (one per capture clock)
-proc report_clock_slacks {file title {delay max}} {
+# in one mode, at all of its corners
+proc report_clock_slacks {file title {delay max} {mode flow}} {
   set check [expr {$delay eq "max" ? "Setup" : "Hold"}]
+  set_mode $mode
+  set scenes [get_scenes -modes $mode]
   set out [open $file w]
-  puts $out "$check slack after $title (ps)"
+  puts $out "$check slack in mode $mode after $title (ps)"
   puts $out ""
   puts $out [format "%-16s %10s %12s %9s" group "worst" "total neg" failing]
   foreach group [sta::path_group_names] {
-    set worst [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
+    set worst [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1 -scenes $scenes]
     if {![llength $worst]} {
       continue
     }
-    set failing [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set failing [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -scenes $scenes]
     set total 0.0
     foreach path_end $failing {
       set total [expr {$total + [$path_end slack]}]
     }
     set line [format "%-16s %10.1f %12.1f %9d" $group [sta::time_sta_ui [[lindex $worst 0] slack]] [sta::time_sta_ui $total] [llength $failing]]
     puts $out $line
-    puts "timing: [string tolower $check] $line"
+    puts "timing: $mode [string tolower $check] $line"
   }
   close $out
+  set_mode flow
 }

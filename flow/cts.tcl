@@ -116,20 +116,27 @@ foreach item $macro_clocks {
 # Time the built tree, with port budgets from the mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
+add_test_modes {ss ff}
 estimate_parasitics -placement
 report_clock_latency > $reports_dir/cts_latency.txt
 report_clock_skew > $reports_dir/cts_skew.txt
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold in every mode at both corners
 repair_timing -setup
+report_clock_slacks $reports_dir/cts_setup_repaired.txt "setup repair, both corners"
 # Keep 5 ps of hold in hand for what detailed routing and extraction take away.
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
+# Report each mode, and the flow's setup after hold repair
 estimate_parasitics -placement
 report_clock_slacks $reports_dir/cts_setup.txt "the clock tree, both corners"
 report_clock_slacks $reports_dir/cts_hold.txt "the clock tree, both corners" min
+foreach mode $test_modes {
+  report_clock_slacks $reports_dir/cts_setup_$mode.txt "the clock tree, both corners" max $mode
+  report_clock_slacks $reports_dir/cts_hold_$mode.txt "the clock tree, both corners" min $mode
+}
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/cts_hold_paths.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/cts_paths.txt
 report_cell_counts $reports_dir/cells_cts.txt "the clock tree"

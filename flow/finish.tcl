@@ -7,11 +7,16 @@ load_stage 9_route.odb {ss ff}
 # Extract the routed wires, once for both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/$design.spef
+add_test_modes {ss ff}
 read_spef $results_dir/$design.spef
 
-# Report the routed timing
+# Report the routed timing in every mode
 report_clock_slacks $reports_dir/final_setup.txt "routing, extracted, both corners"
 report_clock_slacks $reports_dir/final_hold.txt "routing, extracted, both corners" min
+foreach mode $test_modes {
+  report_clock_slacks $reports_dir/final_setup_$mode.txt "routing, extracted, both corners" max $mode
+  report_clock_slacks $reports_dir/final_hold_$mode.txt "routing, extracted, both corners" min $mode
+}
 foreach corner {ss ff} {
   report_clock_latency -corner $corner > $reports_dir/final_latency_$corner.txt
   report_clock_skew -corner $corner > $reports_dir/final_skew_$corner.txt

@@ -13,7 +13,10 @@ set controllers {
 read_libraries {ss}
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
-read_sdc $sdc_file
+# Read the functional mode, not the flow's own: there test_mode and scan_en are free,
+# and their paths through the clock gates' enables reach the clock pins as data,
+# which would count as arrivals of the clock.
+read_sdc [file join [file dirname $sdc_file] ${design}_func.sdc]
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
