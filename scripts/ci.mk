@@ -14,7 +14,7 @@ ci:
 
 # Bench, coverage and mutants in sign-off
 ci-function:
-	signoff run $(CI_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci-function
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
 
 # Flow through placement, then the checks that read its result
 ci-layout:
