@@ -840,8 +840,9 @@ def check_chains(results, design, macros, chain_path):
                 problems.append(f"after {len(order)} flops the chain forks to {len(flops)} scan inputs")
                 break
             if not flops:
-                if [p for p in ports if p[1].replace("\\", "") == f"scan_out[{index}]"]:
-                    inversions += ports[0][2]
+                scan_out = [p for p in ports if p[1].replace("\\", "") == f"scan_out[{index}]"]
+                if scan_out:
+                    inversions += scan_out[0][2]
                 else:
                     problems.append(f"after {len(order)} flops the chain reaches no scan input and not scan_out[{index}]")
                 break
