@@ -33,6 +33,82 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# test modes, capture: the functional ports keep their budgets; the ring domain runs on scan_clk
+[[timing.port]]
+name = "lane*"
+modes = ["capture"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "pm_*"
+modes = ["capture"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "dq_*"
+modes = ["capture"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "rel_*"
+modes = ["capture"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["capture"]
+output_ns = [0.0, 2.0]
+
+# test modes, shift: the tester drives the functional inputs and strobes the outputs halfway through each scan_clk cycle
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "pm_*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "dq_*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "rel_*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [5.0, 5.0]
+
+# drivers and loads of every port, as the plan gives them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan chains are stitched in layout; functional mode holds scan_en low
+
 # scan chains are stitched in layout; functional mode holds scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
