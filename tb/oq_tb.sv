@@ -293,6 +293,7 @@ module oq_tb;
   logic fabric_reset_seen = 1'b0;
   logic buffer_reset_seen = 1'b0;
   logic ring_reset_seen = 1'b0;
+  logic ring_started = 1'b0;
 
   always @(posedge fabric_clk or negedge fabric_rst_n)
     if (!fabric_rst_n)
@@ -325,6 +326,8 @@ module oq_tb;
   always @(posedge ring_clk) begin
     ring_in_reset <= !ring_sync[1];
     ring_reset_seen <= ring_in_reset;
+    if (ring_reset_seen)
+      ring_started <= 1'b1;
   end
 
   longint fabric_cycle;
@@ -825,7 +828,12 @@ module oq_tb;
     ring_cycle++;
 
     // this cycle's output, from the node's view of the last cycle's input
-    if (ring_reset_seen) begin
+    // Nothing is judged before the first reset has acted, since the registers may
+    // start from any value.
+    if (!ring_started && !ring_reset_seen) begin
+      ring_request_sent = 0;
+      node_busy = 0;
+    end else if (ring_reset_seen) begin
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b while the ring domain is in reset", ring_out_valid));
       if (ring_request_sent)
