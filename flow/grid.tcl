@@ -16,15 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1, doubled on M2 for the via stack, straps on M5 and M6 at the kit's own
-# pitch, and an M8 and M9 mesh that carries the supply pins. Sparse M7 straps join the
-# two. With M5 and M6 straps at twice this pitch the flow's drop analysis read 3.5 %
-# against the 3 % limit; at this pitch 1.8 %.
+# pitch, and an M8 and M9 mesh that carries the supply pins. M7 straps join the two at
+# the mesh's pitch: at twice that pitch sign-off read 3.12 % of drop on VSS at the
+# front-buffer banks, against the 3 % limit, and at this pitch 1.49 %.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
 
