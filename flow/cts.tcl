@@ -113,6 +113,21 @@ foreach item $macro_clocks {
   puts [format "cts: %s/%s on %s with %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $register [expr {$distance / 1000.0}]]
 }
 
+# Drive each leaf that took a memory clock pin with the tree's largest buffer
+# The pin can lie 30 um from the leaf's registers. On a BUFx4 leaf its wire and load
+# slowed the edge at every sink to 82 ps at TT, over the 60 ps that sign-off allows.
+set largest [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach item $macro_clocks {
+  set leaf [[lindex $item 0] getNet]
+  foreach driver [$leaf getITerms] {
+    set buffer [$driver getInst]
+    if {[$driver isOutputSignal] && [string match BUFx*_ASAP7_75t_L [[$buffer getMaster] getName]] && [$buffer getMaster] ne $largest} {
+      puts "cts: [$buffer getName] from [[$buffer getMaster] getName] to BUFx12_ASAP7_75t_L"
+      $buffer swapMaster $largest
+    }
+  }
+}
+
 # Time the built tree, with port budgets from the mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
