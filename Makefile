@@ -209,29 +209,34 @@ cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt
 
 # Sign-off
-# The build runs from the RTL to the GDS, the views and the picture. The sign-off
-# command then runs in full, and the project's own checks run on the routed layout.
+# The build runs from the RTL to the GDS, the views and the picture. The project's
+# own checks then run on the routed layout, and the sign-off command runs in full.
 # Every check runs even when an earlier one fails, and the target fails at the end if
 # any did. The configuration reads the layout from build/achinsk_oq, so this target
-# refuses any other build folder. The checks run in a plain make, not $(MAKE), so that
-# make -n only lists the sign-off run and does not start it.
+# refuses any other build folder.
+# The checks hold the built stages as they are (make -o), so that they judge the
+# layout that this target built even if the flow's scripts change meanwhile, and they
+# write their netlist afresh from it. They run in a plain make, not $(MAKE), so that
+# make -n only lists them and does not start them.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
 SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
+SIGNOFF_HELD := $(addprefix -o ,$(addprefix $(RESULTS_DIR)/,10_final.odb 10_final.def 6_place.def 2_floorplan.def))
 
 signoff: views image
 	@test "$(RESULTS_DIR)" = "build/$(DESIGN_NAME)" || { echo "signoff: $(SIGNOFF_CONFIG) reads build/$(DESIGN_NAME), not $(RESULTS_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_CHECK_LOGS)
+	@rm -f $(CHECK_BUILD)/10_final.v
 	@failed=""; \
-	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/signoff.log || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check on the routed layout"; \
-	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
+	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
 	done; \
+	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/signoff.log || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed (logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
 	echo "signoff: the sign-off run and all $(words $(SIGNOFF_CHECKS)) own checks passed"
 
