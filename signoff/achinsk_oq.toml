@@ -101,14 +101,6 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [5.0, 5.0]
 
-# drivers and loads of every port, as the plan gives them
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-# scan chains are stitched in layout; functional mode holds scan_en low
-
 # scan chains are stitched in layout; functional mode holds scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
