@@ -939,7 +939,7 @@ module oq_tb;
     previous_data = ring_in_data;
   end
 
-  // test helpers
+  // test tasks
 
   task automatic wait_buffer(int cycles);
     repeat (cycles) @(negedge buffer_clk);
