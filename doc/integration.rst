@@ -130,9 +130,18 @@ pulse. Keep ``scan_en`` low for at least one ``scan_clk`` period in capture,
 which covers the synchronizer and both at-speed pulses in each fast domain.
 ``test_mode`` is static within a test.
 
+The constraints of the test modes assume the tester's timing of the functional
+ports. In shift, the tester drives the functional inputs and strobes the
+outputs 5 ns after each rising edge of ``scan_clk``, halfway through its cycle.
+In capture, the functional ports keep their functional budgets, with the ring
+ports on ``scan_clk``.
+
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
-inside one clock domain. The layout build writes a description of each chain
-(domain, length and order of its flops).
+inside one clock domain: 10 in the fabric domain (757 or 758 flops), 5 in the
+buffer domain (630 or 631) and 1 in the ring domain (167). Because the scan
+flops have only an inverted output, a chain may invert. The layout build writes
+a description of each chain (domain, length, whether it inverts and the order
+of its flops).
 
 
 Power

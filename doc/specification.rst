@@ -542,6 +542,11 @@ Outline                                   114 x 228 um (53.6% at these areas)
 The outline is computed again from the first synthesis, checked against the
 column widths below, and frozen with the RTL.
 
+The RTL is frozen at commit de8ac30, and the outline with it. The die is
+117.18 x 234.36 um (27,462 um2) and the core 115.02 x 232.20 um (26,708 um2),
+as runs F5 and S3 measured them. The column widths, not the area at 54%, set
+the width, so utilization at the floorplan is 52.8%.
+
 Columns
 -------
 
