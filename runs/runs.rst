@@ -1,0 +1,172 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Timing is in ps,
+at SS for setup and at SS and FF for hold, from the flow's own analysis unless
+the row says sign-off. Cells are standard cells without fill, taps included.
+A run that decided something has a record of its own, named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - Setup WNS fabric / buffer
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cells, area
+     - Record
+   * - P1
+     - 2f18384, before 38d6d5d
+     - detailed placement
+     - +97.0 / +71.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 48,160 cells; die 118.26 x 236.52 um
+     - ``p1_first_placement``
+   * - E1, E2
+     - 2f18384, before 38d6d5d
+     - early sign-off of the global placement
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - as P1
+     - ``e1_early_test_modes``
+   * - C1
+     - 2f18384, before 38d6d5d
+     - clock tree
+     - +50.1 / +37.6 after the fix (-215.8 on buffer_clk before)
+     - 0 after the fix
+     - met after the fix (-57.3 before)
+     - not routed
+     - not routed
+     - as P1
+     - ``c1_clock_tree``
+   * - R1
+     - 2f18384, before 38d6d5d
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - 1,256, then 1,899
+     - as P1
+     - ``r1_regfile_pins``
+   * - F1
+     - 2f18384, before 38d6d5d
+     - routed and extracted
+     - +73.1 / +73.5
+     - 0
+     - -1.5 (one fabric endpoint)
+     - none over real capacity
+     - 0
+     - 52,099 cells; die 117.18 x 234.36 um
+     - (this table)
+   * - F2
+     - 2f18384, before 38d6d5d
+     - routed and extracted
+     - +57.3 / +59.6
+     - 0
+     - +3.8
+     - none over real capacity
+     - 0
+     - as F1
+     - (this table)
+   * - I1, F3
+     - 2f18384, 38d6d5d
+     - routed, GDS and views
+     - +82.3 / +81.2
+     - 0
+     - +4.9
+     - none over real capacity
+     - 0
+     - 52,099 cells; IR 1.45% VDD, 1.84% VSS (flow estimate)
+     - ``i1_power_grid``
+   * - S1
+     - layout of F3, sign-off
+     - sign-off, logic, timing, layout and decks groups
+     - +86.1 (worst of all modes and corners)
+     - 0
+     - -254.7 in shift (189 endpoints)
+     - none
+     - 0 (drc and routing passed)
+     - 38,990 synthesized cells; die 27,462 um2
+     - ``s1_first_signoff``
+   * - D1
+     - 2f18384 with SKID_DEPTH 3, 38d6d5d
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 43,592 cells
+     - ``d1_skid_depth``
+   * - F4
+     - de8ac30, 38d6d5d
+     - routed, GDS and views
+     - +61.2 / +24.3
+     - 0
+     - +0.2
+     - none over real capacity
+     - 0
+     - 51,752 cells; die 117.18 x 234.36 um
+     - (this table)
+   * - F5
+     - de8ac30, 79cf59c
+     - routed, GDS and views, all three modes repaired
+     - +80.2 / +31.8 (flow mode); +80.3 / +31.8 (capture)
+     - 0
+     - +4.2 (flow and capture), +8.5 (shift)
+     - none over real capacity
+     - 0
+     - 51,892 cells; die 117.18 x 234.36 um; utilization 52.8% at the floorplan
+     - ``f5_test_mode_repair``
+   * - S2
+     - 435965f, layout of F5, whole sign-off
+     - SIGNOFF FAIL: gatesim, ir, clocks, record
+     - +36.9 (worst of all modes and corners)
+     - 0
+     - +3.3
+     - none
+     - 0 (drc and routing passed)
+     - 73.96 mW at the workload; IR 3.12% on VSS
+     - ``s2_whole_signoff``
+   * - I2
+     - c6daabb (M7 straps at 10.8 um), power and ir checks
+     - routed, GDS and views
+     - +63.4 / +31.8 (flow mode)
+     - 0
+     - +4.4
+     - none over real capacity
+     - 0
+     - 51,920 cells; 74.0 mW; IR 1.49%
+     - ``i2_m7_straps``
+   * - S3
+     - c6daabb, whole sign-off
+     - SIGNOFF FAIL: clocks (slew 82.0 ps at TT), record; 27 checks passed
+     - +36.7 (worst of all modes and corners)
+     - 0
+     - +3.0
+     - none
+     - 0 (drc and routing passed)
+     - 51,920 cells; IR within 3%; figures in ``signoff.csv``
+     - ``s3_whole_signoff``
+   * - F6
+     - de8ac30, 135ad29 (largest buffer on memory-clock leaves)
+     - routed, GDS and views; timing group of sign-off
+     - +29.6 (sign-off, worst of all modes and corners)
+     - 0
+     - +6.0 (FF); +10.4 in shift
+     - none over real capacity
+     - 0
+     - 51,650 cells; clock-pin slew 49.5 ps at TT; insertion 318.2 / 322.6 ps, skew 24.1 / 26.2 ps
+     - (this table)
