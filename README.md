@@ -36,8 +36,8 @@ figure and cause, and `runs/` keeps the record of each run.
 | Worst setup slack, all modes and corners | at least 0 | +36.7 ps | S3, c6daabb |
 | Worst hold slack, all modes and corners | at least 0 | +3.0 ps | S3, c6daabb |
 | Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check passed, 32 of 32 items | S3, c6daabb |
-| Insertion delay, pin through controller, SS | at most 350 ps | 318.2 ps fabric, 322.6 ps buffer | own clock measurement, F6 (135ad29) |
-| Skew per fast domain, SS | at most 80 ps | 24.1 ps fabric, 26.2 ps buffer | own clock measurement, F6 (135ad29) |
+| Insertion delay, pin through controller, SS | at most 350 ps | 318.2 ps fabric, 322.6 ps buffer (321.7 and 347.3 ps in S3) | own clock measurement, F6 (135ad29); S3 (c6daabb) |
+| Skew per fast domain, SS | at most 80 ps | 24.1 ps fabric, 26.2 ps buffer (27.3 and 51.1 ps in S3) | own clock measurement, F6 (135ad29); S3 (c6daabb) |
 | Clock slew at register pins, typical corner | at most 60 ps (sign-off) | 82.0 ps at 8 of 10,913 pins: **open** (S3); 49.5 ps on F6, not yet judged by a whole run | S3, c6daabb; F6, 135ad29 |
 | Static IR drop per rail | at most 3% | 1.49% (3.12% on VSS before the M7 change) | I2 and S3, c6daabb; S2, 435965f |
 | SLVT share | at most 25% of cells | 0% | own script, F6 (135ad29) |
