@@ -169,4 +169,4 @@ column.
      - none over real capacity
      - 0
      - 51,650 cells; clock-pin slew 49.5 ps at TT; insertion 318.2 / 322.6 ps, skew 24.1 / 26.2 ps
-     - (this table)
+     - ``f6_clock_leaves``

@@ -13,9 +13,9 @@ and fast corners.
 
 <img src="runs/layout.png" alt="Routed layout of Achinsk-OQ" width="200">
 
-The picture is the routed layout of run F5: the front-buffer column east of
-the keep-out on the west edge, and the two pointer macros beside the east
-channel.
+The picture is the routed layout of run F6 (commit 135ad29), the latest: the
+front-buffer column east of the keep-out on the west edge, and the two pointer
+macros beside the east channel.
 
 **Status: not signed off.** The RTL is frozen at commit de8ac30. The last whole
 sign-off run (S3, `make signoff` at commit c6daabb) ended SIGNOFF FAIL with 27
@@ -25,8 +25,10 @@ the typical corner (82.0 ps against 60 ps), and the record of figures, of which
 brings the slew to 49.5 ps in sign-off's timing data (layout F6), but no whole
 run has judged that layout yet. The project's own checks of S3 passed: scan
 shift through all 16 chains, no unknown control output after any reset, clock
-insertion and skew, SLVT share, and the floorplan and scan targets. Each open item stands in `signoff/pending` with its
-figure and cause, and `runs/` keeps the record of each run.
+insertion and skew, SLVT share, and the floorplan and scan targets. Also open: the starting utilization (52.8% against 54%), and a
+committed proof for the three hold cuts of shift mode, which rest on every
+crossing endpoint being a chained scan flop. Each open item stands in
+`signoff/pending` with its figure and cause, and `runs/` keeps the record of each run.
 
 ## Targets and results
 
