@@ -87,3 +87,10 @@ min = 256.0
 [[goal]]
 figure = "bench_dequeue_gbps"
 min = 256.0
+
+# outline at the 54% starting utilization, frozen with the RTL: synthesized cells
+# and the six macros over the core less the keep-out give a die 115.94 um wide at
+# 2:1, which is 116.10 x 232.20 um on the 0.54 um floorplan grid
+[[goal]]
+figure = "die_area_um2"
+max = 26960.0
