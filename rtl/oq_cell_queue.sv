@@ -212,9 +212,20 @@ module oq_cell_queue (
     dropped_front_count <= write_seen - read_next;
   end
 
+  // Note the first front reset
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. Only the checks read the flag, so synthesis leaves it out.
+  logic front_reset_applied = 1'b0;
+
+  always_ff @(posedge fabric_clock) begin
+    if (fabric_front_reset) begin
+      front_reset_applied <= 1'b1;
+    end
+  end
+
   // Check that the queue never overfills
   always_ff @(posedge fabric_clock) begin
-    if (!fabric_blocked && !fabric_front_reset) begin
+    if (front_reset_applied && !fabric_blocked && !fabric_front_reset) begin
       assert (!(push_valid && write_pointer - free_pointer == 7'd64))
         else $error("cell queue overflow");
     end

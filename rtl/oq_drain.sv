@@ -155,8 +155,21 @@ module oq_drain (
   assign enqueue_header = output_header_q;
   assign dropped_cell_pulse = dropped_q;
 
+  // Note the first reset
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. They take the flag's sampled value, as they do for what they judge, since disable
+  // iff would read its value after the edge. Only the checks read the flag, so synthesis
+  // leaves it out.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check the pipeline
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat0_arrive_q && beat1_arrive_q));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat1_arrive_q |-> !assembly_valid_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(beat0_arrive_q && beat1_arrive_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) beat1_arrive_q |-> !assembly_valid_q);
 
 endmodule

@@ -316,11 +316,24 @@ module oq_free_list (
 
   assign free_inject_taken = taken_q;
 
+  // Note the first reset
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. They take the flag's sampled value, as they do for what they judge, since disable
+  // iff would read its value after the edge. Only the checks read the flag, so synthesis
+  // leaves it out.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check the protocol
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_take |-> alloc_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && staging_base == 4'd8));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) {1'b0, prefetch_base} + {2'd0, push_count} <= 4'd4);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) free_count_q <= 12'd2048);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) raw_valid_q && !word_double |-> word_payload[23] && word_payload[11]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) alloc_take |-> alloc_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(accept && staging_base == 4'd8));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) {1'b0, prefetch_base} + {2'd0, push_count} <= 4'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) free_count_q <= 12'd2048);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) raw_valid_q && !word_double |-> word_payload[23] && word_payload[11]);
 
 endmodule

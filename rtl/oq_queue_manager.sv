@@ -334,13 +334,26 @@ module oq_queue_manager (
   assign class_nonempty = nonempty_q;
   assign stopped_classes = stopped_q;
 
+  // Note the first reset
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. They take the flag's sampled value, as they do for what they judge, since disable
+  // iff would read its value after the edge. Only the checks read the flag, so synthesis
+  // leaves it out.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check the protocol
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant != 8'd0) |-> phase_write);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~nonempty_q) == 8'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(enqueue_valid && pending_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_single_q && free_ecc_single));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_double_q && free_ecc_double));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_taken_q && free_inject_taken));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant != 8'd0) |-> phase_write);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant & ~nonempty_q) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(enqueue_valid && pending_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(link_single_q && free_ecc_single));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(link_double_q && free_ecc_double));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(link_taken_q && free_inject_taken));
 
 endmodule

@@ -209,14 +209,27 @@ module oq_scheduler (
   assign dequeue_pulse = dequeue_pulse_q;
   assign dequeue_class = dequeue_class_q;
 
+  // Note the first reset
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. They take the flag's sampled value, as they do for what they judge, since disable
+  // iff would read its value after the edge. Only the checks read the flag, so synthesis
+  // leaves it out.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check the protocol
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~class_nonempty) == 8'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~active) == 8'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) dq_valid && !dq_ready |=> $stable({dq_ptr, dq_hdr}));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant & ~class_nonempty) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant & ~active) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) dq_valid && !dq_ready |=> $stable({dq_ptr, dq_hdr}));
 
   // The register bank stores a quantum below 64 as 64, so one addition always covers a head.
   for (genvar c = 0; c < 8; c++) begin : g_quantum_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) grant[c] |-> class_quantum[c] >= 16'd64);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) grant[c] |-> class_quantum[c] >= 16'd64);
   end
 
 endmodule

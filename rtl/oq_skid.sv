@@ -112,9 +112,20 @@ module oq_skid #(
     end
   end
 
+  // Note the first reset
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. Only the checks read the flag, so synthesis leaves it out.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Catch a sender that ignores its credits
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_applied && !rst) begin
       assert (!(input_valid && shifted_valid[SKID_DEPTH-1]))
         else $error("skid overflow");
       assert (!(pop && !entry_valid[0]))

@@ -197,9 +197,20 @@ module oq_write_arbiter (
     push_header <= open_hdr[lane];
   end
 
+  // Note the first front-path clear
+  // The checks below wait for it, because a random power-up state can break them before
+  // it. Only the checks read the flag, so synthesis leaves it out.
+  logic clear_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (front_clear) begin
+      clear_applied <= 1'b1;
+    end
+  end
+
   // Check the slot accounting
   always_ff @(posedge clk) begin
-    if (!rst && !front_block) begin
+    if (clear_applied && !rst && !front_block) begin
       assert (!(free_valid && !slot_busy[free_slot]))
         else $error("free of a slot that is not taken");
       assert (!(allocate && slot_busy[candidate_slot]))
