@@ -73,3 +73,9 @@ clock-measure: $(CLOCK_DB)
 occ-sim:
 	@mkdir -p $(CHECK_BUILD)/occ
 	set -o pipefail; $(SIMULATE) -f tb/occ_tb.f --top occ_tb --timescale 1ns/1ps --seed 1 2>&1 | tee $(CHECK_BUILD)/occ/occ.log
+
+# Random two-state start of the design, one seed for the state and the run
+RANDOM_START = --threads 1 --seed $(1) --two-state=random:$(1) --two-state-module $(DESIGN_NAME)
+
+# A failed assertion or $error in a source under rtl/, as the simulator reports it
+FAILED_CHECK_PATTERN = ^ERROR: [^ ]*rtl/[A-Za-z0-9_]+\.sv:[0-9]+:
