@@ -245,4 +245,5 @@ clean_layout:
 include tools/equiv.mk
 include scripts/checks.mk
 include tools/checks.mk
+include scripts/shift_cuts.mk
 include scripts/ci.mk
