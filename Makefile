@@ -221,7 +221,7 @@ cells: $(RESULTS_DIR)/6_place.odb
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_JOBS ?= 6
-SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan
+SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan shift-cuts
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
 SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
 SIGNOFF_HELD := $(addprefix -o ,$(addprefix $(RESULTS_DIR)/,10_final.odb 10_final.def 6_place.def 2_floorplan.def))
