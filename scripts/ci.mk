@@ -2,9 +2,9 @@
 
 CI_CONFIG ?= signoff/achinsk_oq.toml
 CI_OUT ?= build/signoff
-CI_CHECKS := function flow floorplan equivalence early controllers
+CI_CHECKS := function flow floorplan shift-cuts equivalence early controllers
 
-.PHONY: ci ci-function ci-layout ci-flow ci-floorplan ci-equivalence ci-early ci-controllers
+.PHONY: ci ci-function ci-layout ci-flow ci-floorplan ci-shift-cuts ci-equivalence ci-early ci-controllers
 
 # Run the bench side and the layout side together
 ci:
@@ -20,6 +20,7 @@ ci-function:
 ci-layout:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory ci-floorplan
+	@$(MAKE) --no-print-directory ci-shift-cuts
 	@$(MAKE) --no-print-directory ci-equivalence
 	@$(MAKE) --no-print-directory ci-early
 	@$(MAKE) --no-print-directory ci-controllers
@@ -31,6 +32,10 @@ ci-flow:
 ci-floorplan:
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
+
+ci-shift-cuts:
+	@echo "ci: shift-mode hold cuts of the placed design"
+	$(MAKE) --no-print-directory shift-cuts shift-cuts-case
 
 ci-equivalence:
 	@echo "ci: placed netlist against the RTL"
