@@ -169,16 +169,13 @@ foreach cut $cuts {
   set chained 0
   set flop_faults 0
   foreach pin $to {
-    set full_name [get_full_name $pin]
-    if {![regexp {^(.*)/([^/]+)$} $full_name -> inst_name pin_name]} {
-      lappend faults "$full_name is not an instance pin"
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match "*dbITerm*" $iterm]} {
+      lappend faults "[get_full_name $pin] is not an instance pin"
       continue
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      lappend faults "$full_name has no instance in the database"
-      continue
-    }
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set reasons {}

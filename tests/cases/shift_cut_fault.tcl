@@ -16,7 +16,7 @@ read_db $::env(SHIFT_CASE_DB)
 set block [ord::get_db_block]
 
 # Pick the first flop that the pattern names
-set names [lsort [lmap cell [get_cells $::env(SHIFT_CASE_FLOP)] {get_full_name $cell}]]
+set names [lsort [lmap cell [get_cells $::env(SHIFT_CASE_FLOP)] {[sta::sta_to_db_inst $cell] getName}]]
 if {[llength $names] == 0} {
   error "shift case: $::env(SHIFT_CASE_FLOP) names no cell"
 }
