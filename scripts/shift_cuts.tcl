@@ -76,7 +76,12 @@ proc record_cut {command args} {
     lappend ::uncovered "$command at $where"
     return
   }
-  set hold [expr {"-hold" in $args}]
+  set kind "setup and hold"
+  if {"-hold" in $args} {
+    set kind hold
+  } elseif {"-setup" in $args} {
+    set kind setup
+  }
   set to ""
   set from ""
   for {set index 0} {$index < [llength $args]} {incr index} {
@@ -85,7 +90,7 @@ proc record_cut {command args} {
       -from {set from [lindex $args [incr index]]}
     }
   }
-  lappend ::cuts [list $where $hold $from $to]
+  lappend ::cuts [list $where $kind $from $to]
 }
 
 foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
@@ -147,12 +152,11 @@ set failed_cuts {}
 set cut_index 0
 foreach cut $cuts {
   incr cut_index
-  lassign $cut where hold from to
-  set kind [expr {$hold ? "hold" : "setup and hold"}]
+  lassign $cut where kind from to
   puts "shift cuts: cut $cut_index at $where ($kind), from [llength $from] cells"
   set faults {}
 
-  if {![dict exists $pattern_counts $to]} {
+  if {$to eq "" || ![dict exists $pattern_counts $to]} {
     lappend faults "its -to is not a get_pins list, which this check cannot read"
     set to {}
   } else {
