@@ -16,9 +16,9 @@ shift-cuts: $(CHECK_DB) $(SCAN_CHAIN_FILE)
 	set -o pipefail; SHIFT_CUTS_DB=$(CHECK_DB) SHIFT_CUTS_CHAINS=$(SCAN_CHAIN_FILE) SHIFT_CUTS_SDC=$(SHIFT_CUTS_SDC) \
 	  $(CHECK_LAYOUT) scripts/shift_cuts.tcl 2>&1 | tee $(CHECK_BUILD)/shift_cuts.log
 
-# Show that the check fails on one crossing endpoint whose scan connection is broken,
-# for the right reason and on that flop alone: taken out of its chain, enabled through
-# an inverter, and fed from its own output
+# Show that the check fails for the right reason, and on nothing else, on one crossing
+# endpoint taken out of its chain, enabled through an inverter or fed from its own
+# output, and on a shift cut whose pattern matches no pin
 shift-cuts-case: $(CHECK_DB) $(SCAN_CHAIN_FILE)
 	@rm -rf $(SHIFT_CASE_BUILD)
 	@for fault in $(SHIFT_CASE_FAULTS); do \
@@ -42,3 +42,15 @@ shift-cuts-case: $(CHECK_DB) $(SCAN_CHAIN_FILE)
 	    echo "shift-cuts-case: flops other than $$flop failed"; exit 1; fi; \
 	  echo "shift-cuts-case: $$fault failed as expected, on $$flop alone"; \
 	done
+	@echo "shift-cuts-case: a shift cut pattern renamed to match nothing must fail the check"
+	@out=$(SHIFT_CASE_BUILD)/unmatched; mkdir -p $$out; \
+	awk '/^} else {/ {shift = 1} shift {sub(/u_buffer_block_sync/, "u_buffer_blocked_sync")} {print}' $(SHIFT_CUTS_SDC) > $$out/crossings.sdc; \
+	if cmp -s $(SHIFT_CUTS_SDC) $$out/crossings.sdc; then echo "shift-cuts-case: no shift cut names u_buffer_block_sync"; exit 1; fi; \
+	SHIFT_CUTS_DB=$(CHECK_DB) SHIFT_CUTS_CHAINS=$(SCAN_CHAIN_FILE) SHIFT_CUTS_SDC=$$out/crossings.sdc \
+	  $(CHECK_LAYOUT) scripts/shift_cuts.tcl > $$out/check.log 2>&1; status=$$?; \
+	grep -E '^shift cuts: cut|matches no pin|FAIL' $$out/check.log | sed "s/^/  unmatched | /"; \
+	if [ $$status -eq 0 ]; then echo "shift-cuts-case: the check passed a pattern that matches nothing"; exit 1; fi; \
+	if ! grep -qF "pattern u_cell_queue.u_buffer_blocked_sync.first_stage*/D matches no pin" $$out/check.log; then \
+	  echo "shift-cuts-case: the check failed, but not on the renamed pattern"; exit 1; fi; \
+	if grep -q '^  FAIL ' $$out/check.log; then echo "shift-cuts-case: flops failed beside the renamed pattern"; exit 1; fi; \
+	echo "shift-cuts-case: unmatched failed as expected, on the renamed pattern alone"
