@@ -25,9 +25,10 @@ the typical corner (82.0 ps against 60 ps), and the record of figures, of which
 brings the slew to 49.5 ps in sign-off's timing data (layout F6), but no whole
 run has judged that layout yet. The project's own checks of S3 passed: scan
 shift through all 16 chains, no unknown control output after any reset, clock
-insertion and skew, SLVT share, and the floorplan and scan targets. Also open: the starting utilization (52.8% against 54%), and a
-committed proof for the three hold cuts of shift mode, which rest on every
-crossing endpoint being a chained scan flop. Each open item stands in
+insertion and skew, SLVT share, and the floorplan and scan targets. Also open: the starting utilization (52.8% against 54%). The three hold cuts
+of shift mode rest on every crossing endpoint being a chained scan flop that
+takes its scan input, which `make shift-cuts` shows on the layout for all 1,027
+endpoints. Each open item stands in
 `signoff/pending` with its figure and cause, and `runs/` keeps the record of each run.
 
 ## Targets and results
@@ -65,7 +66,7 @@ kit is read from `$FLOW_HOME/platforms/asap7` at run time.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off, beside the flow through placement, the floorplan and scan target check with its failing case, the equivalence check of the placed netlist, the early sign-off of the placed design and the clock controller simulation |
+| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off, beside the flow through placement, the floorplan and scan target check and the shift-mode hold cut check, each with its failing case, the equivalence check of the placed netlist, the early sign-off of the placed design and the clock controller simulation |
 | `make place`, `make route`, `make finish`, `make views` | The flow stage by stage into `build/achinsk_oq/`, then the GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | Everything from the RTL to GDS and views, the whole sign-off run, and the project's own scripts on the routed layout |
 | `make occ-sim` | The clock controllers' simulation, a deliverable: two full-width capture pulses one functional period apart, and no runt pulse entering or leaving shift |
