@@ -1661,6 +1661,29 @@ module oq_tb;
       if (class_accepts[7] == 0)
         fail("class 7 was not served after the buffer reset enabled it again");
     end
+
+    // hold a read response behind passing packets, then reset the buffer domain
+    // The value is ready at most 10 ring cycles after the take-off, and a buffer reset
+    // does not clear the ring node, so the response must carry the value read.
+    phase("buffer reset while a read response waits for a free ring slot");
+    ring_write(REG_QUANTUM + 8'd4, 777);
+    fork
+      expect_register(REG_QUANTUM + 8'd4, 777, "read ready before a buffer reset");
+      begin
+        wait (node_busy);
+        ring_pass_percent = 100;
+        while (ring_cycle < takeoff_cycle + 12)
+          @(negedge ring_clk);
+        if (!node_busy)
+          fail("read response left the node before the buffer reset");
+        late_release_count = 0;
+        buffer_reset_pulse(2);
+        wait_ring(2);
+        ring_pass_percent = 25;
+      end
+    join
+    phase($sformatf("response held for %0d ring cycles after the take-off", ring_cycle - takeoff_cycle));
+    check_settings("after a buffer reset behind a read");
     quiesce("buffer reset", 20000);
     check_counters("buffer reset", 0);
   endtask
