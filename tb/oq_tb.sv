@@ -1231,12 +1231,21 @@ module oq_tb;
     buffer_domain_clear();
     service_hold_until = buffer_cycle + 400;
     phase($sformatf("buffer reset asserted, the egress MAC held %0d pointers", late_pointer.size()));
+    // release a zero-hold pulse after exactly one rising edge
+    if (hold_cycles == 0) begin
+      @(posedge buffer_clk);
+      @(negedge buffer_clk);
+      buffer_rst_n = 1'b1;
+      phase("buffer reset port held across one rising edge");
+    end
     wait_fabric(6);
     marked = mark_droppable(DROP_BUFFER_RESET);
     phase($sformatf("%0d cells in flight may drop", marked));
-    wait_buffer(hold_cycles);
-    @(negedge buffer_clk);
-    buffer_rst_n = 1'b1;
+    if (hold_cycles > 0) begin
+      wait_buffer(hold_cycles);
+      @(negedge buffer_clk);
+      buffer_rst_n = 1'b1;
+    end
     while (buffer_in_reset)
       @(negedge buffer_clk);
     service_hold_until = buffer_cycle + 400;
@@ -1646,7 +1655,7 @@ module oq_tb;
       lanes_start(-1, 100, 10);
       wait_buffer(600 + random_range(STREAM_TEST, 0, 300));
       late_release_count = 3;
-      buffer_reset_pulse(random_range(STREAM_TEST, 3, 30));
+      buffer_reset_pulse(round == 1 ? 0 : random_range(STREAM_TEST, 3, 30));
       ready_mode = READY_HIGH;
       grant_mode = GRANT_ALTERNATE;
       wait_buffer(4);
