@@ -512,6 +512,56 @@ holds, so the MAC's descriptor and release state must be reset with it. The
 integration notes give this rule.
 
 
+Verification
+============
+
+The top-level testbench checks the block at its ports against a reference
+model written from this specification and the interface specification. It has
+twelve runs, chosen by ``+test`` and ``+seed``, and the design review names the
+runs that cover each of its findings. Sign-off runs them in Verilator, measures
+their coverage of the RTL, and runs them again on mutants of the RTL.
+
+Mutants that no test catches
+----------------------------
+
+Three mutants of sign-off's draw survive every run. You should not expect a
+test to catch them, for the reasons below. The numbers are those of sign-off's
+default draw on the frozen RTL.
+
+Mutant 20 holds bit 24 of the incremented DEQUEUED value at 0, so a DEQUEUED
+counter would wrap from 0x00FFFFFF to 0 instead of counting on. A ring write
+cannot set a counter and a buffer reset clears it, so a test must first
+transfer 2^24 descriptors of one class. At one descriptor every two buffer_clk
+cycles that takes 33.6 ms of simulated time. The bench simulates about 30 us
+per second in Verilator, so such a run would take about 19 minutes, against
+40 s for all runs together.
+
+Mutant 29 removes the reset of the second register of the free memory's
+single-error pulse (``single_pulse_q`` in ``oq_free_list``), which counts into
+ECC_SINGLE. The register ahead of it is reset, so the pulse register is 0 from
+the second reset edge on, and ECC_SINGLE is cleared at the same edges. Only a
+buffer-domain reset that lasts exactly one clock edge could show the mutant.
+In functional mode the reset synchronizer never gives one. A port pulse of any
+length, including one clock cycle or less, holds the domain in reset for at
+least two rising edges, as the counts of the interface specification give. In
+the test modes the port drives the reset directly, but the tester holds it
+steady through both capture pulses, and in shift the flops take the chains'
+data. The ``buffer_reset`` run holds the port across exactly one rising edge,
+so the shortest functional reset is tested.
+
+Mutant 104 no longer holds the buffer side's CLEAR count at 0 while its front
+reset is asserted (``buffer_clear_count`` in ``oq_cell_queue``). After a front
+reset long enough for the buffer side to reach CLEAR inside it, the count is
+already full when the reset ends, and the buffer side returns to RUN at once
+instead of eight buffer_clk cycles later. The fabric side has cleared its
+pointer half by then and holds it at 0 until its own CLEAR ends, so no cell is
+lost, repeated or made up, and the first cell after the reset can only be
+drained sooner. The sequence above asks for at least four cycles in CLEAR,
+which the mutant keeps, and the interface specification sets no delay through
+the front path. No check at the ports can therefore tell the mutant from the
+design.
+
+
 Floorplan
 =========
 
