@@ -45,3 +45,25 @@ CHECK_SLVT_DEF ?= $(CHECK_PLACED_DEF)
 .PHONY: slvt-share
 slvt-share: $(CHECK_SLVT_DEF)
 	python3 scripts/slvt_share.py $(CHECK_SLVT_DEF)
+
+# Show that the bench fails on a ring node that reloads its held read response, and
+# only on the read that waited across a buffer reset
+BENCH_CASE_DIR ?= build/bench_case
+BENCH_CASE_RTL := $(patsubst rtl/oq_ring_node.sv,tests/cases/oq_ring_node_response_reload.sv,$(RTL_FILES))
+
+.PHONY: bench-case
+bench-case:
+	@echo "bench-case: a ring node that reloads its held response must fail the buffer_reset run"
+	@mkdir -p $(BENCH_CASE_DIR)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
+	  -j 4 --top-module oq_tb --Mdir $(BENCH_CASE_DIR)/obj -o bench \
+	  $(wildcard sim/*.sv) $(BENCH_CASE_RTL) tb/oq_model_pkg.sv tb/oq_tb.sv > $(BENCH_CASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_CASE_DIR)/build.log; echo "bench-case: the bench did not build"; exit 1; }
+	@$(BENCH_CASE_DIR)/obj/bench +test=buffer_reset +period_ns=1 > $(BENCH_CASE_DIR)/run.log 2>&1; \
+	grep -E "ERROR|BENCH" $(BENCH_CASE_DIR)/run.log | sed "s/^/  case | /"; \
+	if ! grep -q "^BENCH FAIL" $(BENCH_CASE_DIR)/run.log; then echo "bench-case: the run did not fail"; exit 1; fi; \
+	if ! grep -q "ERROR read ready before a buffer reset: register 04 reads 0 " $(BENCH_CASE_DIR)/run.log; then \
+	  echo "bench-case: the run failed, but not on the held response"; exit 1; fi; \
+	if [ "$$(grep -c ' ERROR ' $(BENCH_CASE_DIR)/run.log)" -ne 1 ]; then \
+	  echo "bench-case: more than the held response failed"; exit 1; fi; \
+	echo "bench-case: failed as expected, on the held response alone"

@@ -12,9 +12,10 @@ ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
-# Bench, coverage and mutants in sign-off
+# Bench, coverage and mutants in sign-off, and the bench's failing case
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
+	$(MAKE) --no-print-directory bench-case
 
 # Flow through placement, then the checks that read its result
 ci-layout:

@@ -65,9 +65,10 @@ kit is read from `$FLOW_HOME/platforms/asap7` at run time.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off, beside the flow through placement, the floorplan and scan target check with its failing case, the equivalence check of the placed netlist, the early sign-off of the placed design and the clock controller simulation |
+| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off with the bench's failing case, beside the flow through placement, the floorplan and scan target check with its failing case, the equivalence check of the placed netlist, the early sign-off of the placed design and the clock controller simulation |
 | `make place`, `make route`, `make finish`, `make views` | The flow stage by stage into `build/achinsk_oq/`, then the GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | Everything from the RTL to GDS and views, the whole sign-off run, and the project's own scripts on the routed layout |
+| `make bench-case` | The bench's buffer_reset run on a ring node that reloads its held read response (`tests/cases/`), which must fail on that response alone |
 | `make occ-sim` | The clock controllers' simulation, a deliverable: two full-width capture pulses one functional period apart, and no runt pulse entering or leaving shift |
 
 Make `build/` a link to a folder outside the checkout. A stage is redone only
