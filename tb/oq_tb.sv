@@ -1231,12 +1231,21 @@ module oq_tb;
     buffer_domain_clear();
     service_hold_until = buffer_cycle + 400;
     phase($sformatf("buffer reset asserted, the egress MAC held %0d pointers", late_pointer.size()));
+    // release a zero-hold pulse after exactly one rising edge
+    if (hold_cycles == 0) begin
+      @(posedge buffer_clk);
+      @(negedge buffer_clk);
+      buffer_rst_n = 1'b1;
+      phase("buffer reset port held across one rising edge");
+    end
     wait_fabric(6);
     marked = mark_droppable(DROP_BUFFER_RESET);
     phase($sformatf("%0d cells in flight may drop", marked));
-    wait_buffer(hold_cycles);
-    @(negedge buffer_clk);
-    buffer_rst_n = 1'b1;
+    if (hold_cycles > 0) begin
+      wait_buffer(hold_cycles);
+      @(negedge buffer_clk);
+      buffer_rst_n = 1'b1;
+    end
     while (buffer_in_reset)
       @(negedge buffer_clk);
     service_hold_until = buffer_cycle + 400;
@@ -1646,7 +1655,7 @@ module oq_tb;
       lanes_start(-1, 100, 10);
       wait_buffer(600 + random_range(STREAM_TEST, 0, 300));
       late_release_count = 3;
-      buffer_reset_pulse(random_range(STREAM_TEST, 3, 30));
+      buffer_reset_pulse(round == 1 ? 0 : random_range(STREAM_TEST, 3, 30));
       ready_mode = READY_HIGH;
       grant_mode = GRANT_ALTERNATE;
       wait_buffer(4);
@@ -1661,6 +1670,29 @@ module oq_tb;
       if (class_accepts[7] == 0)
         fail("class 7 was not served after the buffer reset enabled it again");
     end
+
+    // hold a read response behind passing packets, then reset the buffer domain
+    // The value is ready at most 10 ring cycles after the take-off, and a buffer reset
+    // does not clear the ring node, so the response must carry the value read.
+    phase("buffer reset while a read response waits for a free ring slot");
+    ring_write(REG_QUANTUM + 8'd4, 777);
+    fork
+      expect_register(REG_QUANTUM + 8'd4, 777, "read ready before a buffer reset");
+      begin
+        wait (node_busy);
+        ring_pass_percent = 100;
+        while (ring_cycle < takeoff_cycle + 12)
+          @(negedge ring_clk);
+        if (!node_busy)
+          fail("read response left the node before the buffer reset");
+        late_release_count = 0;
+        buffer_reset_pulse(2);
+        wait_ring(2);
+        ring_pass_percent = 25;
+      end
+    join
+    phase($sformatf("response held for %0d ring cycles after the take-off", ring_cycle - takeoff_cycle));
+    check_settings("after a buffer reset behind a read");
     quiesce("buffer reset", 20000);
     check_counters("buffer reset", 0);
   endtask
