@@ -40,7 +40,10 @@ set pointer_width 20.33
 set pointer_gap 0.5
 set logic_column [expr {$tapped_row + 2 * $halo}]
 set channel [expr {$tapped_row + $halo}]
-set bank_x [expr {$keepout_depth + $halo}]
+# The banks' west edges carry no pins and face only the keep-out and the lane logic's
+# rows, which the taps already end 2 um short of them, so 1 um of gap is kept there.
+set bank_west_gap 1.0
+set bank_x [expr {$keepout_depth + $bank_west_gap}]
 set width_by_columns [expr {$bank_x + $bank_width + $logic_column + 2 * $pointer_width + $pointer_gap + $channel + $margin}]
 
 # Take the larger, on a grid of 0.54 um (ten sites, two rows)
