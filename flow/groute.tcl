@@ -24,6 +24,18 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
 
+# Repair setup once more on the new routes
+# Hold buffers, and the detours that the incremental route takes around them, can undo
+# the first setup repair, and no later stage repairs setup.
+estimate_parasitics -global_routing
+report_clock_slacks $reports_dir/groute_setup_held.txt "after hold repair, both corners"
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_final.rpt
+
 estimate_parasitics -global_routing
 report_clock_slacks $reports_dir/groute_setup.txt "global route, both corners"
 report_clock_slacks $reports_dir/groute_hold.txt "global route, both corners" min
