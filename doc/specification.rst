@@ -592,10 +592,16 @@ Outline                                   114 x 228 um (53.6% at these areas)
 The outline is computed again from the first synthesis, checked against the
 column widths below, and frozen with the RTL.
 
-The RTL is frozen at commit de8ac30, and the outline with it. The die is
-117.18 x 234.36 um (27,462 um2) and the core 115.02 x 232.20 um (26,708 um2),
-as runs F5 and S3 measured them. The column widths, not the area at 54%, set
-the width, so utilization at the floorplan is 52.8%.
+The RTL is frozen at commit de8ac30, and the outline with it. The first
+synthesis gives 5,905.2 um2 of cells, so the cells and macros need a die
+115.94 um wide at 54%. On the 0.54 um floorplan grid the die is
+116.10 x 232.20 um (26,958 um2) and the core 113.94 x 230.04 um, and the
+utilization at the floorplan is 53.8% (run F7).
+
+The first outline at freeze (runs F5 to F6) was 117.18 x 234.36 um, because a
+2 um halo on the banks' west edges made the columns 116.68 um wide. Those
+edges carry no pins and face only the keep-out and the lane logic's rows, so
+the banks now stand 1 um from the keep-out, and the columns take 115.68 um.
 
 Columns
 -------
@@ -616,10 +622,10 @@ Columns
 ================================  ==========  =================================
 Column, west to east              Width (um)  Contents
 ================================  ==========  =================================
-Keep-out and halo                 32          process monitor, skids above and
+Keep-out and gap                  31          process monitor, skids above and
                                               below it
-Front-buffer column               8.4         four banks, x = 32 to 40.4
-Buffer-domain logic               18.9        write registers, cell queue,
+Front-buffer column               8.4         four banks, x = 31 to 39.4
+Buffer-domain logic               19.9        write registers, cell queue,
                                               drain, queue manager, scheduler,
                                               ring node
 Pointer macros                    40.7        link and free memory side by side
@@ -803,14 +809,18 @@ Standard-cell area at synthesis (um2)             5,700            5,905 (F4)
 Cells at synthesis, SKID_DEPTH = 4                about 45,300     38,967 (F4)
 Cells per SKID_DEPTH step                         about 2,200      4,200 at synthesis,
                                                                    4,400 placed (D1)
-Instances at first placement                      n/a              48,221 (F4)
-Instances added by tree, scan and hold buffers    about 4,700      3,531 (F4)
-Instances after routing, without fill             about 50,000     51,752 (F4)
-Flops in scan chains                              about 8,200      10,893 (F4)
+Instances at first placement                      n/a              48,862 (F7)
+Instances added by tree, scan and hold buffers    about 4,700      5,225 (F7)
+Instances after routing, without fill             about 50,000     54,087 (F7)
+Flops in scan chains                              about 8,200      10,893 (F7)
 SKID_DEPTH chosen                                 4                4 (D1)
-Core outline (um)                                 114 x 228        115.02 x 232.20 (F4)
+Core outline (um)                                 114 x 228        113.94 x 230.04 (F7)
 ================================================  ===============  ================================
 
 Measured, one step of depth moves about twice the plan's figure, and depth 4
-stays nearest 50,000 (about 52,100 routed cells against 47,500 at depth 3).
+stays nearest 50,000 (about 52,100 routed cells against 47,500 at depth 3, run
+D1). On the 54% outline of run F7 the lane input registers stand beside their
+pins, so their input paths are short, and hold repair at the fast corner puts
+about 2,000 more delay buffers on them (4,891 hold buffers against 2,920 in run
+F6). The routed block has 54,087 cells against 51,650 in run F6.
 The runs named in the table are recorded in the runs folder.
