@@ -620,6 +620,10 @@ in which its class is granted.
      - A response is always sent. Whether the access takes effect is free,
        and it is not made twice. A request sent after that reset ends is
        carried out normally, and the reset does not repeat an earlier request.
+   * - Ring read whose value is ready when its target domain is reset alone
+     - The response carries that value, even if it waits for a free ring slot
+       across the reset. The value is ready at most 10 ring_clk cycles after
+       the request is taken off the ring.
    * - Ring request in flight at a ring reset
      - Lost, with no response. A write may or may not have taken effect
        (free). The reset can cause a read in the target domain, which changes
