@@ -293,6 +293,14 @@ module oq_tb;
   logic fabric_reset_seen = 1'b0;
   logic buffer_reset_seen = 1'b0;
   logic ring_reset_seen = 1'b0;
+
+  // The monitors judge a domain's outputs only from the first edge at which its logic sees its
+  // reset (*_reset_seen), and *_started holds from the edge after. That is edge 2 after a fall of
+  // the port, or edge 3 from power-up with the port already low, because the synchronizer then
+  // clears at edge 1 and not at the fall. Before it the outputs carry the power-up state, which
+  // can look like a transfer.
+  logic fabric_started = 1'b0;
+  logic buffer_started = 1'b0;
   logic ring_started = 1'b0;
 
   always @(posedge fabric_clk or negedge fabric_rst_n)
@@ -316,11 +324,15 @@ module oq_tb;
   always @(posedge fabric_clk) begin
     fabric_in_reset <= !fabric_sync[1];
     fabric_reset_seen <= fabric_in_reset;
+    if (fabric_reset_seen)
+      fabric_started <= 1'b1;
   end
 
   always @(posedge buffer_clk) begin
     buffer_in_reset <= !buffer_sync[1];
     buffer_reset_seen <= buffer_in_reset;
+    if (buffer_reset_seen)
+      buffer_started <= 1'b1;
   end
 
   always @(posedge ring_clk) begin
@@ -426,11 +438,11 @@ module oq_tb;
       // outputs while the fabric domain is in reset
       if (fabric_reset_seen && credit !== 1'b0)
         fail($sformatf("lane %0d credit is %b while the fabric domain is in reset", lane, credit));
-      if (!fabric_reset_seen && !fabric_in_reset && fabric_rst_n && $isunknown(credit))
+      if (fabric_started && !fabric_reset_seen && !fabric_in_reset && fabric_rst_n && $isunknown(credit))
         fail($sformatf("lane %0d credit is unknown", lane));
 
-      // sender in reset
-      if (!fabric_rst_n || fabric_in_reset) begin
+      // sender in reset, or before the first reset
+      if (!fabric_rst_n || fabric_in_reset || !fabric_started) begin
         if (lane_open[lane])
           cell_abandon(lane, lane_sequence[lane]);
         lane_open[lane] = 0;
@@ -615,6 +627,8 @@ module oq_tb;
     if (buffer_reset_seen) begin
       if (pm_wr_valid !== 1'b0)
         fail($sformatf("pm_wr_valid is %b while the buffer domain is in reset", pm_wr_valid));
+    end else if (!buffer_started) begin
+      // skip the power-up state
     end else if (pm_wr_valid === 1'b1) begin
       if (!grant_last)
         fail($sformatf("packet memory write at pointer %0d without a slot grant in the cycle before", pm_wr_addr));
@@ -648,7 +662,7 @@ module oq_tb;
       if (dq_valid !== 1'b0)
         fail($sformatf("dq_valid is %b while the buffer domain is in reset", dq_valid));
       dq_pending = 0;
-    end else if (mac_in_reset) begin
+    end else if (mac_in_reset || !buffer_started) begin
       dq_pending = 0;
     end else if (dq_valid === 1'b1) begin
       if (dq_pending && (dq_ptr !== dq_pending_ptr || dq_hdr !== dq_pending_hdr))
@@ -700,7 +714,7 @@ module oq_tb;
     end
 
     // no write cycle is lost while an active class holds a visible cell
-    if (check_dq_service && !mac_in_reset && !buffer_reset_seen && !settings_pending &&
+    if (check_dq_service && buffer_started && !mac_in_reset && !buffer_reset_seen && !settings_pending &&
         buffer_cycle > service_hold_until && ready && ready_high_cycles > 4 && dq_valid !== 1'b1 &&
         any_active_visible(buffer_cycle)) begin
       dq_idle++;
@@ -828,8 +842,6 @@ module oq_tb;
     ring_cycle++;
 
     // this cycle's output, from the node's view of the last cycle's input
-    // Nothing is judged before the first reset has acted, since the registers may
-    // start from any value.
     if (!ring_started && !ring_reset_seen) begin
       ring_request_sent = 0;
       node_busy = 0;
