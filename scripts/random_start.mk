@@ -1,8 +1,10 @@
 # Bench runs from a random start
 
 # Each seed draws the design's whole power-up state, registers and memories, and also
-# seeds the bench. These seeds fired checks in six modules before the reset qualifiers.
-RANDOM_START_SEEDS ?= 9 26 32 50 53
+# seeds the bench. Seeds 9, 26, 32, 50 and 53 fired checks in six modules of the RTL before
+# the reset qualifiers. Seeds 1, 7 and 13 failed the bench's packet-memory monitor before
+# the monitors waited for their domain's first reset.
+RANDOM_START_SEEDS ?= 1 7 9 13 26 32 50 53
 RANDOM_START_TEST ?= workload
 RANDOM_START_DIR ?= build/random_start
 

@@ -71,7 +71,7 @@ kit is read from `$FLOW_HOME/platforms/asap7` at run time.
 | `make signoff` | Everything from the RTL to GDS and views, the whole sign-off run, and the project's own scripts on the routed layout |
 | `make bench-case` | The bench's buffer_reset run on a ring node that reloads its held read response (`tests/cases/`), which must fail on that response alone |
 | `make occ-sim` | The clock controllers' simulation, a deliverable: two full-width capture pulses one functional period apart, and no runt pulse entering or leaving shift |
-| `make random-start`, `make random-start-case` | The bench's workload run from random power-up states (five seeds), failing if any check of the RTL fires or the bench fails, and its case: the RTL without the checks' reset qualifiers must fail on the checks that fired before the reset |
+| `make random-start`, `make random-start-case` | The bench's workload run from random power-up states (eight seeds), failing if any check of the RTL fires or the bench fails, and its case: the RTL without the checks' reset qualifiers must fail on the checks that fired before the reset |
 
 Make `build/` a link to a folder outside the checkout. A stage is redone only
 when the content of its inputs changes, and each stage saves its database and
