@@ -12,10 +12,12 @@ ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
-# Bench, coverage and mutants in sign-off, and the bench's failing case
+# Bench, coverage and mutants in sign-off, the bench's failing case, and the bench
+# from a random start with its case
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
 	$(MAKE) --no-print-directory bench-case
+	$(MAKE) --no-print-directory random-start random-start-case
 
 # Flow through placement, then the checks that read its result
 ci-layout:
