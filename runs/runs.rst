@@ -170,3 +170,33 @@ column.
      - 0
      - 51,650 cells; clock-pin slew 49.5 ps at TT; insertion 318.2 / 322.6 ps, skew 24.1 / 26.2 ps
      - ``f6_clock_leaves``
+   * - O1
+     - de8ac30, 449a85d (banks 1 um from the keep-out)
+     - global route
+     - -63.5 / +56.2 after the hold repair (+2.1 / +56.2 before it)
+     - -404.4 on 12 endpoints
+     - +6.9
+     - 432 gcell edges over adjusted capacity, all with free tracks
+     - not routed
+     - die 116.10 x 232.20 um (26,958 um2); utilization 53.8% at the floorplan
+     - ``o1_outline``
+   * - O2
+     - de8ac30, 5c61f1e (second setup repair at global route)
+     - global route
+     - -9.0 / +75.4
+     - -12.3 on 2 endpoints
+     - +6.9
+     - 261 gcell edges over adjusted capacity
+     - not routed
+     - as O1
+     - ``o1_outline``
+   * - F7
+     - de8ac30, 1df94e0 (lane input regions)
+     - routed, GDS; own checks on the routed layout
+     - +81.0 / +30.1 (all modes)
+     - 0
+     - +10.7 (flow and capture), +6.9 (capture, scan_clk)
+     - 252 gcell edges over adjusted capacity at global route
+     - 0
+     - 54,087 cells; die 116.10 x 232.20 um; insertion 325.6 / 327.7 ps, skew 24.7 / 45.6 ps
+     - ``o1_outline``
