@@ -55,6 +55,12 @@ module occ_tb;
   int capture_pulses [DOMAINS];
   int capture_rise_ps [DOMAINS][CAPTURE_SLOTS];
   int capture_width_ps [DOMAINS][CAPTURE_SLOTS];
+  int captures_done;
+  string window_label;
+  int window_phases [DOMAINS];
+  int window_runts [DOMAINS];
+  int window_high_ps [DOMAINS];
+  int window_low_ps [DOMAINS];
 
   // Generate the clocks
   initial begin
@@ -145,8 +151,13 @@ module occ_tb;
     now = now_ps();
     if (monitoring && last_fall_ps[d] >= 0) begin
       phase_count[d]++;
+      window_phases[d]++;
+      if (window_low_ps[d] < 0 || now - last_fall_ps[d] < window_low_ps[d]) begin
+        window_low_ps[d] = now - last_fall_ps[d];
+      end
       if (now - last_fall_ps[d] < MINIMUM_PHASE_PS[d] - TOLERANCE_PS) begin
         runt_count[d]++;
+        window_runts[d]++;
         $display("[%0t] %s clock low for only %0d ps", $realtime, DOMAIN_NAME[d], now - last_fall_ps[d]);
       end
     end
@@ -166,8 +177,13 @@ module occ_tb;
     now = now_ps();
     if (monitoring && last_rise_ps[d] >= 0) begin
       phase_count[d]++;
+      window_phases[d]++;
+      if (window_high_ps[d] < 0 || now - last_rise_ps[d] < window_high_ps[d]) begin
+        window_high_ps[d] = now - last_rise_ps[d];
+      end
       if (now - last_rise_ps[d] < MINIMUM_PHASE_PS[d] - TOLERANCE_PS) begin
         runt_count[d]++;
+        window_runts[d]++;
         $display("[%0t] %s clock high for only %0d ps", $realtime, DOMAIN_NAME[d], now - last_rise_ps[d]);
       end
     end
@@ -187,6 +203,26 @@ module occ_tb;
   always @(negedge buffer_clock) record_fall(BUFFER);
   always @(posedge ring_clock) record_rise(RING);
   always @(negedge ring_clock) record_fall(RING);
+
+  // Print the shortest phases since the last change of mode, then start anew
+  // A phase that a mode change cuts short ends after the change, so it counts in the
+  // window that the change opens.
+  function automatic void change_mode(string next_label);
+    if (window_label != "") begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        $display("[%0t] measure: %s: %s clock %0d phases, shortest high %0d ps, shortest low %0d ps, minimum %0d ps, %s", $realtime,
+                 window_label, DOMAIN_NAME[d], window_phases[d], window_high_ps[d], window_low_ps[d], MINIMUM_PHASE_PS[d],
+                 window_runts[d] == 0 ? "no runt" : $sformatf("%0d runts", window_runts[d]));
+      end
+    end
+    window_label = next_label;
+    for (int d = 0; d < DOMAINS; d++) begin
+      window_phases[d] = 0;
+      window_runts[d] = 0;
+      window_high_ps[d] = -1;
+      window_low_ps[d] = -1;
+    end
+  endfunction
 
   // Compare each domain clock with its source for a while
   task automatic check_functional(string label);
@@ -227,7 +263,9 @@ module occ_tb;
       capture_pulses[d] = 0;
     end
     in_capture = 1'b1;
+    captures_done++;
     scan_en = 1'b0;
+    change_mode($sformatf("leaving shift for capture %0d", captures_done));
     @(negedge scan_clk);
 
     // Raise scan_en, and close the window just before the first shift pulse
@@ -235,6 +273,7 @@ module occ_tb;
       begin
         repeat (rise_steps) #0.1;
         scan_en = 1'b1;
+        change_mode($sformatf("entering shift after capture %0d", captures_done));
       end
       begin
         #4.9;
@@ -243,6 +282,11 @@ module occ_tb;
     join
 
     for (int d = int'(FABRIC); d <= int'(BUFFER); d++) begin
+      if (capture_pulses[d] >= 2) begin
+        $display("[%0t] measure: capture %0d: %s pulse 0 high %0d ps, low %0d ps, pulse 1 high %0d ps, rises %0d ps apart, functional period %0d ps", $realtime,
+                 captures_done, DOMAIN_NAME[d], capture_width_ps[d][0], capture_rise_ps[d][1] - capture_rise_ps[d][0] - capture_width_ps[d][0],
+                 capture_width_ps[d][1], capture_rise_ps[d][1] - capture_rise_ps[d][0], SOURCE_PERIOD_PS[d]);
+      end
       check(capture_pulses[d] == 2, $sformatf("capture: %s clock gave %0d pulses", DOMAIN_NAME[d], capture_pulses[d]));
       if (capture_pulses[d] == 2) begin
         check(close(capture_rise_ps[d][1] - capture_rise_ps[d][0], SOURCE_PERIOD_PS[d]), $sformatf("capture: %s pulses %0d ps apart", DOMAIN_NAME[d], capture_rise_ps[d][1] - capture_rise_ps[d][0]));
@@ -253,6 +297,11 @@ module occ_tb;
       end
     end
 
+    if (capture_pulses[RING] >= 1) begin
+      $display("[%0t] measure: capture %0d: ring pulse at %0d ps, high %0d ps, %s, scan_clk period %0d ps", $realtime,
+               captures_done, capture_rise_ps[RING][0], capture_width_ps[RING][0],
+               on_grid(capture_rise_ps[RING][0], SCAN_FIRST_RISE_PS, SCAN_PERIOD_PS) ? "on a scan_clk rise" : "off the scan_clk rises", SCAN_PERIOD_PS);
+    end
     check(capture_pulses[RING] == 1, $sformatf("capture: ring clock gave %0d pulses", capture_pulses[RING]));
     if (capture_pulses[RING] == 1) begin
       check(on_grid(capture_rise_ps[RING][0], SCAN_FIRST_RISE_PS, SCAN_PERIOD_PS) && close(capture_width_ps[RING][0], SCAN_PERIOD_PS / 2), $sformatf("capture: ring pulse at %0d ps, %0d ps wide, is the scan_clk pulse", capture_rise_ps[RING][0], capture_width_ps[RING][0]));
@@ -272,6 +321,8 @@ module occ_tb;
     failed = 0;
     monitoring = 1'b0;
     in_capture = 1'b0;
+    captures_done = 0;
+    window_label = "";
     for (int d = 0; d < DOMAINS; d++) begin
       last_rise_ps[d] = -1;
       last_fall_ps[d] = -1;
@@ -285,6 +336,7 @@ module occ_tb;
 
     #20;
     monitoring = 1'b1;
+    change_mode("functional mode");
     $display("[%0t] functional mode", $realtime);
     check_functional("func");
 
@@ -293,6 +345,7 @@ module occ_tb;
     #1.0;
     test_mode = 1'b1;
     scan_en = 1'b1;
+    change_mode("entering shift from functional mode");
 
     for (int i = 0; i < CAPTURES; i++) begin
       $display("[%0t] shift of %0d pulses, then capture, scan_en falls %0d00 ps and rises %0d00 ps after scan_clk falls", $realtime, SHIFT_PULSES[i], FALL_STEPS[i], RISE_STEPS[i]);
@@ -304,8 +357,10 @@ module occ_tb;
     shift(5, 15);
     test_mode = 1'b0;
     scan_en = 1'b0;
+    change_mode("leaving shift for functional mode");
     #20.45;
     check_functional("func after test");
+    change_mode("end of run");
 
     for (int d = 0; d < DOMAINS; d++) begin
       check(runt_count[d] == 0 && phase_count[d] > 100, $sformatf("%s clock: %0d phases measured, %0d shorter than %0d ps", DOMAIN_NAME[d], phase_count[d], runt_count[d], MINIMUM_PHASE_PS[d]));
