@@ -10,6 +10,7 @@ CLOCK_DB ?= $(RESULTS_DIR)/10_final.odb
 CLOCK_SPEF ?= $(RESULTS_DIR)/$(DESIGN_NAME).spef
 SCAN_CUT_CHAIN ?= 5
 SIMULATE ?= poppy sim
+OCC_SIMULATE = $(SIMULATE) --top occ_tb --timescale 1ns/1ps --seed 1 -f
 CHECK_LAYOUT ?= laypnr -no_init -no_splash -threads 4 -exit
 
 check_netlist := $(CHECK_BUILD)/$(CHECK_STAGE).v
@@ -72,7 +73,7 @@ clock-measure: $(CLOCK_DB)
 # Simulate both clock controllers through func, shift and capture
 occ-sim:
 	@mkdir -p $(CHECK_BUILD)/occ
-	set -o pipefail; $(SIMULATE) -f tb/occ_tb.f --top occ_tb --timescale 1ns/1ps --seed 1 2>&1 | tee $(CHECK_BUILD)/occ/occ.log
+	set -o pipefail; $(OCC_SIMULATE) tb/occ_tb.f 2>&1 | tee $(CHECK_BUILD)/occ/occ.log
 
 # Random two-state start of the design, one seed for the state and the run
 RANDOM_START = --threads 1 --seed $(1) --two-state=random:$(1) --two-state-module $(DESIGN_NAME)
