@@ -248,3 +248,4 @@ include tools/checks.mk
 include scripts/random_start.mk
 include scripts/shift_cuts.mk
 include scripts/ci.mk
+include scripts/handoff.mk
