@@ -1,85 +1,180 @@
-=============================
-Achinsk-OQ integration notes
-=============================
+============================
+Achinsk-OQ integration guide
+============================
 
-Achinsk-OQ is delivered as a hard block, one per 200GbE egress slice, with the
-fabric lanes on its west edge, the packet memory and egress MAC on its east
-edge, and the clocks, resets, register ring and test pins on its north edge.
-These notes list what you must provide around it and what you get from it. The
+Achinsk-OQ is delivered as a hard block, one per 200GbE egress slice. Its die
+is 117.18 x 234.36 um. The fabric lanes enter on the west edge, the packet
+memory, descriptor and release ports leave on the east edge, and the clocks,
+resets, register ring and test pins are on the north edge. This guide tells
+you how to place, clock, constrain, reset, test and power the block. The
 port behaviour is given in the Achinsk-OQ interface specification, and the
 floorplan and budgets in the Achinsk-OQ specification.
+
+Measured figures change with each layout. They are collected in the table of
+section Measured figures, each with the run and commit it came from, and the
+other sections refer to them there.
 
 
 Hand-off views
 ==============
 
-The Makefile builds all views from a clean checkout of the block. The GDS
-comes from ``make finish`` and the other views from ``make views``.
+``make finish`` builds the GDS and ``make views`` the other views, from a clean
+checkout. ``make views-check`` then reads each view back once in a fresh
+session of the tool that takes it, and writes what it read into
+``checks/views/views_check.txt`` in the build folder.
 
 ==========  ===================================================================
 View        Contents
 ==========  ===================================================================
-GDS         The routed block, merged with the kit's cell and macro layouts
+GDS         The routed block, merged with the kit's cell layouts. The memory
+            macros have no drawn view in the kit and stay empty cells.
 LEF         Outline, pins with their layers, routing obstructions and the M9
             supply pins
-Liberty     Timing model of the block at SS (0.63 V, 100 C) and at FF, one
-            file per corner
+Liberty     Timing model of the block at SS, TT and FF, one file per corner,
+            each written in a session with that corner alone
 Netlist     Routed Verilog netlist, scan chains included
 SPEF        Extracted parasitics of the routed block. ASAP7 has one RC set.
-SDC         One file per mode: ``func``, ``shift`` and ``capture``
+SDC         One flat file per mode: ``func``, ``shift`` and ``capture``
 ==========  ===================================================================
 
 The Liberty views and the SDC of each mode keep the clock names of the block
 (``fabric_clk``, ``buffer_clk``, ``ring_clk`` and ``scan_clk``) in all modes.
+Every SDC view reads alone: it names only objects of the routed netlist,
+sources no other file and uses no procedure that the timer lacks.
+
+
+Pins
+====
+
+Pins on the west and east edges are on M4 and M6, and pins on the north edge
+on M5 and M7. The south edge has no pins. Signals stay on M1 to M7, and M8
+and M9 carry only power.
+
+=======  ============  ====================================================  ======
+Edge     Layers        Ports                                                 Pins
+=======  ============  ====================================================  ======
+west     M4, M6        ``lane0_*`` and ``lane1_*`` north of the keep-out,    1,096
+                       ``lane2_*`` and ``lane3_*`` south of it, each lane
+                       on its own stretch, in that order from north to
+                       south
+east     M4, M6        ``pm_*``, ``dq_*``, ``rel_*``                         566
+north    M5, M7        ``fabric_clk`` at a quarter of the width and          143
+                       ``buffer_clk`` at three quarters, over their
+                       domains; ``ring_clk``, ``scan_clk``, the three
+                       resets, ``ring_in_*``, ``ring_out_*``,
+                       ``test_mode``, ``scan_en``, ``scan_in``,
+                       ``scan_out``
+=======  ============  ====================================================  ======
+
+The west edge has a keep-out 30 um deep and 20 um tall, centred on the
+edge's midpoint. It holds no cells of the block and no block routing below
+M6, and it is left for the die's process monitor. Your routing may cross it
+on M6 and M7 only.
+
+``make views-check`` reads the LEF and checks that every pin lies on the edge
+and layers that the floorplan gives its port.
 
 
 Clocks
 ======
 
-=================  =========  ===============================================
-Clock              Frequency  Source
-=================  =========  ===============================================
-``fabric_clk``     1.25 GHz   Fabric PLL
-``buffer_clk``     1.0 GHz    Shared-buffer PLL, the clock of the packet
-                              memory's slot grants
-``ring_clk``       250 MHz    Clock of the register ring
-``scan_clk``       100 MHz    Tester, test modes only
-=================  =========  ===============================================
+=================  =========  ===========  ====================================
+Clock              Frequency  Setup /      Source
+                              hold margin
+                              (ps)
+=================  =========  ===========  ====================================
+``fabric_clk``     1.25 GHz   25 / 8       Fabric PLL
+``buffer_clk``     1.0 GHz    30 / 8       Shared-buffer PLL, the clock of the
+                                           packet memory's slot grants
+``ring_clk``       250 MHz    120 / 8      Clock of the register ring
+``scan_clk``       100 MHz    120 / 8      Tester, test modes only
+=================  =========  ===========  ====================================
 
-The three functional clocks need no phase relation to each other. The block
-spends up to 350 ps from each fast clock pin to its registers, through its
-clock controller. Balance your tree to the block's clock pins with the
-insertion delay in the Liberty view, which replaces that budget once the block
-is routed. The port timing of the block counts from the mean clock arrival at
-its port registers.
+The three functional clocks need no phase relation to each other. Each fast
+clock reaches its registers through its clock controller, and the block's
+budget from the pin to the registers is 350 ps at SS. Balance your tree to
+the block's clock pins with the measured insertion delay (see Measured
+figures), or with the latency that the Liberty view of each corner gives once
+you time the slice with it. Because the port budgets below count from the mean
+clock arrival at the block's registers, a top-level tree balanced this way
+sees the budgets as written.
 
-Inputs are assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and outputs to see
-4 fF.
+
+Port budgets
+============
+
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
+output to see 4 fF. The budgets count from the mean arrival of the port's
+clock at the block's registers, so they hold however your tree is balanced, as
+long as it meets the insertion delay above. The input figures are the time
+you may take after the clock edge, and the output figures the time the block
+takes before its data is valid at the pin.
+
+==================================  ============  ==========================  ===========
+Ports                               Clock         func and capture,           shift, min
+                                                  max / min (ps)              and max (ps)
+==================================  ============  ==========================  ===========
+``laneN_valid``, ``laneN_data``,    fabric_clk    input 400 / 0               5,000
+``laneN_hdr``
+``laneN_credit``                    fabric_clk    output 360 / 0              5,000
+``pm_slot_grant``                   buffer_clk    input 450 / 0               5,000
+``pm_wr_*``                         buffer_clk    output 350 / 0              5,000
+``dq_ready``, ``rel_*``             buffer_clk    input 450 / 0               5,000
+``dq_valid``, ``dq_ptr``,           buffer_clk    output 450 / 0              5,000
+``dq_hdr``
+``ring_in_*``                       ring_clk      input 2,000 / 0             5,000
+``ring_out_*``                      ring_clk      output 2,000 / 0            5,000
+==================================  ============  ==========================  ===========
+
+In capture the functional ports keep their functional budgets, with the ring
+ports on ``scan_clk`` instead of ``ring_clk``. In shift, every port is timed
+on ``scan_clk``: the tester drives the functional inputs and strobes the
+outputs 5 ns after each rising edge of ``scan_clk``, halfway through its
+cycle.
+
+The ports without a clock are bounded instead, each by a maximum delay that
+ignores clock latency and with no hold check:
+
+=================================  =========  ====================================
+Ports                              Bound      Reason
+=================================  =========  ====================================
+``fabric_rst_n``, ``buffer_rst_n``  800 ps     both clear the front-buffer path in
+                                              the fabric and buffer clocks
+``ring_rst_n``                     4,000 ps   reaches the ring domain alone
+``scan_in``, ``scan_out``          10,000 ps  driven and strobed by the tester
+                                              against ``scan_clk``
+=================================  =========  ====================================
+
+``test_mode`` is static, and ``scan_en`` follows the rule in section Test.
 
 
 Resets
 ======
 
-``fabric_rst_n``, ``buffer_rst_n`` and ``ring_rst_n`` are active low, may be
-asserted at any time without regard to their clocks, and may be released in
-any order. The interface specification describes what each reset clears,
-and two rules tie your logic to them.
+``fabric_rst_n``, ``buffer_rst_n`` and ``ring_rst_n`` are active low. Each
+may be asserted at any time without regard to its clock, held for any length
+and released in any order, and each domain may be reset alone. The interface
+specification (section Resets) lists what each reset clears and the cycle in
+which each port first accepts a transfer. Three rules tie your logic to them.
 
-* The fabric sender's credit counter must be reset with ``fabric_rst_n``. The
-  sender then starts from no credits and waits for the SKID_DEPTH credits
-  that the block returns on each lane after the reset ends. Credits that the
-  sender held before the reset are void. If the sender is reset alone while
-  the block runs, the credits it held are lost for good, so reset both
-  together.
-* The egress MAC's descriptor and release state must be reset with
-  ``buffer_rst_n``. A buffer reset frees all 2048 pointers, and a pointer
-  that the MAC held before the reset and releases afterwards would be handed
-  out twice. The block drops such a release only while it has not yet taken
-  a pointer since the reset.
+* Reset the fabric sender's credit counter with ``fabric_rst_n``. After a
+  fabric reset the sender holds no credits, and the block gives each lane
+  SKID_DEPTH credits (4 in the delivered build), with ``laneN_credit`` at 1
+  in cycles 5 to 4 + SKID_DEPTH after the reset ends, so the first beat can
+  go in cycle 6. Credits that the sender held before the reset are void. If
+  you reset the sender alone while the block runs, the credits it held are
+  lost for good.
+* Reset the egress MAC's descriptor and release state with ``buffer_rst_n``.
+  A buffer reset frees all 2048 pointers, and a pointer that the MAC held
+  before the reset and releases afterwards would be handed out twice. The
+  block drops such a release only while it has not yet taken a pointer since
+  the reset.
+* A ring reset loses any packet that passes the node while its ring domain is
+  in reset. Reset the whole ring together, or send nothing past the node while
+  ``ring_rst_n`` is low.
 
-A ring reset loses any packet that passes the node while its ring domain is in
-reset. Reset the whole ring together, or send nothing past the node while
-``ring_rst_n`` is low.
+In test modes the reset ports bypass the reset synchronizers, and the tester
+must hold them steady through the capture pulses.
 
 
 Packet memory and egress MAC
@@ -101,13 +196,11 @@ Register ring
 The node answers requests whose ``addr[15:8]`` equals the parameter
 RING_NODE_ID, which must be unique on the ring. Its default is ``8'h10``. The
 node address is fixed in the netlist, so the delivered views answer to
-``8'h10``, and any other value needs a separate build with the parameter
-set.
+``8'h10``, and any other value needs a separate build with the parameter set.
 
 The ring master must keep at most one request to this node in flight. The
-response comes a few ``ring_clk`` cycles after the request, within the bound
-that the interface specification gives, and packets for other nodes pass
-through the node in one cycle.
+value is ready at most 10 ``ring_clk`` cycles after the request is taken off
+the ring, and packets for other nodes pass through the node in one cycle.
 
 
 Test
@@ -122,59 +215,110 @@ capture    1              0            two PLL pulses in each fast domain,
                                        ``scan_clk`` in the ring domain
 =========  =============  ===========  ==========================================
 
-The tester must change ``scan_en`` only while ``scan_clk`` is low. The clock
-controllers take ``scan_en`` into their ``scan_clk`` gates without a
-synchronizer, so the change must stay away from the rising edges at which the
-gates and the scan flops act, or the domains could disagree on the last shift
-pulse. Keep ``scan_en`` low for at least one ``scan_clk`` period in capture,
-which covers the synchronizer and both at-speed pulses in each fast domain.
-``test_mode`` is static within a test.
+``test_mode`` is static within a test. Change ``scan_en`` only while
+``scan_clk`` is low. The clock controllers take ``scan_en`` into their
+``scan_clk`` gates without a synchronizer, so a change near a rising edge of
+``scan_clk`` could leave the domains disagreeing on the last shift pulse.
+Keep ``scan_en`` low in capture for at least one high phase of ``scan_clk``,
+so that the ring domain takes its pulse and both fast domains give theirs.
 
-The constraints of the test modes assume the tester's timing of the functional
-ports. In shift, the tester drives the functional inputs and strobes the
-outputs 5 ns after each rising edge of ``scan_clk``, halfway through its cycle.
-In capture, the functional ports keep their functional budgets, with the ring
-ports on ``scan_clk``.
+Each fast domain's controller brings the fall of ``scan_en`` into its PLL
+clock through a two-flop synchronizer, then opens the PLL gate for exactly
+two cycles: two full-width pulses one functional period apart. Its
+``scan_clk`` gate is shut for all of capture, so the ring domain's pulse
+never reaches the fast domains. The ring domain takes the one ``scan_clk``
+pulse that falls while ``scan_en`` is low. A capture therefore looks like
+this, in each domain:
+
+=========  =======================================================================
+Domain     Capture sequence after ``scan_en`` falls
+=========  =======================================================================
+fabric     two ``fabric_clk`` pulses, 400 ps high and 800 ps apart, once the
+           synchronizer has passed the fall
+buffer     two ``buffer_clk`` pulses, 500 ps high and 1,000 ps apart, once the
+           synchronizer has passed the fall
+ring       the next ``scan_clk`` pulse, 5 ns high
+=========  =======================================================================
+
+``make occ-sim`` simulates both controllers and the ring domain's clock mux
+through all three modes. The record of the controllers in ``runs/`` quotes
+its measured pulses and the absence of runt pulses entering and leaving
+shift.
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
-inside one clock domain: 10 in the fabric domain (757 or 758 flops), 5 in the
-buffer domain (630 or 631) and 1 in the ring domain (167). Because the scan
-flops have only an inverted output, a chain may invert. The layout build writes
-a description of each chain (domain, length, whether it inverts and the order
-of its flops).
+inside one clock domain, so none needs a lockup latch. The scan flops have
+only an inverted output, so a chain may invert. The layout build writes each
+chain's domain, length, inversion and order of flops into
+``scan_chains.txt``.
+
+======  =============  ===========  ==============================
+Domain  Chains         Flops each   Chains that invert
+======  =============  ===========  ==============================
+fabric  0 to 9         757 or 758   0, 2, 4, 5, 7, 9
+buffer  10 to 14       630 or 631   11, 13
+ring    15             167          15
+======  =============  ===========  ==============================
 
 
 Power
 =====
 
-The block's VDD and VSS pins are on M9, at the top of its M8 and M9 mesh.
-M8 and M9 carry only power, and the block's signals stay on M1 to M7.
-
-The block's static IR drop is held to 3% of the supply on each rail, 18.9 mV at
-0.63 V, measured from its M9 pins. The four front-buffer banks are taken at
-4 mW each and the two pointer macros at 3 mW each. Your grid's drop down to
-these pins adds to the block's, so your budget for the slice must come out
-of what is left after the block's 3%.
-
-The keep-out on the west edge (30 um deep and 20 um tall, centred on the
-edge's midpoint) holds no cells of the block and no block routing below M6. It
-is left for the die's process monitor.
+The block's VDD and VSS pins are on M9, at the top of its M8 and M9 mesh at a
+10.8 um pitch. Connect your grid to them from above. The four front-buffer
+banks are taken at 4 mW each and the two pointer macros at 3 mW each. The
+static IR drop inside the block is held to 3% of the supply on each rail
+(18.9 mV at 0.63 V), measured from its M9 pins. Your grid's drop down to those
+pins adds to the block's, so your budget for the slice must come out of what
+is left. The measured drop and the power at the workload are in the next
+section.
 
 
-What is estimated
-=================
+Measured figures
+================
 
-Both macro kinds have only an abstract view and a typical-only timing view.
-All figures that rest on them are estimates:
+The figures below come from the named runs of the table of runs in
+``runs/``. The final layout will change them, and this table is the one place
+to update.
 
-* the timing of paths that start or end at a macro, including the read data
-  at 218 ps after the clock edge and the 10% derate that stands in for the
-  missing corners,
-* the clock insertion and skew of both fast trees, which include the banks'
-  clock pins,
-* the macro powers of 4 mW and 3 mW, and so the static IR-drop result,
-* the Liberty views of the block, where their arcs pass through a macro.
+======================================  ====================  ===================
+Figure                                  Value                 Run, commit
+======================================  ====================  ===================
+Insertion delay, pin to registers, SS   318.2 ps fabric,      F6, 135ad29
+                                        322.6 ps buffer
+Skew per fast domain, SS                24.1 ps fabric,       F6, 135ad29
+                                        26.2 ps buffer
+Worst clock slew at a register, TT      49.5 ps               F6, 135ad29
+Worst setup slack, all modes, SS        +29.6 ps              F6, 135ad29
+Worst hold slack, all modes, FF         +6.0 ps               F6, 135ad29
+Static IR drop, worst rail              1.49% (of 3%)         S3, c6daabb
+Power at the workload, SS               73.99 mW              S3, c6daabb
+Cells after routing, without fill       51,650                F6, 135ad29
+======================================  ====================  ===================
 
-The block's area and outline are estimates until the first synthesis, and the
-instance counts until the size plan of the specification is filled in from
-measured runs.
+The clock figures come from the project's own clock measurement on the routed
+layout, and the slack from the sign-off command's timing on it. The power is
+the sign-off command's figure at SS, with the switching activity of the
+bench's ``+test=workload`` run (one cell in and one out every two
+``buffer_clk`` cycles) and the macros at the powers above. The drop is the
+sign-off command's static analysis at that power. ``ring_clk``'s insertion
+delay is not measured.
+
+
+Open items
+==========
+
+* The sign-off command has not yet judged the layout of F6 in a whole run.
+  Its clock slew at the typical corner failed in S3 (82.0 ps at 8 of 10,913
+  register clock pins, against 60 ps), and the clock-tree change of F6 reads
+  49.5 ps in sign-off's timing data.
+* Utilization at the floorplan is 52.8% against the specification's 54%,
+  because the column widths set the die width.
+* Nine figures are still missing from the record of sign-off figures.
+* The three hold cuts of shift mode rest on every crossing endpoint being a
+  chained scan flop. This was checked once, and no committed proof exists.
+* Both macro kinds have only an abstract view and a typical-only timing view.
+  Every figure that rests on them is an estimate: paths that start or end at
+  a macro (read data 218 ps after the clock edge, with a 10% derate standing
+  in for the missing corners), the insertion and skew of both fast trees,
+  which include the banks' clock pins, the macro powers and so the IR drop,
+  and the Liberty arcs that pass through a macro.
