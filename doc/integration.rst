@@ -135,15 +135,15 @@ cycle.
 The ports without a clock are bounded instead, each by a maximum delay that
 ignores clock latency and with no hold check:
 
-=================================  =========  ====================================
-Ports                              Bound      Reason
-=================================  =========  ====================================
+==================================  =========  ====================================
+Ports                               Bound      Reason
+==================================  =========  ====================================
 ``fabric_rst_n``, ``buffer_rst_n``  800 ps     both clear the front-buffer path in
-                                              the fabric and buffer clocks
-``ring_rst_n``                     4,000 ps   reaches the ring domain alone
-``scan_in``, ``scan_out``          10,000 ps  driven and strobed by the tester
-                                              against ``scan_clk``
-=================================  =========  ====================================
+                                               the fabric and buffer clocks
+``ring_rst_n``                      4,000 ps   reaches the ring domain alone
+``scan_in``, ``scan_out``           10,000 ps  driven and strobed by the tester
+                                               against ``scan_clk``
+==================================  =========  ====================================
 
 ``test_mode`` is static, and ``scan_en`` follows the rule in section Test.
 
