@@ -1,6 +1,77 @@
 # Hand-off checks
 
-.PHONY: occ-sim-case occ-record
+VIEW_CHECK_DIR ?= $(RESULTS_DIR)/checks/views
+VIEW_RECORD := $(VIEW_CHECK_DIR)/views_check.txt
+VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN_NAME).v
+VIEW_SPEF := $(VIEWS_DIR)/$(DESIGN_NAME).spef
+VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_FUNC_SDC := $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+STA := sta -no_init -no_splash -threads 4 -exit
+
+# How far a port figure of the Liberty view may stray from the routed block
+# At the comparison's own load and slews the view should give the block's figure but
+# for interpolation, so it may be optimistic by little. Where it asks more of the top
+# than the block needs, it costs margin but hides no failure.
+LIBERTY_OPTIMISM_PS ?= 2
+LIBERTY_PESSIMISM_PS ?= 20
+
+# Kit Liberty of one corner (SS, TT or FF) for the flavors in use, and the macros
+nldm_dir := $(PLATFORM_DIR)/lib/NLDM
+view_libraries = $(foreach vt,$(FLOW_VT),$(addprefix $(nldm_dir)/asap7sc7p5t_,INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib)) $(nldm_dir)/fakeram7_2048x39.lib $(nldm_dir)/fakeregfile_128x64.lib
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+.PHONY: views-check views-check-case views-check-lef views-check-gds occ-sim-case occ-record
+
+# Read each view back in a fresh session of the tool that takes it
+views-check: $(VIEWS_DIR)/views.txt
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@echo "views-check: $(words $(VIEW_MODES)) SDC, the LEF, the GDS and $(words $(VIEW_CORNERS)) Liberty views of $(VIEWS_DIR)"
+	@failed=""; rm -f $(VIEW_RECORD).new; \
+	for part in $(addprefix sdc-,$(VIEW_MODES)) lef gds $(addprefix liberty-,$(VIEW_CORNERS)); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory views-check-$$part > $(VIEW_CHECK_DIR)/$$part.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep -E "^(sdc|lef|gds|timing|liberty)[^:]*: " $(VIEW_CHECK_DIR)/$$part.log | grep -vE "^sdc:   |^lef: rule |^timing: .* arc sets of role" | sed "s/^/$$part | /" >> $(VIEW_RECORD).new; \
+	  if [ $$status -eq 0 ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$part"; fi; \
+	  echo "$$part | $$verdict in $$seconds s, log $(VIEW_CHECK_DIR)/$$part.log" | tee -a $(VIEW_RECORD).new; \
+	done; \
+	mv $(VIEW_RECORD).new $(VIEW_RECORD); \
+	if [ -n "$$failed" ]; then echo "views-check: FAILED:$$failed (record in $(VIEW_RECORD))"; exit 1; fi; \
+	echo "views-check: every view read back, record in $(VIEW_RECORD)"
+
+# SDC of one mode, alone on the routed netlist with the slow corner's Liberty
+views-check-sdc-%:
+	VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.sdc VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_LIBERTY="$(call view_libraries,SS)" VIEW_FILES="$(wildcard $(VIEWS_DIR)/$(DESIGN_NAME)*)" \
+	  $(STA) scripts/sdc_readback.tcl
+
+# LEF pins against the floorplan's rules
+views-check-lef:
+	python3 scripts/lef_pins.py $(VIEW_LEF) --macro $(DESIGN_NAME) --floorplan flow/floorplan.tcl --netlist $(VIEW_NETLIST)
+
+# GDS in the layout viewer's reader, against the LEF's outline
+views-check-gds:
+	python3 scripts/gds_readback.py $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEW_LEF) --macro $(DESIGN_NAME)
+
+# Liberty of one corner, and the routed block at that corner in a session of its own
+$(VIEW_CHECK_DIR)/wrapper.v: $(VIEW_NETLIST) scripts/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/view_wrapper.py $(VIEW_NETLIST) $(DESIGN_NAME) $@
+
+$(VIEW_CHECK_DIR)/block_%.txt: $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_FUNC_SDC) scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	TIMING_SIDE=block VIEW_CORNER=$* TIMING_OUT=$@ VIEW_FUNC_SDC=$(VIEW_FUNC_SDC) \
+	  VIEW_LIBERTY="$(call view_libraries,$(call upper,$*))" VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_SPEF) \
+	  $(STA) scripts/port_timing.tcl
+
+views-check-liberty-%: $(VIEW_CHECK_DIR)/wrapper.v $(VIEW_CHECK_DIR)/block_%.txt
+	TIMING_SIDE=model VIEW_CORNER=$* TIMING_OUT=$(VIEW_CHECK_DIR)/model_$*.txt VIEW_FUNC_SDC=$(VIEW_FUNC_SDC) \
+	  VIEW_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib WRAPPER_NETLIST=$(VIEW_CHECK_DIR)/wrapper.v \
+	  $(STA) scripts/port_timing.tcl
+	python3 scripts/port_timing_compare.py $(VIEW_CHECK_DIR)/model_$*.txt $(VIEW_CHECK_DIR)/block_$*.txt \
+	  --corner $* --optimism-ps $(LIBERTY_OPTIMISM_PS) --pessimism-ps $(LIBERTY_PESSIMISM_PS)
 
 # Show that the controller simulation fails on a scan gate behind a synchronizer
 # Such a gate passes the ring domain's capture pulse on to the fast domains and opens
