@@ -73,6 +73,43 @@ views-check-liberty-%: $(VIEW_CHECK_DIR)/wrapper.v $(VIEW_CHECK_DIR)/block_%.txt
 	python3 scripts/port_timing_compare.py $(VIEW_CHECK_DIR)/model_$*.txt $(VIEW_CHECK_DIR)/block_$*.txt \
 	  --corner $* --optimism-ps $(LIBERTY_OPTIMISM_PS) --pessimism-ps $(LIBERTY_PESSIMISM_PS)
 
+# Show that each read-back fails on a bad input, for the right reason
+CASE_DIR ?= $(VIEW_CHECK_DIR)/cases
+expect_failure = scripts/expect_failure.sh
+sdc_case = VIEW_SDC=tests/cases/$(1) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_LIBERTY="$(call view_libraries,SS)" \
+  VIEW_FILES="$(wildcard $(VIEWS_DIR)/$(DESIGN_NAME)*)" $(STA) scripts/sdc_readback.tcl
+
+views-check-case: $(VIEWS_DIR)/views.txt $(VIEW_CHECK_DIR)/wrapper.v $(VIEW_CHECK_DIR)/block_ss.txt
+	@mkdir -p $(CASE_DIR)
+	@$(expect_failure) "views-check-case sdc, unresolved pin" $(CASE_DIR)/sdc_unresolved_pin.log 1 \
+	  "FAIL: unresolved: .*u_fabric_occ.u_clock_mux.u_gate2.u_icg/ENA.* not found" \
+	  -- env $(call sdc_case,sdc_unresolved_pin.sdc)
+	@$(expect_failure) "views-check-case sdc, outside file" $(CASE_DIR)/sdc_outside_file.log - \
+	  "FAIL: line 4: source of a file outside the view set" \
+	  -- env $(call sdc_case,sdc_outside_file.sdc)
+	@$(expect_failure) "views-check-case sdc, helper procedures" $(CASE_DIR)/sdc_helper.log - \
+	  "FAIL: line 3: defines a procedure" "FAIL: line 6: lane_budget is no command" "FAIL: line 7: at_mean_arrival is no command" \
+	  -- env $(call sdc_case,sdc_helper.sdc)
+	@$(expect_failure) "views-check-case lef, pins moved" $(CASE_DIR)/lef_pin_wrong_side.log 2 \
+	  "FAIL: pm_wr_valid on the west edge .*expected east" "FAIL: scan_en on M4, expected M5/M7 on the north edge" \
+	  -- python3 scripts/lef_pins.py tests/cases/lef_pin_wrong_side.lef --macro $(DESIGN_NAME) --floorplan flow/floorplan.tcl
+	@$(expect_failure) "views-check-case gds, outline" $(CASE_DIR)/gds_outline.log 1 \
+	  "FAIL: outline 117.180 x 234.360 um .*LEF 120.420 x 234.360" \
+	  -- python3 scripts/gds_readback.py $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef tests/cases/lef_outline_wide.lef --macro $(DESIGN_NAME)
+	python3 tests/cases/liberty_faults.py $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(CASE_DIR)/unclocked_ss.lib --unclock ring_clk
+	@$(expect_failure) "views-check-case liberty, clock flag dropped" $(CASE_DIR)/liberty_unclocked.log 1 \
+	  "FAIL: pin ring_clk is not a clock in the view" \
+	  -- env TIMING_SIDE=model VIEW_CORNER=ss TIMING_OUT=$(CASE_DIR)/model_unclocked.txt VIEW_FUNC_SDC=$(VIEW_FUNC_SDC) \
+	  VIEW_MODEL=$(CASE_DIR)/unclocked_ss.lib WRAPPER_NETLIST=$(VIEW_CHECK_DIR)/wrapper.v $(STA) scripts/port_timing.tcl
+	python3 tests/cases/liberty_faults.py $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(CASE_DIR)/shifted_ss.lib --shift-setup lane0_valid -60
+	env TIMING_SIDE=model VIEW_CORNER=ss TIMING_OUT=$(CASE_DIR)/model_shifted.txt VIEW_FUNC_SDC=$(VIEW_FUNC_SDC) \
+	  VIEW_MODEL=$(CASE_DIR)/shifted_ss.lib WRAPPER_NETLIST=$(VIEW_CHECK_DIR)/wrapper.v $(STA) scripts/port_timing.tcl > $(CASE_DIR)/model_shifted.log
+	@$(expect_failure) "views-check-case liberty, setup 60 ps short" $(CASE_DIR)/liberty_shifted.log 1 \
+	  "FAIL: lane0_valid setup: view .* optimistic by (59|60)\.[0-9]+ ps" \
+	  -- python3 scripts/port_timing_compare.py $(CASE_DIR)/model_shifted.txt $(VIEW_CHECK_DIR)/block_ss.txt \
+	  --corner ss --optimism-ps $(LIBERTY_OPTIMISM_PS) --pessimism-ps $(LIBERTY_PESSIMISM_PS)
+	@echo "views-check-case: every read-back failed on its bad input, for the expected reason"
+
 # Show that the controller simulation fails on a scan gate behind a synchronizer
 # Such a gate passes the ring domain's capture pulse on to the fast domains and opens
 # late for shift, so their shift counts and captures must fail, and the ring's not.
