@@ -72,6 +72,8 @@ kit is read from `$FLOW_HOME/platforms/asap7` at run time.
 | `make bench-case` | The bench's buffer_reset run on a ring node that reloads its held read response (`tests/cases/`), which must fail on that response alone |
 | `make occ-sim` | The clock controllers' simulation, a deliverable: two full-width capture pulses one functional period apart, and no runt pulse entering or leaving shift |
 | `make random-start`, `make random-start-case` | The bench's workload run from random power-up states (eight seeds), failing if any check of the RTL fires or the bench fails, and its case: the RTL without the checks' reset qualifiers must fail on the checks that fired before the reset |
+| `make occ-record`, `make occ-sim-case` | The controllers' measured pulses and mode changes in one file, with the case of a synchronized scan gate that must fail (`runs/occ_controllers.rst`) |
+| `make views-check`, `make views-check-case` | Each hand-off view read back in a fresh session of the tool that takes it: every SDC alone on the routed netlist, the LEF's pins against the floorplan's edges and layers, each Liberty view's clocks, arcs and port figures against the routed block; and the cases under `tests/cases/` on which each part must fail |
 
 Make `build/` a link to a folder outside the checkout. A stage is redone only
 when the content of its inputs changes, and each stage saves its database and
