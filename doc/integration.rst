@@ -42,6 +42,17 @@ The Liberty views and the SDC of each mode keep the clock names of the block
 Every SDC view reads alone: it names only objects of the routed netlist,
 sources no other file and uses no procedure that the timer lacks.
 
+The Liberty views model functional operation. They are written from the
+flow's constraints, in which ``test_mode`` and ``scan_en`` are free and
+``scan_clk`` is no clock, so ``scan_clk`` appears in them as a data input
+with setup and hold arcs against the functional clocks. Time the test modes
+at the slice level with the routed netlist, the SPEF and the mode's SDC.
+
+The setup and hold arcs of the views already hold the block's derated paths,
+but their clock-to-output arcs are the block's delays without derates. Derate
+them as you derate your own cells (the block's SDC views use 5% early and
+late), and they then give the block's own clock-to-output figures.
+
 
 Pins
 ====
