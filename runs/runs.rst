@@ -200,3 +200,13 @@ column.
      - 0
      - 54,087 cells; die 116.10 x 232.20 um; insertion 325.6 / 327.7 ps, skew 24.7 / 45.6 ps
      - ``o1_outline``
+   * - V1
+     - de8ac30, e90a53a (flow of F6)
+     - views read back: SDC, LEF, GDS and Liberty at SS, TT and FF, all passed
+     - not judged; the views' port figures within 2 ps of the routed block, hold up to 14.3 ps pessimistic
+     - not judged
+     - not judged
+     - as F6
+     - as F6
+     - 51,650 cells; 1,805 pins on their edges and layers
+     - ``v1_views_check``
