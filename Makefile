@@ -210,18 +210,19 @@ cells: $(RESULTS_DIR)/6_place.odb
 
 # Sign-off
 # The build runs from the RTL to the GDS, the views and the picture. The project's
-# own checks then run on the routed layout, and the sign-off command runs in full.
-# Every check runs even when an earlier one fails, and the target fails at the end if
-# any did. The configuration reads the layout from build/achinsk_oq, so this target
-# refuses any other build folder.
+# own checks then run on the routed layout, and the sign-off command runs in full,
+# with the read-back of the views beside it. Every check runs even when an earlier
+# one fails, and the target fails at the end if any did. The configuration reads the
+# layout from build/achinsk_oq, so this target refuses any other build folder.
 # The checks hold the built stages as they are (make -o), so that they judge the
 # layout that this target built even if the flow's scripts change meanwhile, and they
 # write their netlist afresh from it. They run in a plain make, not $(MAKE), so that
 # make -n only lists them and does not start them.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
-SIGNOFF_JOBS ?= 6
-SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan shift-cuts
+SIGNOFF_JOBS ?= 9
+SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan shift-cuts occ-sim random-start
+SIGNOFF_BESIDE := views-check
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
 SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
 SIGNOFF_HELD := $(addprefix -o ,$(addprefix $(RESULTS_DIR)/,10_final.odb 10_final.def 6_place.def 2_floorplan.def))
@@ -235,10 +236,17 @@ signoff: views image
 	  echo "signoff: $$check on the routed layout"; \
 	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
 	done; \
-	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/signoff.log || failed="$$failed signoff"; \
+	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT), log $(SIGNOFF_CHECK_LOGS)/signoff.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_CHECK_LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	for check in $(SIGNOFF_BESIDE); do \
+	  echo "signoff: $$check beside the sign-off run"; \
+	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: waiting for the sign-off run"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(SIGNOFF_CHECK_LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed (logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
-	echo "signoff: the sign-off run and all $(words $(SIGNOFF_CHECKS)) own checks passed"
+	echo "signoff: the sign-off run and all $(words $(SIGNOFF_CHECKS) $(SIGNOFF_BESIDE)) own checks passed"
 
 clean_layout:
 	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(STAMPS) $(REPORTS_DIR) $(LOGS)
