@@ -210,3 +210,13 @@ column.
      - as F6
      - 51,650 cells; 1,805 pins on their edges and layers
      - ``v1_views_check``
+   * - S4
+     - 1df94e0, layout of F7, whole sign-off with ``--record``
+     - SIGNOFF FAIL: record (its own pending row); open: clocks (slew 86.6 ps at TT on 23 pins); 27 checks passed
+     - +36.2 (worst of all modes and corners)
+     - 0
+     - +7.2 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - 74.35 mW; IR 1.92% on VSS; die 26,958 um2; all 18 figures recorded in ``signoff.csv``
+     - ``s4_recording_run``
