@@ -63,9 +63,10 @@ detailed_placement
 
 # Take the memory clock pins off the trees
 # The tree builder would give the macros a tree of their own, clocked well ahead of
-# the registers. Each pin is hung after the tree on the leaf that clocks the register
-# nearest to it in its own domain.
+# the registers. Each pin is hung after the tree on a leaf of its own domain, and the
+# domain's registers are noted here to find those leaves.
 set macro_clocks {}
+set domain_registers [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -74,22 +75,19 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
       continue
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_distance 1e30
-    foreach sink [[$iterm getNet] getITerms] {
-      set register [$sink getInst]
-      if {[$sink isOutputSignal] || [[$register getMaster] isBlock] || ![[$register getMaster] isSequential]} {
-        continue
+    set domain [[$iterm getNet] getName]
+    if {![dict exists $domain_registers $domain]} {
+      set registers {}
+      foreach sink [[$iterm getNet] getITerms] {
+        set register [$sink getInst]
+        if {[$sink isOutputSignal] || [[$register getMaster] isBlock] || ![[$register getMaster] isSequential]} {
+          continue
+        }
+        lappend registers [list [$register getName] [[$sink getMTerm] getName]]
       }
-      set box [$register getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $sink
-        set nearest_distance $distance
-      }
+      dict set domain_registers $domain $registers
     }
-    lappend macro_clocks [list $iterm [[$nearest getInst] getName] [[$nearest getMTerm] getName] $nearest_distance]
+    lappend macro_clocks [list $iterm $domain]
     $iterm disconnect
   }
 }
@@ -105,28 +103,53 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 50 -apply_ndr full -no_gate_clones
 
-# Hang each memory clock pin on its register's leaf
+# Give each memory clock pin a buffer of its own, beside the nearest leaf buffer
+# A pin hung on a leaf adds its wire to that leaf: the buffer domain has few leaves
+# near the banks, and a pin 46 um from its leaf slowed the edge at all that leaf's
+# registers to 87 ps at TT, over the 60 ps that sign-off allows. The new buffer takes
+# the same input as the leaf buffer nearest to the pin, so that the pin is clocked
+# at the leaves' level, and it stands at the pin.
+set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach item $macro_clocks {
-  lassign $item iterm register pin distance
-  set leaf [[[$block findInst $register] findITerm $pin] getNet]
-  $iterm connect $leaf
-  puts [format "cts: %s/%s on %s with %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $register [expr {$distance / 1000.0}]]
-}
-
-# Drive each leaf that took a memory clock pin with the tree's largest buffer
-# The pin can lie 30 um from the leaf's registers. On a BUFx4 leaf its wire and load
-# slowed the edge at every sink to 82 ps at TT, over the 60 ps that sign-off allows.
-set largest [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach item $macro_clocks {
-  set leaf [[lindex $item 0] getNet]
-  foreach driver [$leaf getITerms] {
-    set buffer [$driver getInst]
-    if {[$driver isOutputSignal] && [string match BUFx*_ASAP7_75t_L [[$buffer getMaster] getName]] && [$buffer getMaster] ne $largest} {
-      puts "cts: [$buffer getName] from [[$buffer getMaster] getName] to BUFx12_ASAP7_75t_L"
-      $buffer swapMaster $largest
+  lassign $item iterm domain
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set leaves {}
+  foreach register [dict get $domain_registers $domain] {
+    lassign $register name pin
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    if {$net ni $leaves} {
+      lappend leaves $net
     }
   }
+  set nearest ""
+  set nearest_distance 1e30
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest [$driver getInst]
+        set nearest_distance $distance
+      }
+    }
+  }
+  set trunk [[$nearest findITerm A] getNet]
+  set suffix [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $pin_buffer clkbuf_$suffix]
+  set net [odb::dbNet_create $block clknet_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on clkbuf_%s, fed beside %s from %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $suffix [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
+global_connect
+detailed_placement
 
 # Time the built tree, with port budgets from the mean arrival
 set ::clock_tree_built 1
