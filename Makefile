@@ -204,6 +204,12 @@ $(RESULTS_DIR)/6_place.png: $(STAMPS)/image.sha
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
 	@test -s $@
 
+# Picture of the routed layout for runs/, in 64 colors
+.PHONY: layout-picture
+layout-picture: $(RESULTS_DIR)/10_final.def
+	IMAGE_STAGE=10_final IMAGE_WIDTH=300 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/layout_picture.log
+	convert $(RESULTS_DIR)/10_final.png -colors 64 runs/layout.png
+
 # Cell counts at synthesis and at placement
 cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt

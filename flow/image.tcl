@@ -11,7 +11,8 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t
 read_def $results_dir/$stage.def
 
 # Show cells, macros and pins, without the supply grid
-save_image -width 500 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 500}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $results_dir/$stage.png
