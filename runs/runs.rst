@@ -220,3 +220,13 @@ column.
      - 0 (drc and routing passed)
      - 74.35 mW; IR 1.92% on VSS; die 26,958 um2; all 18 figures recorded in ``signoff.csv``
      - ``s4_recording_run``
+   * - F8
+     - de8ac30, ec595bb (a buffer for each memory clock pin)
+     - routed, GDS; clock slew and own clock measurement
+     - +99.3 / +32.2 (all modes)
+     - 0
+     - +10.9 (flow), +7.8 (capture, scan_clk)
+     - as F7
+     - 0
+     - 53,687 cells; register clock-pin slew 31.8 ps at TT; insertion 335.8 / 327.0 ps, skew 34.7 / 44.1 ps
+     - ``f8_memory_clock_buffers``
