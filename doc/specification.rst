@@ -561,6 +561,51 @@ which the mutant keeps, and the interface specification sets no delay through
 the front path. No check at the ports can therefore tell the mutant from the
 design.
 
+Known weaknesses
+----------------
+
+The following limits of the verification are known and stay open.
+
+* The RTL's assertions judge registers that hold power-up values until the
+  first reset. From a random two-state start they fired before reset in 39 of
+  60 seeds of the workload run (a skid overflow, two write-arbiter slot checks
+  and 13 concurrent checks in five modules). Each module now judges its
+  checks only once its reset has been applied. The synthesized netlist is
+  byte for byte the same with and without the qualifiers, and the
+  equivalence check passes. ``make random-start`` runs the workload from eight
+  random power-up states, and ``make random-start-case`` shows the checks
+  failing without the qualifiers.
+* The bench's own monitors also judged the packet-memory port before the
+  buffer domain's first reset, and failed 43 of 300 random starts. Each
+  monitor now starts at the first edge at which its domain's logic sees its
+  reset, and all 300 starts pass.
+* The reset race of the front path, in which one side clears its pointer half
+  while the other still uses it, cannot be shown by a zero-delay simulation.
+  The structural protection stands in for it: the BLOCK and CLEAR handshake,
+  and sign-off's crossing check, which holds every raw reset to a reset
+  synchronizer in functional mode.
+* No run exercises the upper bits of the 32-bit counters, so a fault there
+  (mutant 20) is found only by review.
+* The bench is at its limit of twelve runs, so a new test must join an
+  existing run. Round 3 of ``fabric_reset`` has a zero hold time, and whether
+  its pulse spans one rising edge or none depends on the random delay. The
+  random delays of the reset pulses can fall exactly on a clock edge, which
+  leaves the order of events to the simulator. ``buffer_reset`` marks the
+  cells that may be dropped at a fixed six fabric cycles after the reset
+  falls.
+* The clock controller simulation runs on the RTL with zero-delay cell
+  models, so pulse widths through the built clock trees are judged only by
+  sign-off's minimum pulse width check.
+* The shift-mode hold cuts are proved on the layout by ``make shift-cuts``,
+  which reads them from the crossing constraints with ``sdc_mode`` set to
+  shift. It judges the link into each endpoint (scan flop, scan enable from
+  ``scan_en``, scan input from its chain neighbour) and trusts the chain list
+  for the rest, which the scan shift simulation checks.
+* Both macro kinds have only abstract views and typical-only timing, so every
+  figure that rests on a macro (paths that start or end at one, the insertion
+  and skew of trees that reach them, the macro power and the IR drop) is an
+  estimate.
+
 
 Floorplan
 =========
@@ -592,7 +637,9 @@ Outline                                   114 x 228 um (53.6% at these areas)
 The outline is computed again from the first synthesis, checked against the
 column widths below, and frozen with the RTL.
 
-The RTL is frozen at commit de8ac30, and the outline with it. The first
+The RTL is frozen at commit de8ac30, and the outline with it. Commit 95ccd87
+later qualified the assertions by reset (see Known weaknesses), with the same
+synthesized netlist. The first
 synthesis gives 5,905.2 um2 of cells, so the cells and macros need a die
 115.94 um wide at 54%. On the 0.54 um floorplan grid the die is
 116.10 x 232.20 um (26,958 um2) and the core 113.94 x 230.04 um, and the
