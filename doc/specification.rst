@@ -568,8 +568,8 @@ The following limits of the verification are known and stay open.
 
 * The RTL's assertions judge registers that hold power-up values until the
   first reset. From a random two-state start they fired before reset in 39 of
-  60 seeds of the workload run (a skid overflow, two write-arbiter slot checks
-  and 13 concurrent checks in five modules). Each module now judges its
+  60 seeds of the workload run (a skid overflow check, two write-arbiter slot checks
+  and 13 concurrent checks in four modules). Each module now judges its
   checks only once its reset has been applied. The synthesized netlist is
   byte for byte the same with and without the qualifiers, and the
   equivalence check passes. ``make random-start`` runs the workload from eight
