@@ -98,3 +98,38 @@ cause. The GDS is checked for its top cell, outline and the two empty macro
 cells only, not for its shapes. The SPEF and netlist are read as inputs of the
 timing sessions, with no check of their own, and the tap cells stay black
 boxes there, because the kit's Liberty has no view of them.
+
+Read-back on the final layout
+-----------------------------
+
+Run V2 is the same read-back in ``make signoff`` at commit 32ba3d5 (run S5,
+layout F8), beside the sign-off run. Every part passed:
+
+::
+
+    sdc: achinsk_oq_func.sdc: read alone, every object found, no outside file, no helper
+    sdc: achinsk_oq_shift.sdc: read alone, every object found, no outside file, no helper
+    sdc: achinsk_oq_capture.sdc: read alone, every object found, no outside file, no helper
+    lef: achinsk_oq 116.100 x 232.200 um, 1805 signal pins
+    lef: every one of 1805 pins on its side and layer
+    gds: one top cell achinsk_oq on the LEF's 116.100 x 232.200 um outline
+    liberty ss: every figure of 1764 port bits within 2 ps optimistic and 20 ps pessimistic of the routed block
+    liberty tt: every figure of 1764 port bits within 2 ps optimistic and 20 ps pessimistic of the routed block
+    liberty ff: every figure of 1764 port bits within 2 ps optimistic and 20 ps pessimistic of the routed block
+
+The LEF has 638 west-edge pins on M4 and 458 on M6, 331 east-edge pins on M4
+and 235 on M6, and 83 north-edge pins on M5 and 60 on M7.
+
+=========  ================  =================  ===================  ===================
+Corner     Setup (ps)        Hold (ps)          Clock to output,     Clock to output,
+                                                latest (ps)          earliest (ps)
+=========  ================  =================  ===================  ===================
+SS         -0.04 to +1.94    -0.15 to +14.79    -0.01 to +0.41       +0.13 to +0.36
+TT         -0.07 to +1.77    -0.06 to +10.12    +0.01 to +0.32       +0.07 to +0.34
+FF         -0.06 to +2.59    -0.05 to +7.45     +0.00 to +0.25       -0.04 to +0.14
+=========  ================  =================  ===================  ===================
+
+The hold figures of ``ring_in_addr[14]`` and ``[15]`` are again the most
+pessimistic, and the setup of ``ring_in_kind[0]`` at FF is 2.59 ps
+pessimistic. The cause of the ring inputs' hold difference was not traced.
+The three Liberty comparisons took 485, 340 and 313 s.
