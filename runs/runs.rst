@@ -230,3 +230,13 @@ column.
      - 0
      - 53,687 cells; register clock-pin slew 31.8 ps at TT; insertion 335.8 / 327.0 ps, skew 34.7 / 44.1 ps
      - ``f8_memory_clock_buffers``
+   * - S5
+     - 32ba3d5, ``make signoff`` from a clean checkout (layout F8)
+     - SIGNOFF PASS, 29 checks passed; all 9 own checks passed
+     - +37.7 (worst of all modes and corners)
+     - 0
+     - +7.5 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - 74.38 mW; IR 1.92%; clock-pin slew 31.1 ps at TT; die 26,958 um2
+     - ``s5_signoff``
