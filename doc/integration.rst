@@ -3,7 +3,7 @@ Achinsk-OQ integration guide
 ============================
 
 Achinsk-OQ is delivered as a hard block, one per 200GbE egress slice. Its die
-is 117.18 x 234.36 um. The fabric lanes enter on the west edge, the packet
+is 116.10 x 232.20 um. The fabric lanes enter on the west edge, the packet
 memory, descriptor and release ports leave on the east edge, and the clocks,
 resets, register ring and test pins are on the north edge. This guide tells
 you how to place, clock, constrain, reset, test and power the block. The
@@ -294,20 +294,21 @@ to update.
 ======================================  ====================  ===================
 Figure                                  Value                 Run, commit
 ======================================  ====================  ===================
-Insertion delay, pin to registers, SS   318.2 ps fabric,      F6, 135ad29
-                                        322.6 ps buffer
-Skew per fast domain, SS                24.1 ps fabric,       F6, 135ad29
-                                        26.2 ps buffer
-Worst clock slew at a register, TT      49.5 ps               F6, 135ad29
-Worst setup slack, all modes, SS        +29.6 ps              F6, 135ad29
-Worst hold slack, all modes, FF         +6.0 ps               F6, 135ad29
-Static IR drop, worst rail              1.49% (of 3%)         S3, c6daabb
-Power at the workload, SS               73.99 mW              S3, c6daabb
-Cells after routing, without fill       51,650                F6, 135ad29
+Insertion delay, pin to registers, SS   335.8 ps fabric,      S5, 32ba3d5
+                                        327.0 ps buffer
+Skew per fast domain, SS                34.7 ps fabric,       S5, 32ba3d5
+                                        44.1 ps buffer
+Worst clock slew at a register, TT      31.1 ps               S5, 32ba3d5
+Worst setup slack, all modes, SS        +37.7 ps              S5, 32ba3d5
+Worst hold slack, all modes, FF         +7.5 ps               S5, 32ba3d5
+Static IR drop, worst rail              1.92% (of 3%)         S5, 32ba3d5
+Power at the workload, SS               74.38 mW              S5, 32ba3d5
+Cells after routing, without fill       53,687                F8, ec595bb
 ======================================  ====================  ===================
 
-The clock figures come from the project's own clock measurement on the routed
-layout, and the slack from the sign-off command's timing on it. The power is
+The insertion and skew come from the project's own clock measurement on the
+routed layout, and the clock slew and the slack from the sign-off command's
+timing on it. The power is
 the sign-off command's figure at SS, with the switching activity of the
 bench's ``+test=workload`` run (one cell in and one out every two
 ``buffer_clk`` cycles) and the macros at the powers above. The drop is the
@@ -318,15 +319,8 @@ delay is not measured.
 Open items
 ==========
 
-* The sign-off command has not yet judged the layout of F6 in a whole run.
-  Its clock slew at the typical corner failed in S3 (82.0 ps at 8 of 10,913
-  register clock pins, against 60 ps), and the clock-tree change of F6 reads
-  49.5 ps in sign-off's timing data.
-* Utilization at the floorplan is 52.8% against the specification's 54%,
-  because the column widths set the die width.
-* Nine figures are still missing from the record of sign-off figures.
-* The three hold cuts of shift mode rest on every crossing endpoint being a
-  chained scan flop. This was checked once, and no committed proof exists.
+The block passes sign-off (run S5). The following limits stay with it.
+
 * Both macro kinds have only an abstract view and a typical-only timing view.
   Every figure that rests on them is an estimate: paths that start or end at
   a macro (read data 218 ps after the clock edge, with a 10% derate standing

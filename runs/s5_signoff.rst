@@ -18,7 +18,7 @@ layout, the whole sign-off run, and the read-back of the views beside it
     SIGNOFF PASS achinsk_oq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff: the sign-off run and all 9 own checks passed
 
-The four not-applicable checks have nothing to judge here: no view is
+The five not-applicable checks have nothing to judge here: no view is
 committed to be rebuilt, nothing is frozen, the kit has no antenna rules, no
 macro is a hardened block, and the project lists no faults of its own.
 
