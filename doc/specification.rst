@@ -857,8 +857,8 @@ Cells at synthesis, SKID_DEPTH = 4                about 45,300     38,967 (F4)
 Cells per SKID_DEPTH step                         about 2,200      4,200 at synthesis,
                                                                    4,400 placed (D1)
 Instances at first placement                      n/a              48,862 (F7)
-Instances added by tree, scan and hold buffers    about 4,700      5,225 (F7)
-Instances after routing, without fill             about 50,000     54,087 (F7)
+Instances added by tree, scan and hold buffers    about 4,700      4,825 (F8)
+Instances after routing, without fill             about 50,000     53,687 (F8)
 Flops in scan chains                              about 8,200      10,893 (F7)
 SKID_DEPTH chosen                                 4                4 (D1)
 Core outline (um)                                 114 x 228        113.94 x 230.04 (F7)
@@ -869,5 +869,5 @@ stays nearest 50,000 (about 52,100 routed cells against 47,500 at depth 3, run
 D1). On the 54% outline of run F7 the lane input registers stand beside their
 pins, so their input paths are short, and hold repair at the fast corner puts
 about 2,000 more delay buffers on them (4,891 hold buffers against 2,920 in run
-F6). The routed block has 54,087 cells against 51,650 in run F6.
+F6). The routed block has 53,687 cells (run F8) against 51,650 in run F6.
 The runs named in the table are recorded in the runs folder.
