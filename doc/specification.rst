@@ -743,7 +743,9 @@ order 0, 1, 2, 3 from north to south. Each half of the west edge has 104 um for
 548 pins, so each of M4 and M6 carries one pin every 0.38 um, about eight M4
 tracks or six M6 tracks. The east edge has one pin every 0.40 um and the north
 edge one every 0.80 um. The clock pins sit over their domains, ``fabric_clk``
-west of the centre and ``buffer_clk`` east of it.
+west of the centre and ``buffer_clk`` east of it. Each lane's 274 input
+registers are placed in a region 10 um deep along its stretch of the west edge,
+so that the 400 ps input budget is met over a short wire (run F7).
 
 Power grid
 ----------
@@ -804,7 +806,11 @@ Total                                        350
 Each controller sits at the centroid of its domain's sinks. The front-buffer
 banks take their write clock from the fabric tree and their read clock from the
 buffer tree, balanced with the domain's registers rather than on a separate
-tree *(estimate: the banks' clock pin load comes from the typical view)*.
+tree *(estimate: the banks' clock pin load comes from the typical view)*. Each
+memory clock pin is taken off the tree while it is built, and then gets a
+buffer of its own at the pin, fed from the net that feeds the leaf buffer
+nearest to it, so that the pin is clocked at the leaves' level and no leaf
+carries a macro's wire (run F8).
 If an LVT tree misses the insertion budget, the controllers and clock buffers
 may use SLVT, which costs well under 1% of the cells.
 
