@@ -57,7 +57,7 @@ After the short capture 5, the buffer domain's second pulse ends 100 ps after
 Failing case
 ------------
 
-The case ``tests/cases/occ_synced_scan_gate.sv`` takes the scan_clk gate's
+The case ``tests/cases/occ_synced_scan_gate.patch`` takes the scan_clk gate's
 enable through a scan_clk synchronizer, as the controller did before design
 review finding R3 was fixed. ``make occ-sim-case`` runs the same bench on it
 and passes only if the fast domains fail and the ring domain does not:

@@ -49,12 +49,14 @@ slvt-share: $(CHECK_SLVT_DEF)
 # Show that the bench fails on a ring node that reloads its held read response, and
 # only on the read that waited across a buffer reset
 BENCH_CASE_DIR ?= build/bench_case
-BENCH_CASE_RTL := $(patsubst rtl/oq_ring_node.sv,tests/cases/oq_ring_node_response_reload.sv,$(RTL_FILES))
+BENCH_CASE_PATCH := tests/cases/oq_ring_node_response_reload.patch
+BENCH_CASE_RTL := $(patsubst rtl/oq_ring_node.sv,$(BENCH_CASE_DIR)/oq_ring_node.sv,$(RTL_FILES))
 
 .PHONY: bench-case
 bench-case:
 	@echo "bench-case: a ring node that reloads its held response must fail the buffer_reset run"
 	@mkdir -p $(BENCH_CASE_DIR)
+	@patch -s -o $(BENCH_CASE_DIR)/oq_ring_node.sv rtl/oq_ring_node.sv $(BENCH_CASE_PATCH)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
 	  -j 4 --top-module oq_tb --Mdir $(BENCH_CASE_DIR)/obj -o bench \
 	  $(wildcard sim/*.sv) $(BENCH_CASE_RTL) tb/oq_model_pkg.sv tb/oq_tb.sv > $(BENCH_CASE_DIR)/build.log 2>&1 \

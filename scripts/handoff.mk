@@ -113,12 +113,15 @@ views-check-case: $(VIEWS_DIR)/views.txt $(VIEW_CHECK_DIR)/wrapper.v $(VIEW_CHEC
 # Show that the controller simulation fails on a scan gate behind a synchronizer
 # Such a gate passes the ring domain's capture pulse on to the fast domains and opens
 # late for shift, so their shift counts and captures must fail, and the ring's not.
+OCC_CASE_DIR = $(CHECK_BUILD)/occ/case
 OCC_CASE_LOG = $(CHECK_BUILD)/occ/synced_scan_gate.log
 
 occ-sim-case:
 	@echo "occ-sim-case: a controller with a synchronized scan gate must fail in the fast domains alone"
-	@mkdir -p $(dir $(OCC_CASE_LOG))
-	@$(OCC_SIMULATE) tests/cases/occ_synced_scan_gate.f > $(OCC_CASE_LOG) 2>&1; status=$$?; \
+	@mkdir -p $(OCC_CASE_DIR)
+	@patch -s -o $(OCC_CASE_DIR)/oq_clock_controller.sv rtl/oq_clock_controller.sv tests/cases/occ_synced_scan_gate.patch
+	@sed 's#^rtl/oq_clock_controller.sv$$#$(OCC_CASE_DIR)/oq_clock_controller.sv#' tb/occ_tb.f > $(OCC_CASE_DIR)/occ_tb.f
+	@$(OCC_SIMULATE) $(OCC_CASE_DIR)/occ_tb.f > $(OCC_CASE_LOG) 2>&1; status=$$?; \
 	grep -E "FAIL|passed" $(OCC_CASE_LOG) | sed "s/^/  case | /"; \
 	if [ $$status -eq 0 ]; then echo "occ-sim-case: the simulation passed a synchronized scan gate"; exit 1; fi; \
 	for domain in fabric buffer; do \
@@ -135,6 +138,6 @@ occ-record:
 	@$(MAKE) --no-print-directory occ-sim > /dev/null
 	@$(MAKE) --no-print-directory occ-sim-case > $(CHECK_BUILD)/occ/case.log
 	@{ grep -E "measure:|passed" $(CHECK_BUILD)/occ/occ.log; \
-	   echo "case tests/cases/occ_synced_scan_gate.sv:"; grep -E "FAIL|passed|occ-sim-case:" $(CHECK_BUILD)/occ/case.log; } > $(OCC_RECORD)
+	   echo "case tests/cases/occ_synced_scan_gate.patch:"; grep -E "FAIL|passed|occ-sim-case:" $(CHECK_BUILD)/occ/case.log; } > $(OCC_RECORD)
 	@cat $(OCC_RECORD)
 	@echo "occ-record: written to $(OCC_RECORD)"
