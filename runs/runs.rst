@@ -240,3 +240,13 @@ column.
      - 0 (drc and routing passed)
      - 74.38 mW; IR 1.92%; clock-pin slew 31.1 ps at TT; die 26,958 um2
      - ``s5_signoff``
+   * - S6
+     - 32ba3d5, ``signoff run --release`` after S5 in the same clean checkout
+     - SIGNOFF PASS with the release bars, 29 checks passed: release 1.0
+     - +37.7 (worst of all modes and corners)
+     - 0
+     - +7.5 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as S5
+     - ``s6_release``

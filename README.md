@@ -18,14 +18,18 @@ checkout builds again unchanged: the front-buffer column east of the keep-out
 on the west edge, and the two pointer macros beside the east channel. `make
 layout-picture` renders it.
 
-**Status: signed off.** `make signoff` at commit 32ba3d5, from a clean
-checkout into an empty build folder, ended SIGNOFF PASS with 29 checks passed
-and all nine of the project's own checks passing (run S5). The release run
-follows in `runs/`. The logic is frozen at commit de8ac30; commit 95ccd87
-only qualified the RTL's assertions by reset, with a byte-identical netlist.
-`signoff/pending` is empty. The known weaknesses of the verification are
-listed in the specification (section Known weaknesses), and the limits of the
-macros' views in the integration guide.
+**Status: release 1.0, signed off.** `make signoff` at commit 32ba3d5, from
+a clean checkout into an empty build folder, ended SIGNOFF PASS with 29 checks
+passed and all nine of the project's own checks passing (run S5), and
+`signoff run signoff/achinsk_oq.toml --release` after it in the same checkout
+ended SIGNOFF PASS with the release bars (run S6). Release 1.0 is commit
+32ba3d5; the commits after it change only documents, run records and the
+failing cases of two own checks.
+The logic is frozen at commit de8ac30; commit 95ccd87 only qualified the RTL's
+assertions by reset, with a byte-identical netlist. `signoff/pending` is
+empty. The known weaknesses of the verification are listed in the
+specification (section Known weaknesses), and the limits of the macros'
+views in the integration guide.
 
 ## Targets and results
 
