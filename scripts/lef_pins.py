@@ -6,6 +6,8 @@ import fnmatch
 import re
 import sys
 
+from netlist_ports import port_bits
+
 SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 
 
@@ -153,7 +155,7 @@ def main():
         counts[(side, shapes[0][0])] += 1
 
     if args.netlist:
-        ports = read_ports(args.netlist, args.macro)
+        ports = port_bits(args.netlist, args.macro)
         missing = sorted(set(ports) - set(pins))
         extra = sorted(set(pins) - set(ports))
         for port in missing:
@@ -171,31 +173,6 @@ def main():
         return 1
     print(f"lef: every one of {len(pins)} pins on its side and layer")
     return 0
-
-
-# Bit-level port names of the netlist's top module
-def read_ports(path, module):
-    ports = []
-    inside = False
-    for line in open(path):
-        if re.match(r"\s*module\s+" + re.escape(module) + r"\b", line):
-            inside = True
-            continue
-        if not inside:
-            continue
-        match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", line)
-        if match:
-            name = match.group(4)
-            if match.group(2) is None:
-                ports.append(name)
-            else:
-                high, low = int(match.group(2)), int(match.group(3))
-                ports.extend(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
-        elif re.match(r"\s*(wire|endmodule|\w+\s+\S+\s*\()", line):
-            break
-    if not ports:
-        raise ValueError(f"no ports of {module} in {path}")
-    return ports
 
 
 if __name__ == "__main__":

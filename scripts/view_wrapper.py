@@ -1,27 +1,17 @@
 #!/usr/bin/env python3
 """Wrapper netlist around the block's timing view"""
 
-import re
 import sys
+
+from netlist_ports import port_declarations
 
 
 def main():
     netlist, module, out = sys.argv[1:4]
-    declarations = []
-    inside = False
-    for line in open(netlist):
-        if re.match(r"\s*module\s+" + re.escape(module) + r"\b", line):
-            inside = True
-            continue
-        if not inside:
-            continue
-        match = re.match(r"\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([\w$]+)\s*;", line)
-        if match:
-            declarations.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
-        elif re.match(r"\s*(wire|endmodule|\w+\s+\S+\s*\()", line):
-            break
-    if not declarations:
-        print(f"wrapper: no ports of {module} in {netlist}")
+    try:
+        declarations = port_declarations(netlist, module)
+    except ValueError as error:
+        print(f"wrapper: {error}")
         return 1
 
     # Instantiate the block once, every port on a top port of the same name
