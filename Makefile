@@ -228,7 +228,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_JOBS ?= 9
 SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan shift-cuts occ-sim random-start
-SIGNOFF_BESIDE := views-check
+SIGNOFF_BESIDE := views-check views-check-case
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
 SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
 SIGNOFF_HELD := $(addprefix -o ,$(addprefix $(RESULTS_DIR)/,10_final.odb 10_final.def 6_place.def 2_floorplan.def))
