@@ -27,9 +27,14 @@ ended SIGNOFF PASS with the release bars (run S6). Release 1.0 is commit
 failing cases of two own checks.
 The logic is frozen at commit de8ac30; commit 95ccd87 only qualified the RTL's
 assertions by reset, with a byte-identical netlist. `signoff/pending` is
-empty. The known weaknesses of the verification are listed in the
-specification (section Known weaknesses), and the limits of the macros'
-views in the integration guide.
+empty, so no sign-off item is open. What stays open is listed where it
+belongs: the known weaknesses of the verification in the specification
+(section Known weaknesses), and the limits of the macros' typical-only views
+in the integration guide. Three figures are close to or over plan: fabric_clk
+insertion is 14.2 ps under its limit (S5), the Liberty views ask up to 14.8 ps
+more hold than the block needs at two ring inputs, for a reason not traced
+(V2 in S5), and the routed block has 53,687 cells against the planned 50,000,
+mostly hold buffers on the short lane-input paths (F7, F8).
 
 ## Targets and results
 
