@@ -110,30 +110,39 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # the same input as the leaf buffer nearest to the pin, so that the pin is clocked
 # at the leaves' level, and it stands at the pin.
 set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Find each domain's leaf buffers once
+# Only buffers count: a register on a net that a controller's gate drives directly
+# has no leaf buffer, and that gate's input is not a tree net.
+set domain_leaves [dict create]
+dict for {domain registers} $domain_registers {
+  set leaves {}
+  foreach register $registers {
+    lassign $register name pin
+    foreach driver [[[[$block findInst $name] findITerm $pin] getNet] getITerms] {
+      set leaf [$driver getInst]
+      if {[$driver isOutputSignal] && [string match BUF* [[$leaf getMaster] getName]] && $leaf ni $leaves} {
+        lappend leaves $leaf
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    error "cts: no leaf buffer in the tree of $domain"
+  }
+  dict set domain_leaves $domain $leaves
+}
+
 foreach item $macro_clocks {
   lassign $item iterm domain
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set leaves {}
-  foreach register [dict get $domain_registers $domain] {
-    lassign $register name pin
-    set net [[[$block findInst $name] findITerm $pin] getNet]
-    if {$net ni $leaves} {
-      lappend leaves $net
-    }
-  }
   set nearest ""
   set nearest_distance 1e30
-  foreach net $leaves {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set box [[$driver getInst] getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest [$driver getInst]
-        set nearest_distance $distance
-      }
+  foreach leaf [dict get $domain_leaves $domain] {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
   set trunk [[$nearest findITerm A] getNet]
