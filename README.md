@@ -23,8 +23,10 @@ a clean checkout into an empty build folder, ended SIGNOFF PASS with 29 checks
 passed and all nine of the project's own checks passing (run S5), and
 `signoff run signoff/achinsk_oq.toml --release` after it in the same checkout
 ended SIGNOFF PASS with the release bars (run S6). Release 1.0 is commit
-32ba3d5; the commits after it change only documents, run records and the
-failing cases of two own checks.
+32ba3d5. The commits after it change documents, run records and the project's
+own checks and their cases (`make signoff` now also runs `views-check-case`),
+and tidy the clock-tree script, whose rebuilt layout is the same DEF as the
+release's at the tree and after routing.
 The logic is frozen at commit de8ac30; commit 95ccd87 only qualified the RTL's
 assertions by reset, with a byte-identical netlist. `signoff/pending` is
 empty, so no sign-off item is open. What stays open is listed where it
