@@ -6,7 +6,9 @@ The plan of Achinsk-OQ was reviewed before any design work by reviewers who
 had only the requirements and the plan. Each finding below was worked through
 as a concrete case, and the plan was then fixed. R1 to R15 come from that
 review. S1 to S3 come from a second review of the refined reset, error and
-settings rules, and each of them held for the plan.
+settings rules, and each of them held for the plan. G1 to G9 come from a
+review of the clock gating of release 1.1, by a reviewer who had only the
+requirements and the plan with its new clock-gating section.
 
 The last column names the testbench runs by their ``+test`` names, or the
 check that covers the finding.
@@ -178,3 +180,86 @@ check that covers the finding.
        their defaults, and a ring read returns the values in force through
        the snapshot handshake.
      - ``buffer_reset``, ``ring_regs``
+   * - G1
+     - In shift, ``scan_en`` is held at 1 by case analysis. An OpenSTA test
+       netlist with one gate and one flop showed the flop's data pin
+       unconstrained with the gate's SE held at 1, so about 5,460 skid flops
+       and the ten macro clock pins would lose their shift hold checks in
+       the flow.
+     - high
+     - The flow's own mode leaves ``test_mode`` and ``scan_en`` free, as in
+       1.0, so every scan path is timed and repaired at the functional clocks
+       through open gates. Sign-off times the gated registers in the shift
+       mode itself.
+     - sign-off slack and clocks in shift (runs S7 and S8), scan shift
+       simulation through all 16 chains
+   * - G2
+     - The plan listed the beat index among the gated input register's bits.
+       If the counter with the reset were behind the gate, a reset between a
+       cell's two beats with the lane idle would leave it at 1, and every
+       later cell of that lane would be assembled from two different cells.
+     - low (wording)
+     - Only the input register's copy of the beat index is gated. The counter
+       (``next_beat``) keeps its reset and its ungated clock. The plan says so.
+     - ``fabric_reset``, ``random``
+   * - G3
+     - The plan left the copying of gates undecided. Because the skid flops
+       lie bit by bit, a cluster of nearby flops holds all five groups of a
+       lane, and one uncopied ``ICGx1`` cannot drive 273 flops without a
+       buffered branch, which is one more level.
+     - medium
+     - Each group is split by its own registers into parts of at most 28 (17 at
+       the planned depth) before the tree is built, with an ``ICGx4`` copy at
+       each part's centre, 320 in all. Their idle power (about 0.4 mW) is in
+       the estimate. The tree builder's own handling, with the gates
+       uncopied, gave 420 to 442 ps of latency (run G1).
+     - runs G1 to G3, own clock measurement
+   * - G4
+     - The RTL's ``ICGx1`` at a macro clock pin (25 fF) takes 143 ps at SS
+       against 66 ps for the ``BUFx4`` of 1.0, which is far more than the
+       14.2 ps of fabric insertion margin.
+     - medium
+     - Each memory gate is sized to ``ICGx8DC`` (39 ps) when it is hung on the
+       tree. Run G2 with ``ICGx1`` put the macro pins at 481 to 507 ps at the
+       clock tree stage, and run G3 with ``ICGx8DC`` at 329 to 356 ps.
+     - runs G2 and G3, own clock measurement
+   * - G5
+     - The macro model makes read data unknown after an edge without a read.
+       Behind a gate there is no such edge, so the old data stay, and no run
+       would show logic that used read data one cycle late.
+     - medium
+     - Each memory gate takes exactly the net of the macro's own enable pin.
+       The logic that takes read data is unchanged from 1.0, whose runs had
+       the unknown data. No run of 1.1 can show such a fault.
+     - none; listed under known weaknesses
+   * - G6
+     - Nothing checks that the gates change no function. The equivalence
+       check compares the 1.1 netlist with the 1.1 RTL only.
+     - medium
+     - Every gated register keeps its hold multiplexer, so a closed gate
+       removes only edges at which it would have held. The input registers
+       are the one group that now holds stale data while the lane is idle,
+       and an entry takes them only in the cycle after a beat, which the
+       entry's own condition (``input_valid``) requires.
+     - the twelve testbench runs, unchanged, and the mutants of the gate
+       enables
+   * - G7
+     - The plan did not say whether 1.1 is an ECO on the frozen 1.0 database
+       or a new freeze.
+     - medium
+     - 1.1 is a new RTL freeze, synthesized and laid out again on the same
+       floorplan. Release 1.0 stays buildable from its own commit.
+     - ``make signoff`` from a clean checkout (run S8)
+   * - G8
+     - The plan counted four entries, but SKID_DEPTH may be 2 to 6.
+     - low
+     - The rule is stated for any depth, 4 x (SKID_DEPTH + 1) gates, and the
+       RTL builds the gates in a loop over the depth.
+     - only the planned depth of 4 is built
+   * - G9
+     - The free memory's duty of 0.21 holds only while the never-used pointers
+       last (the first 2,048 cells), and the drain's output register loads
+       every other cycle, not nearly every cycle.
+     - low
+     - The estimate is corrected to about 61 mW with the copies' power.
+     - sign-off power over the whole run and over the steady window

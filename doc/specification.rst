@@ -512,6 +512,195 @@ holds, so the MAC's descriptor and release state must be reset with it. The
 integration notes give this rule.
 
 
+Clock gating
+------------
+
+Release 1.0 clocked every flop and every macro clock pin on every edge of its
+domain, and dissipated 74.38 mW at the workload at SS (run S5). The split of
+that figure (run P1) shows where the clock edges go. Each macro's Liberty view
+charges 1.345 pJ for each edge at a clock pin, whether or not the macro is
+accessed, which is 3.36 mW for a bank's write clock at 1.25 GHz, 2.69 mW for
+its read clock and 2.69 mW for a pointer macro at 1 GHz. Those clock pins take
+29.6 mW of the macros' 30.7 mW. Of the 12.6 mW in flip-flops, the four skids
+take 6.8 mW (5,500 flops at 1.24 uW each), although each lane carries a beat in
+only 15% of the fabric cycles of the workload.
+
+Release 1.1 therefore gates the clock of each macro port and of each skid's
+data registers by the condition under which they already load. Nothing else in
+the logic changes. The registers behind a gate keep their hold multiplexers, so
+a register that is clocked while its gate is open does exactly what it did in
+1.0, and a closed gate only removes edges at which the register would have kept
+its value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 9 7 26 20
+
+   * - Group
+     - Registers or pin
+     - Domain
+     - Gates
+     - Enable
+     - Enable comes from
+   * - Skid input register, one for each lane
+     - copy of the beat index, header and data (273 flops)
+     - fabric
+     - 4
+     - ``laneN_valid``
+     - the lane's port
+   * - Skid entry *i*, SKID_DEPTH for each lane
+     - beat index, header and data (273 flops)
+     - fabric
+     - 16
+     - a write into entry *i*, or a pop (entries 0 to SKID_DEPTH - 2); a
+       write into the last entry
+     - ``input_valid`` and the entry valid flags of the skid, and ``pop``
+       from the arbiter's grant
+   * - Bank write port
+     - ``wclk`` of each of the four banks
+     - fabric
+     - 4
+     - ``write_enable``
+     - the arbiter's front-buffer write register
+   * - Bank read port
+     - ``rclk`` of each of the four banks
+     - buffer
+     - 4
+     - ``read_enable``
+     - the drain
+   * - Free memory
+     - ``clk``
+     - buffer
+     - 1
+     - the macro's ``ce_in``
+     - the free list's registers
+   * - Link memory
+     - ``clk``
+     - buffer
+     - 1
+     - the macro's ``ce_in``
+     - the queue manager's registers
+
+Each memory gate takes exactly the net that drives the macro's own enable pin
+(``wen_in``, ``ren_in`` or ``ce_in``). A skid has 4 x (SKID_DEPTH + 1) gates, 20
+at the planned depth. The beat counter that numbers the beats (``next_beat``)
+has a reset and stays ungated, and only its copy in the input register is
+gated. Every gate is an ``oq_clock_gate``, which holds the kit's integrated clock
+gate (ICG). Its latch follows the enable while the clock is low and holds it
+while the clock is high, so a gated edge follows the enable of the cycle that
+the edge ends, exactly as a register's load condition does. The test enable of
+every gate is ``scan_en``.
+
+The other register groups stay ungated. The control flops (valid flags,
+counters, state and every register with a reset) are never gated, so the enables
+never decide what a reset does. The ring node's settings and counters (1.0 mW)
+load under a write strobe per setting, which would need many small gates. The
+cell queue's entries (1.7 mW) are 64 small groups. The drain's assembly and
+output registers (1.2 mW) load once for each cell, which is every other cycle
+of the steady window, so a gate there would save little at full throughput.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The enables' duty in the workload of release 1.0 gives the saving that the
+gates can reach *(estimate, from the activity of run S5)*.
+
+=========================  ============  ==============  ============
+Gated part                 Enable duty   Clock power in  Saving
+                                         1.0 (mW)        (mW)
+=========================  ============  ==============  ============
+Bank write clocks (4)      0.59          13.4            5.5
+Bank read clocks (4)       0.74          10.8            2.8
+Free memory clock          0.21          2.7             2.1
+Link memory clock          0.67          2.7             0.9
+Skid registers             0.15 to 0.3   most of 6.8     about 4
+=========================  ============  ==============  ============
+
+The free memory's duty of 0.21 holds while the pointers that were never used
+are handed out, which is the first 2,048 cells of the workload. Once they are
+gone it is about 0.37, and the saving falls to about 1.7 mW. The copies of the
+skid gates (see below) cost about 1.2 uW each when idle, or about 0.4 mW for
+320 copies. With the gates' own power counted, 1.1 is planned at about 61 mW,
+under the release goal of 67 mW that ``signoff/achinsk_oq.toml`` sets on
+``power_mw``.
+
+Enable timing
+~~~~~~~~~~~~~
+
+In func and capture each enable is a register-to-gate path of its own domain,
+timed by the gate's setup and hold checks against the rising edge at the
+gate's clock pin. The gate stands at the level of the leaf buffers, so its
+clock arrives earlier than the registers' by about one buffer delay, and the
+enable has the period less that delay, the uncertainty and the gate's setup.
+The skid input gates take the lane's valid directly from the port. That path
+has the period less the 400 ps input budget, the uncertainty, the gate's early
+clock and its setup, about 245 ps at SS. That is about 70 ps less than the
+input register's data has, because the gate's setup (43 ps) is longer than a
+scan flop's (29 ps).
+
+In shift, ``scan_en`` holds every gate open, so every flop behind a gate
+shifts on each scan_clk edge and the scan chains are unchanged. The enables are
+not timed in shift. OpenSTA passes no clock through a gate whose test enable is
+held at 1 by case analysis, so the layout flow times and repairs the scan
+paths in its own mode, where ``scan_en`` is free, as it did for the
+controllers' scan gates in 1.0. Sign-off times the gated registers in the
+shift mode itself.
+
+In capture, ``scan_en`` is low, and each gate passes a capture pulse only
+where its enable, computed from the scanned-in state, is high. A register
+behind a closed gate keeps its scanned-in value, which is what its hold
+multiplexer would have given it. The enable of the second pulse is computed
+from the state after the first pulse, one functional period earlier, and is
+timed as in func. The fall of ``scan_en`` reaches the gates' test enables as
+it reaches the flops' scan enables, at least two PLL cycles before the first
+capture pulse.
+
+Reset and the first cycle after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register behind a gate has a reset. While the fabric domain is in reset the
+skid input gates follow the lanes' valid inputs, and what they load is never
+used, because ``input_valid`` and the entry valid flags are held clear. The
+entry enables are then low, since nothing is written and nothing is popped. In
+the first cycle after the reset the enables are computed from the cleared
+flags, and a beat offered in that cycle is loaded as in 1.0. The memory
+enables are low in reset, as no access is made, so the macro clocks stop
+during a domain reset.
+
+Gates in the clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory gate stands at its macro clock pin, in place of the buffer that
+release 1.0 placed there (run F8). It is taken off the tree while the tree is
+built, and then fed from the net that feeds the nearest leaf buffer of its
+domain, so the gate replaces that buffer and adds no level.
+
+The skid registers are placed bit by bit, so bit *k* of the input register
+and of every entry lie together, and a cluster of nearby flops holds all five
+groups of its lane. The gates are therefore copied before the tree is built,
+by the group's own registers. A group is halved across the longer side of its
+bounding box until each part holds at most 28 registers, and each part gets a
+copy of the gate at its centre. At 273 registers a group splits into 16 parts
+of 17, which gives 320 gates in the four skids. Each copy takes the same enable
+and test enable, and is sized as a leaf buffer (``ICGx4``). The tree builder
+then treats each copy's clock pin as a sink, and a copy stands where a leaf
+buffer would. The controllers' gates are never copied.
+
+The ``ICGx1`` of the RTL would drive a macro's 25 fF clock pin in about 143 ps
+at SS, against 66 ps for the ``BUFx4`` of release 1.0. Each memory gate is
+therefore sized to ``ICGx8DC`` (39 ps) when it is hung on the tree.
+
+Insertion delay and skew keep their limits (350 ps and 80 ps). Release 1.0
+had 14.2 ps of margin on the fabric insertion, at the banks' write clock pins,
+so a gate must never be one more level on the way to a register or pin, and
+its delay must be no longer than that of the buffer it replaces.
+
+Release 1.1 is a new RTL freeze, not an ECO on the routed 1.0 database,
+because the trees are rebuilt through the new gates. The RTL is synthesized
+and laid out again from the same floorplan and outline, and release 1.0 stays
+buildable from its own commit.
+
+
 Verification
 ============
 

@@ -6,6 +6,11 @@ synth = "build/achinsk_oq/synth/achinsk_oq.v"
 def = "build/achinsk_oq/10_final.def"
 gds = "build/achinsk_oq/achinsk_oq.gds"
 
+# release 1.1: workload power, at SS and the limits' [power] settings
+[[goal]]
+figure = "power_mw"
+max = 67.0
+
 # own simulation models, written from the macros' Liberty views
 [[macro]]
 name = "fakeram7_2048x39"
