@@ -218,7 +218,8 @@ module achinsk_oq #(
     .head_hdr      (head_hdr[15:0]),
     .head_data     (head_data[255:0]),
     .pop           (pop[0]),
-    .beat_accepted (lane_beat[0])
+    .beat_accepted (lane_beat[0]),
+    .test_enable   (scan_en)
   );
 
   oq_skid #(
@@ -235,7 +236,8 @@ module achinsk_oq #(
     .head_hdr      (head_hdr[31:16]),
     .head_data     (head_data[511:256]),
     .pop           (pop[1]),
-    .beat_accepted (lane_beat[1])
+    .beat_accepted (lane_beat[1]),
+    .test_enable   (scan_en)
   );
 
   oq_skid #(
@@ -252,7 +254,8 @@ module achinsk_oq #(
     .head_hdr      (head_hdr[47:32]),
     .head_data     (head_data[767:512]),
     .pop           (pop[2]),
-    .beat_accepted (lane_beat[2])
+    .beat_accepted (lane_beat[2]),
+    .test_enable   (scan_en)
   );
 
   oq_skid #(
@@ -269,7 +272,8 @@ module achinsk_oq #(
     .head_hdr      (head_hdr[63:48]),
     .head_data     (head_data[1023:768]),
     .pop           (pop[3]),
-    .beat_accepted (lane_beat[3])
+    .beat_accepted (lane_beat[3]),
+    .test_enable   (scan_en)
   );
 
   // Write beats into the front buffer
@@ -301,7 +305,8 @@ module achinsk_oq #(
     .read_clk     (buffer_clock),
     .read_enable  (fb_read_enable),
     .read_addr    (fb_read_addr),
-    .read_data    (fb_read_data)
+    .read_data    (fb_read_data),
+    .test_enable  (scan_en)
   );
 
   // Pass finished cells to the buffer clock
@@ -357,6 +362,7 @@ module achinsk_oq #(
   oq_queue_manager u_queue_mgr (
     .clk               (buffer_clock),
     .rst               (buffer_reset),
+    .test_enable       (scan_en),
     .write_cycle       (write_cycle),
     .enqueue_valid     (enqueue_valid),
     .enqueue_pointer   (enqueue_pointer),
@@ -403,6 +409,7 @@ module achinsk_oq #(
   oq_free_list u_free_list (
     .clk                   (buffer_clock),
     .rst                   (buffer_reset),
+    .test_enable           (scan_en),
     .write_cycle           (write_cycle),
     .rel_valid             (rel_valid),
     .rel_ptr               (rel_ptr),

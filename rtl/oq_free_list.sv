@@ -3,6 +3,7 @@
 module oq_free_list (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         write_cycle,
 
   // releases from the egress MAC
@@ -160,7 +161,8 @@ module oq_free_list (
     .write      (!write_cycle),
     .address    (write_cycle ? read_address_q : write_address_q),
     .write_data (free_write_data),
-    .read_data  (free_read_data)
+    .read_data  (free_read_data),
+    .test_enable (test_enable)
   );
 
   always_ff @(posedge clk) begin

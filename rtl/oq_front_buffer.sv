@@ -11,7 +11,10 @@ module oq_front_buffer (
   input  logic         read_clk,
   input  logic         read_enable,
   input  logic [6:0]   read_addr,
-  output logic [255:0] read_data
+  output logic [255:0] read_data,
+
+  // scan shift
+  input  logic         test_enable
 );
 
   // Place one 64-bit slice of the beat in each bank
@@ -24,7 +27,8 @@ module oq_front_buffer (
     .read_clk     (read_clk),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .read_data    (read_data[63:0])
+    .read_data    (read_data[63:0]),
+    .test_enable  (test_enable)
   );
 
   oq_regfile_128x64 u_bank1 (
@@ -36,7 +40,8 @@ module oq_front_buffer (
     .read_clk     (read_clk),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .read_data    (read_data[127:64])
+    .read_data    (read_data[127:64]),
+    .test_enable  (test_enable)
   );
 
   oq_regfile_128x64 u_bank2 (
@@ -48,7 +53,8 @@ module oq_front_buffer (
     .read_clk     (read_clk),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .read_data    (read_data[191:128])
+    .read_data    (read_data[191:128]),
+    .test_enable  (test_enable)
   );
 
   oq_regfile_128x64 u_bank3 (
@@ -60,7 +66,8 @@ module oq_front_buffer (
     .read_clk     (read_clk),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .read_data    (read_data[255:192])
+    .read_data    (read_data[255:192]),
+    .test_enable  (test_enable)
   );
 
 endmodule

@@ -3,6 +3,7 @@
 module oq_queue_manager (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // phase, high in write cycles
   output logic         write_cycle,
@@ -127,7 +128,8 @@ module oq_queue_manager (
     .write      (phase_write),
     .address    (link_address),
     .write_data (link_write_data),
-    .read_data  (link_read_data)
+    .read_data  (link_read_data),
+    .test_enable (test_enable)
   );
 
   // decode the refill word

@@ -20,7 +20,10 @@ module oq_skid #(
   input  logic         pop,
 
   // one pulse per accepted beat
-  output logic         beat_accepted
+  output logic         beat_accepted,
+
+  // scan shift
+  input  logic         test_enable
 );
 
   localparam int ENTRY_WIDTH = 1 + 16 + 256;
@@ -35,6 +38,9 @@ module oq_skid #(
   logic [SKID_DEPTH-1:0]  entry_valid;
   logic [SKID_DEPTH-1:0]  shifted_valid;
   logic [SKID_DEPTH-1:0]  write_here;
+  logic [SKID_DEPTH-1:0]  entry_load;
+  logic [SKID_DEPTH-1:0]  entry_clock;
+  logic                   input_clock;
   logic [2:0]             credits_owed;
   logic                   credit_due;
 
@@ -47,7 +53,15 @@ module oq_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the input registers only with a beat on the lane
+  oq_clock_gate u_input_gate (
+    .clock       (clk),
+    .enable      (lane_valid),
+    .test_enable (test_enable),
+    .gated_clock (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     input_data <= lane_data;
     input_hdr <= lane_hdr;
     input_beat <= next_beat;
@@ -86,12 +100,34 @@ module oq_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each entry only when it loads
+  always_comb begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (write_here[i]) begin
-        entry[i] <= input_entry;
-      end else if (pop && i < SKID_DEPTH - 1) begin
-        entry[i] <= entry[i + 1];
+      entry_load[i] = write_here[i] || (pop && i < SKID_DEPTH - 1);
+    end
+  end
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
+    oq_clock_gate u_entry_gate (
+      .clock       (clk),
+      .enable      (entry_load[i]),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock[i])
+    );
+
+    if (i < SKID_DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clock[i]) begin
+        if (write_here[i]) begin
+          entry[i] <= input_entry;
+        end else if (pop) begin
+          entry[i] <= entry[i + 1];
+        end
+      end
+    end else begin : g_tail
+      always_ff @(posedge entry_clock[i]) begin
+        if (write_here[i]) begin
+          entry[i] <= input_entry;
+        end
       end
     end
   end
