@@ -263,3 +263,4 @@ include scripts/random_start.mk
 include scripts/shift_cuts.mk
 include scripts/ci.mk
 include scripts/handoff.mk
+include scripts/power.mk
