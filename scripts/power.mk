@@ -9,7 +9,7 @@ POWER_STEADY_OUT ?= build/signoff/steady
 
 # Print the split of a sign-off run's power as tables
 power-split:
-	python3 scripts/power_split.py $(SIGNOFF_OUT) --run "$(POWER_RUN)"
+	@python3 scripts/power_split.py $(SIGNOFF_OUT) --run "$(POWER_RUN)"
 
 # Run the power check over the workload's steady window, and split it
 power-steady:
