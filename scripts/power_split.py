@@ -29,9 +29,9 @@ MACRO_ROLES = {
 CLASSES = [
     ("registers", "Flip-flops and latches (DFF, SDF, DHL, DLL)", "sequential"),
     ("clock_gates", "Clock gates (ICG)", "clock"),
-    ("clock_tree", "Clock tree buffers (clkbuf_*)", "clock"),
-    ("clock_muxes", "Clock mux gates (*clock_mux.u_or)", "clock"),
-    ("hold", "Hold buffers (hold*)", "combinational"),
+    ("clock_tree", "Clock tree buffers (``clkbuf_*``)", "clock"),
+    ("clock_muxes", "Clock mux gates (``*clock_mux.u_or``)", "clock"),
+    ("hold", "Hold buffers (``hold*``)", "combinational"),
     ("logic", "Other logic", "combinational"),
     ("physical", "Taps and fill", "combinational"),
 ]
