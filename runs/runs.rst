@@ -250,3 +250,13 @@ column.
      - 0 (drc and routing passed)
      - as S5
      - ``s6_release``
+   * - P2
+     - 32ba3d5, layout F8 (release 1.0); ``signoff/achinsk_oq_steady.toml`` of 0e193fe
+     - sign-off power check alone over the workload's steady window, 694.0 to 4,799.1 ns; SIGNOFF PARTIAL, power passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 76.11 mW over the steady window (74.38 mW over the whole run in S5); split by class and unit in the record
+     - ``p2_power_split``
