@@ -10,7 +10,7 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# The report gives power_mw to many digits; the split must match it to the table's rounding
+# Match the report's total to the rounding of the tables
 TOLERANCE_MW = 0.005
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -118,7 +118,7 @@ def liberty_clock_pins(path):
         body = block_at(text, match.end() - 1)
         if not re.search(r"\bclock\s*:\s*true\b", body):
             continue
-        # Use the mean of each table; the kit's macro views have flat ones
+        # Take the mean of each table, since the kit's macro views have flat ones
         means = []
         for kind in ("rise_power", "fall_power"):
             table = re.search(kind + r"\s*\([^)]*\)\s*\{[^}]*values\s*\(([^)]*)\)", body)
