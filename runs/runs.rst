@@ -260,3 +260,13 @@ column.
      - not judged
      - 76.11 mW over the steady window (74.38 mW over the whole run in S5); split by class and unit in the record
      - ``p2_power_split``
+   * - V3
+     - 32ba3d5, release 1.0 views (layout F8)
+     - views read back, all passed; the Liberty hold at ``ring_in_addr[14]`` and ``[15]`` traced to gate inputs that switch together
+     - not judged; the views ask up to 14.8 ps more hold than the routed block at SS, views unchanged
+     - not judged
+     - not judged
+     - as F8
+     - as F8
+     - as S5
+     - ``v3_liberty_hold``
