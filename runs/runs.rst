@@ -251,7 +251,7 @@ column.
      - as S5
      - ``s6_release``
    * - P2
-     - 32ba3d5, layout F8 (release 1.0); ``signoff/achinsk_oq_steady.toml`` of 0e193fe
+     - 32ba3d5, layout F8 (release 1.0); ``signoff/achinsk_oq_steady.toml`` of 4e3cc66
      - sign-off power check alone over the workload's steady window, 694.0 to 4,799.1 ns; SIGNOFF PARTIAL, power passed
      - not judged
      - not judged
