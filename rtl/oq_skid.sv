@@ -34,7 +34,7 @@ module oq_skid #(
   logic [255:0]           input_data;
   logic                   next_beat;
   logic [ENTRY_WIDTH-1:0] input_entry;
-  logic [ENTRY_WIDTH-1:0] entry [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
   logic [SKID_DEPTH-1:0]  entry_valid;
   logic [SKID_DEPTH-1:0]  shifted_valid;
   logic [SKID_DEPTH-1:0]  write_here;
