@@ -24,6 +24,7 @@ switch $view {
     read_db $results_dir/10_final.odb
     read_sdc $sdc_file
     read_spef $results_dir/$design.spef
+    source $::env(VIEW_TIMING_SETTINGS)
     write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
   }
   sdc {
