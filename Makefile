@@ -60,7 +60,7 @@ INPUTS_groute := flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/7_ct
 INPUTS_route := flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/8_groute.odb
 INPUTS_finish := flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/9_route.odb
 INPUTS_gds := flow/merge_gds.py $(RESULTS_DIR)/10_final.def
-INPUTS_views := flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/10_final.odb
+INPUTS_views := flow/views.tcl $(VIEW_TIMING_SETTINGS) $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/10_final.odb
 INPUTS_image := flow/image.tcl $(RESULTS_DIR)/6_place.def
 
 # Rewrite a stamp only when the hash of its inputs changes
