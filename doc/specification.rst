@@ -713,9 +713,12 @@ their coverage of the RTL, and runs them again on mutants of the RTL.
 Mutants that no test catches
 ----------------------------
 
-Three mutants of sign-off's draw survive every run. You should not expect a
+Five mutants of sign-off's draw survive every run. You should not expect a
 test to catch them, for the reasons below. The numbers are those of sign-off's
-default draw on the frozen RTL.
+default draw on the RTL of release 1.1, whose new gates moved the draw. Mutant
+103 was number 104 in the draw of release 1.0. Sign-off could not try the
+survivors for equivalence, because its prover cannot model the counter memory
+of the buffer-domain registers.
 
 Mutant 20 holds bit 24 of the incremented DEQUEUED value at 0, so a DEQUEUED
 counter would wrap from 0x00FFFFFF to 0 instead of counting on. A ring write
@@ -738,7 +741,7 @@ steady through both capture pulses, and in shift the flops take the chains'
 data. The ``buffer_reset`` run holds the port across exactly one rising edge,
 so the shortest functional reset is tested.
 
-Mutant 104 no longer holds the buffer side's CLEAR count at 0 while its front
+Mutant 103 no longer holds the buffer side's CLEAR count at 0 while its front
 reset is asserted (``buffer_clear_count`` in ``oq_cell_queue``). After a front
 reset long enough for the buffer side to reach CLEAR inside it, the count is
 already full when the reset ends, and the buffer side returns to RUN at once
@@ -749,6 +752,17 @@ drained sooner. The sequence above asks for at least four cycles in CLEAR,
 which the mutant keeps, and the interface specification sets no delay through
 the front path. No check at the ports can therefore tell the mutant from the
 design.
+
+Mutant 1 resets the scheduler's deficits to a value other than 0. A buffer
+reset empties every class, and a class without cells has its deficit cleared
+at the next edge, before any cell can be enqueued. The reset value is
+therefore never read, and the mutant changes no output.
+
+Mutant 14 holds the enable of the free memory's clock gate at 1, so the macro
+is clocked in every cycle as in release 1.0. The macro's enable pin is
+unchanged, so it is neither read nor written in the extra cycles, and the free
+list takes read data only in the cycle after a read. The mutant changes the
+power alone.
 
 Known weaknesses
 ----------------
@@ -794,6 +808,20 @@ The following limits of the verification are known and stay open.
   figure that rests on a macro (paths that start or end at one, the insertion
   and skew of trees that reach them, the macro power and the IR drop) is an
   estimate.
+* Since release 1.1 a macro's clock stops in the cycles that do not access
+  it, so the old read data stay at its outputs instead of the unknown value
+  that the simulation model gives after an edge without a read. No run of
+  1.1 would show logic that took read data one cycle late. The logic that
+  takes read data is the same as in release 1.0, whose runs had the unknown
+  data (design review G5).
+* Nothing proves release 1.1 equal to release 1.0. The gated registers keep
+  their hold multiplexers, and the twelve runs pass unchanged on the 1.1 RTL.
+  An equivalence check of the 1.1 placed netlist against the 1.0 RTL was
+  tried, and it stops at the macros' clock pins, which differ by design,
+  because the macros are compared at their pins alone (design review G6).
+* Mutants 1 and 14 change no output, by the reasoning in section Mutants that
+  no test catches, but sign-off's prover could not show it, so they count as
+  survivors.
 
 
 Floorplan
@@ -996,10 +1024,12 @@ Each controller sits at the centroid of its domain's sinks. The front-buffer
 banks take their write clock from the fabric tree and their read clock from the
 buffer tree, balanced with the domain's registers rather than on a separate
 tree *(estimate: the banks' clock pin load comes from the typical view)*. Each
-memory clock pin is taken off the tree while it is built, and then gets a
-buffer of its own at the pin, fed from the net that feeds the leaf buffer
-nearest to it, so that the pin is clocked at the leaves' level and no leaf
-carries a macro's wire (run F8).
+memory clock pin has a clock gate of its own (section Clock gating), which is
+taken off the tree while it is built, and then stands at the pin, fed from the
+net that feeds the leaf buffer nearest to it, so that the pin is clocked at
+the leaves' level and no leaf carries a macro's wire (runs F8 and G3). The
+skid gates are copied among their registers before the tree is built, so
+that each copy takes the place of a leaf buffer (run G2).
 If an LVT tree misses the insertion budget, the controllers and clock buffers
 may use SLVT, which costs well under 1% of the cells.
 
