@@ -166,9 +166,9 @@ detailed_placement
 
 # Take the memory clock gates off the trees
 # The tree builder would give the macros a tree of their own, clocked well ahead of
-# the registers. Each macro clock pin has a clock gate of its own in the RTL; the
-# gate is hung after the tree on a leaf of its own domain, and the domain's registers
-# are noted here to find those leaves.
+# the registers. Each macro clock pin has a clock gate of its own in the RTL, which
+# is hung after the tree on a leaf of its own domain. The domain's registers are
+# noted here to find those leaves.
 set memory_gates {}
 set domain_registers [dict create]
 foreach inst [$block getInsts] {
