@@ -238,8 +238,12 @@ clock through a two-flop synchronizer, then opens the PLL gate for exactly
 two cycles: two full-width pulses one functional period apart. Its
 ``scan_clk`` gate is shut for all of capture, so the ring domain's pulse
 never reaches the fast domains. The ring domain takes the one ``scan_clk``
-pulse that falls while ``scan_en`` is low. A capture therefore looks like
-this, in each domain:
+pulse that falls while ``scan_en`` is low. The block's 30 functional clock
+gates (336 cells after the gates are copied in layout) take ``scan_en`` as
+their test enable, so every flop and macro clock pin is clocked in shift. In
+capture each gate passes the pulses only where its functional enable, computed
+from the shifted-in state, is high, and a register behind a closed gate keeps
+its shifted-in value. A capture therefore looks like this, in each domain:
 
 =========  =======================================================================
 Domain     Capture sequence after ``scan_en`` falls
@@ -275,13 +279,52 @@ Power
 =====
 
 The block's VDD and VSS pins are on M9, at the top of its M8 and M9 mesh at a
-10.8 um pitch. Connect your grid to them from above. The four front-buffer
-banks are taken at 4 mW each and the two pointer macros at 3 mW each. The
-static IR drop inside the block is held to 3% of the supply on each rail
-(18.9 mV at 0.63 V), measured from its M9 pins. Your grid's drop down to those
-pins adds to the block's, so your budget for the slice must come out of what
-is left. The measured drop and the power at the workload are in the next
-section.
+10.8 um pitch. Connect your grid to them from above. The static IR drop inside
+the block is held to 3% of the supply on each rail (18.9 mV at 0.63 V),
+measured from its M9 pins. Your grid's drop down to those pins adds to the
+block's, so your budget for the slice must come out of what is left.
+
+The power figure at the workload is the sign-off command's, at SS, with the
+switching activity of the bench's ``+test=workload`` run (one cell in and one
+out every two ``buffer_clk`` cycles at full throughput, with idle stretches
+before and after). Note that it counts each macro twice over, by design: once
+by the macro's Liberty view, whose clock pins are charged 1.345 pJ for every
+edge that reaches them, and once more by the specification's planning figure
+of 4 mW for each bank and 3 mW for each pointer macro, which the sign-off
+configuration adds to every macro. If your own analysis has real macro
+figures, replace both macro rows of the table with them.
+
+Release 1.1 gates the clock of each macro port in the cycles that do not
+access it, and the clock of each skid's data registers in the cycles that do
+not load them (specification, section Clock gating). The macros' enables,
+and so their gated clocks, follow the traffic, so the saving is largest in
+idle stretches and smaller at full throughput. The steady window is the part
+of the workload run at full throughput, from 694 to 4,799 ns of its 6,550 ns,
+as the bench prints it.
+
+=======================================  =========  =========  =========  =========
+Part, mW at SS                           1.0 whole  1.0        1.1 whole  1.1
+                                         run        steady     run        steady
+=======================================  =========  =========  =========  =========
+Banks (4), Liberty view                  24.97      25.07      16.71      22.40
+Banks (4), specification's 4 mW each     16.00      16.00      16.00      16.00
+Pointer macros (2), Liberty view         5.70       5.72       2.70       3.56
+Pointer macros (2), specification's      6.00       6.00       6.00       6.00
+3 mW each
+Flip-flops                               12.61      13.01      7.57       8.32
+Clock gates                              0.00       0.00       0.53       0.64
+Clock tree buffers and clock muxes       5.27       5.27       3.82       3.95
+Hold buffers                             0.53       0.71       0.44       0.59
+Other logic                              3.29       4.33       3.29       4.34
+Total (sign-off ``power_mw``)            74.38      76.11      57.06      65.80
+=======================================  =========  =========  =========  =========
+
+The columns come from runs S5 and P2 (release 1.0, commit 32ba3d5) and S7 and
+P3 (release 1.1, layout G4).
+
+The split is produced by ``make power-split`` from the sign-off run's
+instance table, and ``make power-steady`` gives the steady-window figure of
+the current build.
 
 
 Measured figures
@@ -294,24 +337,23 @@ to update.
 ======================================  ====================  ===================
 Figure                                  Value                 Run, commit
 ======================================  ====================  ===================
-Insertion delay, pin to registers, SS   335.8 ps fabric,      S5, 32ba3d5
-                                        327.0 ps buffer
-Skew per fast domain, SS                34.7 ps fabric,       S5, 32ba3d5
-                                        44.1 ps buffer
-Worst clock slew at a register, TT      31.1 ps               S5, 32ba3d5
-Worst setup slack, all modes, SS        +37.7 ps              S5, 32ba3d5
-Worst hold slack, all modes, FF         +7.5 ps               S5, 32ba3d5
-Static IR drop, worst rail              1.92% (of 3%)         S5, 32ba3d5
-Power at the workload, SS               74.38 mW              S5, 32ba3d5
-Cells after routing, without fill       53,687                F8, ec595bb
+Insertion delay, pin to registers, SS   327.5 ps fabric,      G4, 08f35aa
+                                        307.2 ps buffer
+Skew per fast domain, SS                22.7 ps fabric,       G4, 08f35aa
+                                        28.5 ps buffer
+Worst clock slew at a register, TT      32.6 ps               S7, 08f35aa
+Worst setup slack, all modes, SS        +45.8 ps              S7, 08f35aa
+Worst hold slack, all modes, FF         +3.4 ps               S7, 08f35aa
+Static IR drop, worst rail              1.53% (of 3%)         S7, 08f35aa
+Power at the workload, SS               57.06 mW              S7, 08f35aa
+Power over the steady window, SS        65.80 mW              P3, 08f35aa
+Cells after routing, without fill       54,393                G4, 08f35aa
 ======================================  ====================  ===================
 
 The insertion and skew come from the project's own clock measurement on the
 routed layout, and the clock slew and the slack from the sign-off command's
 timing on it. The power is
-the sign-off command's figure at SS, with the switching activity of the
-bench's ``+test=workload`` run (one cell in and one out every two
-``buffer_clk`` cycles) and the macros at the powers above. The drop is the
+the sign-off command's figure at SS, split in section Power. The drop is the
 sign-off command's static analysis at that power. ``ring_clk``'s insertion
 delay is not measured.
 

@@ -713,12 +713,13 @@ their coverage of the RTL, and runs them again on mutants of the RTL.
 Mutants that no test catches
 ----------------------------
 
-Five mutants of sign-off's draw survive every run. You should not expect a
+Three mutants of sign-off's draw survive every run. You should not expect a
 test to catch them, for the reasons below. The numbers are those of sign-off's
-default draw on the RTL of release 1.1, whose new gates moved the draw. Mutant
-103 was number 104 in the draw of release 1.0. Sign-off could not try the
-survivors for equivalence, because its prover cannot model the counter memory
-of the buffer-domain registers.
+default draw on the RTL of release 1.1, whose new gates moved the draw, and
+mutant 103 was number 104 in the draw of release 1.0. In that draw sign-off
+proved mutants 1 and 30 equivalent, and set mutant 14 aside, because it holds
+the free memory's clock gate open and so changes only the macro's clock while
+the macro is idle (run S7).
 
 Mutant 20 holds bit 24 of the incremented DEQUEUED value at 0, so a DEQUEUED
 counter would wrap from 0x00FFFFFF to 0 instead of counting on. A ring write
@@ -752,17 +753,6 @@ drained sooner. The sequence above asks for at least four cycles in CLEAR,
 which the mutant keeps, and the interface specification sets no delay through
 the front path. No check at the ports can therefore tell the mutant from the
 design.
-
-Mutant 1 resets the scheduler's deficits to a value other than 0. A buffer
-reset empties every class, and a class without cells has its deficit cleared
-at the next edge, before any cell can be enqueued. The reset value is
-therefore never read, and the mutant changes no output.
-
-Mutant 14 holds the enable of the free memory's clock gate at 1, so the macro
-is clocked in every cycle as in release 1.0. The macro's enable pin is
-unchanged, so it is neither read nor written in the extra cycles, and the free
-list takes read data only in the cycle after a read. The mutant changes the
-power alone.
 
 Known weaknesses
 ----------------
@@ -819,9 +809,6 @@ The following limits of the verification are known and stay open.
   An equivalence check of the 1.1 placed netlist against the 1.0 RTL was
   tried, and it stops at the macros' clock pins, which differ by design,
   because the macros are compared at their pins alone (design review G6).
-* Mutants 1 and 14 change no output, by the reasoning in section Mutants that
-  no test catches, but sign-off's prover could not show it, so they count as
-  survivors.
 
 
 Floorplan

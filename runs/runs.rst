@@ -270,3 +270,63 @@ column.
      - as F8
      - as S5
      - ``v3_liberty_hold``
+   * - G1
+     - 962084f, clock tree through the uncopied gates (not committed)
+     - clock tree, stopped in the repair after it
+     - -614 before repair
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - fabric latency 420.0 to 442.2 ps at the tree
+     - ``g1_clock_gating``
+   * - G2
+     - 962084f, gate copies, memory gates of the RTL (not committed)
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - insertion 465.5 / 482.8 ps (fabric / buffer, placement parasitics)
+     - ``g1_clock_gating``
+   * - G3
+     - 962084f, memory gates sized up (not committed)
+     - GDS; sign-off rtl, equiv, electrical, slack, power run alone: rtl and electrical failed
+     - +46.5 (sign-off, worst of all modes and corners)
+     - 0
+     - +6.0 (sign-off)
+     - 291 gcell edges, all with free tracks
+     - 0
+     - 54,843 cells; 57.07 mW; insertion 332.7 / 324.0 ps
+     - ``g1_clock_gating``
+   * - G4
+     - c17ce40, ddb2cad
+     - GDS; sign-off rtl, equiv, electrical, slack, power passed alone; own checks passed
+     - +87.9 / +45.8 (sign-off)
+     - 0
+     - +3.4 (capture, FF, sign-off)
+     - 338 gcell edges, all with free tracks
+     - 0
+     - 54,393 cells; insertion 327.5 / 307.2 ps, skew 22.7 / 28.5 ps
+     - ``g1_clock_gating``
+   * - P3
+     - c17ce40, ddb2cad, layout G4; ``signoff/achinsk_oq_steady.toml``
+     - sign-off power check alone over the steady window; SIGNOFF PARTIAL, power passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 65.80 mW over the steady window (76.11 mW in release 1.0, P2)
+     - ``s7_recording_run``
+   * - S7
+     - 08f35aa, layout G4; ``signoff run --record``
+     - SIGNOFF PASS, 28 checks passed; ``runs/signoff.csv`` renewed
+     - +45.8 (worst of all modes and corners)
+     - 0
+     - +3.4 (capture, FF)
+     - as G4
+     - 0 (drc and routing passed)
+     - 57.06 mW; IR 1.53%; clock-pin slew 32.6 ps at TT; die 26,958 um2
+     - ``s7_recording_run``
