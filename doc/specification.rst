@@ -622,7 +622,9 @@ gone it is about 0.37, and the saving falls to about 1.7 mW. The copies of the
 skid gates (see below) cost about 1.2 uW each when idle, or about 0.4 mW for
 320 copies. With the gates' own power counted, 1.1 is planned at about 61 mW,
 under the release goal of 67 mW that ``signoff/achinsk_oq.toml`` sets on
-``power_mw``.
+``power_mw``. The routed layout came to 57.06 mW over the whole run and
+65.80 mW over the steady window (runs S7 and P3), and the split by class and
+unit is in the record of run S7.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -636,7 +638,8 @@ The skid input gates take the lane's valid directly from the port. That path
 has the period less the 400 ps input budget, the uncertainty, the gate's early
 clock and its setup, about 245 ps at SS. That is about 70 ps less than the
 input register's data has, because the gate's setup (43 ps) is longer than a
-scan flop's (29 ps).
+scan flop's (29 ps). These cell figures come from the design review's timing
+of the kit's cells at SS.
 
 In shift, ``scan_en`` holds every gate open, so every flop behind a gate
 shifts on each scan_clk edge and the scan chains are unchanged. The enables are
@@ -687,8 +690,9 @@ then treats each copy's clock pin as a sink, and a copy stands where a leaf
 buffer would. The controllers' gates are never copied.
 
 The ``ICGx1`` of the RTL would drive a macro's 25 fF clock pin in about 143 ps
-at SS, against 66 ps for the ``BUFx4`` of release 1.0. Each memory gate is
-therefore sized to ``ICGx8DC`` (39 ps) when it is hung on the tree.
+at SS, against 66 ps for the ``BUFx4`` of release 1.0 (design review G4).
+Each memory gate is therefore sized to ``ICGx8DC`` (39 ps) when it is hung on
+the tree.
 
 Insertion delay and skew keep their limits (350 ps and 80 ps). Release 1.0
 had 14.2 ps of margin on the fabric insertion, at the banks' write clock pins,
