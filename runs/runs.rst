@@ -330,3 +330,13 @@ column.
      - 0 (drc and routing passed)
      - 57.06 mW; IR 1.53%; clock-pin slew 32.6 ps at TT; die 26,958 um2
      - ``s7_recording_run``
+   * - V4
+     - 03cb626, layout G4, views with each gate input timed alone
+     - views read back beside S8, all passed
+     - Liberty views within 0.2 ps of the routed block at every port, corner and check (up to 14.8 ps of extra hold in V3)
+     - not judged
+     - not judged
+     - as G4
+     - as G4
+     - as S7
+     - ``v3_liberty_hold``

@@ -114,20 +114,30 @@ The scratch views also bring the worst setup difference, at
 ``ring_in_kind[0]`` in the views, from +1.94, +1.77 and +2.59 ps to +0.15,
 +0.11 and +0.11 ps at SS, TT and FF. Clock-to-output is the same in both.
 
-Why the views stand
--------------------
+Fix
+---
 
-The views are not changed. The two inputs are one net, so they switch
-together, and the router allows for that, while the kit's tables describe one
-input switching alone. The views ask more hold of the top than sign-off
-would, within the read-back's 20 ps bound, and hide no failure. In the
+The two inputs are one net, so they switch together, and the router allows
+for that, while the kit's tables and sign-off's timer take each input
+switching alone. The views now follow sign-off: the router's own setting for
+such inputs stands in ``tools/views_timing.tcl`` (commit 2863aba), and the
+views' script reads it before each Liberty view is written (b03bc70). In the
 functional mode (flat SDC, SPEF, BUFx2 drivers, with the case analysis
-removed so that the timer passes the gated clocks), the block meets hold at
-``ring_in_addr[14]`` and ``[15]`` by +74.7 and +73.6 ps at SS.
+removed so that the timer passes the gated clocks), release 1.0's block met
+hold at ``ring_in_addr[14]`` and ``[15]`` by +74.7 and +73.6 ps at SS, so the
+old views hid no failure.
 
-Views that agree with sign-off would need the router's own setting for
-such inputs, which is no OpenROAD command. It would go in ``tools/``, and it
-would take that allowance out of the views.
+Run V4 is the read-back of release 1.1's views, beside the sign-off run of
+``make signoff`` on a clean checkout (run S8). Every view passed, and the
+Liberty figures now lie within 0.2 ps of the routed block:
+
+=========  ==========================  ==========================
+Corner     Hold, view less block (ps)  Setup, view less block (ps)
+=========  ==========================  ==========================
+SS         -0.09 to +0.05              -0.06 to +0.10
+TT         -0.14 to +0.07              -0.10 to +0.10
+FF         -0.10 to +0.10              -0.05 to +0.15
+=========  ==========================  ==========================
 
 Not checked
 -----------
