@@ -11,7 +11,7 @@ RANDOM_START_DIR ?= build/random_start
 # The case takes the qualifiers out of a copy of the RTL
 RANDOM_START_CASE ?= tests/cases/random_start_unqualified.patch
 RANDOM_START_CASE_SEED ?= 26
-RANDOM_START_CASE_EXPECT ?= oq_skid.sv:119 oq_write_arbiter.sv:204 oq_drain.sv:159 oq_free_list.sv:323
+RANDOM_START_CASE_EXPECT ?= oq_skid.sv:155 oq_write_arbiter.sv:204 oq_drain.sv:159 oq_free_list.sv:325
 
 random_start_bench_top := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 random_start_bench := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
