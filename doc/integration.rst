@@ -42,7 +42,10 @@ The Liberty views and the SDC of each mode keep the clock names of the block
 Every SDC view reads alone: it names only objects of the routed netlist,
 sources no other file and uses no procedure that the timer lacks.
 
-The Liberty views model functional operation. They are written from the
+The Liberty views are written with each input of a gate timed alone, as the
+sign-off timer times the block, and their setup, hold and clock-to-output
+figures lie within 0.5 ps of the routed block's at every port and corner
+(run V4). The Liberty views model functional operation. They are written from the
 flow's constraints, in which ``test_mode`` and ``scan_en`` are free and
 ``scan_clk`` is no clock, so ``scan_clk`` appears in them as a data input
 with setup and hold arcs against the functional clocks. Time the test modes
@@ -337,15 +340,15 @@ to update.
 ======================================  ====================  ===================
 Figure                                  Value                 Run, commit
 ======================================  ====================  ===================
-Insertion delay, pin to registers, SS   327.5 ps fabric,      G4, 08f35aa
+Insertion delay, pin to registers, SS   327.5 ps fabric,      S8, 03cb626
                                         307.2 ps buffer
-Skew per fast domain, SS                22.7 ps fabric,       G4, 08f35aa
+Skew per fast domain, SS                22.7 ps fabric,       S8, 03cb626
                                         28.5 ps buffer
-Worst clock slew at a register, TT      32.6 ps               S7, 08f35aa
-Worst setup slack, all modes, SS        +45.8 ps              S7, 08f35aa
-Worst hold slack, all modes, FF         +3.4 ps               S7, 08f35aa
-Static IR drop, worst rail              1.53% (of 3%)         S7, 08f35aa
-Power at the workload, SS               57.06 mW              S7, 08f35aa
+Worst clock slew at a register, TT      32.6 ps               S8, 03cb626
+Worst setup slack, all modes, SS        +45.8 ps              S8, 03cb626
+Worst hold slack, all modes, FF         +3.4 ps               S8, 03cb626
+Static IR drop, worst rail              1.53% (of 3%)         S8, 03cb626
+Power at the workload, SS               57.06 mW              S8, 03cb626
 Power over the steady window, SS        65.80 mW              P3, 08f35aa
 Cells after routing, without fill       54,393                G4, 08f35aa
 ======================================  ====================  ===================

@@ -1087,3 +1087,8 @@ pins, so their input paths are short, and hold repair at the fast corner puts
 about 2,000 more delay buffers on them (4,891 hold buffers against 2,920 in run
 F6). The routed block has 53,687 cells (run F8) against 51,650 in run F6.
 The runs named in the table are recorded in the runs folder.
+
+The clock gates of release 1.1 change the counts. Synthesis gives 39,464
+cells (36 clock gates, 30 of them new), the first placement 49,125, and the
+routed block 54,393 (run G4), of which 336 are clock gates after the skid
+gates are copied in layout.

@@ -333,7 +333,7 @@ column.
    * - V4
      - 03cb626, layout G4, views with each gate input timed alone
      - views read back beside S8, all passed
-     - Liberty views within 0.2 ps of the routed block at every port, corner and check (up to 14.8 ps of extra hold in V3)
+     - Liberty setup and hold within 0.2 ps, clock-to-output within 0.5 ps of the routed block at every port and corner (up to 14.8 ps of extra hold in V3)
      - not judged
      - not judged
      - as G4

@@ -129,7 +129,8 @@ old views hid no failure.
 
 Run V4 is the read-back of release 1.1's views, beside the sign-off run of
 ``make signoff`` on a clean checkout (run S8). Every view passed, and the
-Liberty figures now lie within 0.2 ps of the routed block:
+Liberty setup and hold figures now lie within 0.2 ps of the routed block, and
+the clock-to-output figures within 0.5 ps (+0.04 to +0.46 ps at SS):
 
 =========  ==========================  ==========================
 Corner     Hold, view less block (ps)  Setup, view less block (ps)
