@@ -364,8 +364,9 @@ delay is not measured.
 Open items
 ==========
 
-The block passes sign-off and its release bars (runs S5 and S6, release 1.0 at
-commit 32ba3d5). The following limits stay with it.
+The block passes sign-off and its release bars (runs S8 and S9, release 1.1 at
+commit 03cb626; release 1.0 was commit 32ba3d5, runs S5 and S6). The
+following limits stay with it.
 
 * Both macro kinds have only an abstract view and a typical-only timing view.
   Every figure that rests on them is an estimate: paths that start or end at

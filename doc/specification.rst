@@ -517,7 +517,7 @@ Clock gating
 
 Release 1.0 clocked every flop and every macro clock pin on every edge of its
 domain, and dissipated 74.38 mW at the workload at SS (run S5). The split of
-that figure (run P1) shows where the clock edges go. Each macro's Liberty view
+that figure (run P2) shows where the clock edges go. Each macro's Liberty view
 charges 1.345 pJ for each edge at a clock pin, whether or not the macro is
 accessed, which is 3.36 mW for a bank's write clock at 1.25 GHz, 2.69 mW for
 its read clock and 2.69 mW for a pointer macro at 1 GHz. Those clock pins take

@@ -340,3 +340,23 @@ column.
      - as G4
      - as S7
      - ``v3_liberty_hold``
+   * - S8
+     - 03cb626, ``make signoff`` from a clean checkout into an empty build folder
+     - SIGNOFF PASS, 29 checks passed, all 10 own checks passed (views read back: V4)
+     - +45.8 (worst of all modes and corners)
+     - 0
+     - +3.4 (capture, FF)
+     - as G4 (the same DEF)
+     - 0 (drc and routing passed)
+     - 54,393 cells; 57.06 mW; IR 1.53%; insertion 327.5 / 307.2 ps; skew 22.7 / 28.5 ps
+     - ``s8_signoff``
+   * - S9
+     - 03cb626, ``signoff run --release`` beside S8 in the same clean checkout
+     - SIGNOFF PASS with the release bars, 29 checks passed: release 1.1
+     - +45.8 (worst of all modes and corners)
+     - 0
+     - +3.4 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as S8
+     - ``s9_release``

@@ -19,12 +19,17 @@ checkout builds again unchanged: the front-buffer column east of the keep-out
 on the west edge, and the two pointer macros beside the east channel. `make
 layout-picture` renders it.
 
-**Status: release 1.1 candidate.** The recording run S7 on layout G4 ended
-SIGNOFF PASS with 28 checks passed, at 57.06 mW against the release goal of
-67 mW, and the project's own checks passed on G4. A clean-checkout `make
-signoff` and the release run follow.
+**Status: release 1.1, signed off.** `make signoff` at commit 03cb626, from
+a clean checkout into an empty build folder, ended SIGNOFF PASS with 29 checks
+passed and all ten of the project's own checks passing (run S8), at 57.06 mW
+against the release goal of 67 mW, and `signoff run signoff/achinsk_oq.toml
+--release` in the same checkout ended SIGNOFF PASS with the release bars
+(run S9). Release 1.1 is commit
+03cb626. The commits after it change documents, run
+records and the expected lines of one CI case (`make random-start-case`,
+whose checks moved with the new gates).
 
-Release 1.0 is commit 32ba3d5 (tag `release-1.0`, runs S5 and S6) at
+Release 1.0 is commit 32ba3d5 (runs S5 and S6) at
 74.38 mW, and stays buildable from its commit. `signoff/pending` is empty, so
 no sign-off item is open. What stays open is listed where it belongs: the
 known weaknesses of the verification in the specification (section Known
@@ -33,32 +38,35 @@ integration guide. Two figures are close to or over plan: the worst hold
 slack is +3.4 ps (lane inputs into their gated skid input registers, in
 capture at FF, run G4; +7.5 ps in release 1.0), and the routed block has
 54,393 cells against the planned 50,000, mostly hold buffers on the short
-lane-input paths and, since 1.1, the 336 clock gates.
+lane-input paths and, since 1.1, the 336 clock gates. The Liberty views' extra hold
+of up to 14.8 ps at two ring inputs in release 1.0 was traced to gate inputs
+that the view timer took as switching together, and is gone in 1.1 (runs V3
+and V4).
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S7, 08f35aa |
-| Worst setup slack, all modes and corners | at least 0 | +45.8 ps | S7, 08f35aa |
-| Worst hold slack, all modes and corners | at least 0 | +3.4 ps | S7, 08f35aa |
-| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S7, 08f35aa |
-| Clock slew at register pins, TT | at most 60 ps | 32.6 ps | S7, 08f35aa |
-| Insertion delay, pin through controller, SS | at most 350 ps | 327.5 ps fabric, 307.2 ps buffer | own clock measurement, G4, 08f35aa |
-| Skew per fast domain, SS | at most 80 ps | 22.7 ps fabric, 28.5 ps buffer | own clock measurement, G4, 08f35aa |
-| Static IR drop per rail | at most 3% | 1.53% VSS, 1.02% VDD | S7, 08f35aa |
-| Power at the workload, SS (release goal) | at most 67 mW | 57.06 mW (74.38 mW in release 1.0, S5) | sign-off goals, S7, 08f35aa |
+| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S8, 03cb626 |
+| Worst setup slack, all modes and corners | at least 0 | +45.8 ps | S8, 03cb626 |
+| Worst hold slack, all modes and corners | at least 0 | +3.4 ps | S8, 03cb626 |
+| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S8, 03cb626 |
+| Clock slew at register pins, TT | at most 60 ps | 32.6 ps | S8, 03cb626 |
+| Insertion delay, pin through controller, SS | at most 350 ps | 327.5 ps fabric, 307.2 ps buffer | own clock measurement, S8, 03cb626 |
+| Skew per fast domain, SS | at most 80 ps | 22.7 ps fabric, 28.5 ps buffer | own clock measurement, S8, 03cb626 |
+| Static IR drop per rail | at most 3% | 1.53% VSS, 1.02% VDD | S8, 03cb626 |
+| Power at the workload, SS (release goal) | at most 67 mW | 57.06 mW (74.38 mW in release 1.0, S5) | sign-off goals, S8, 03cb626 |
 | Power over the steady window, SS | reported | 65.80 mW (76.11 mW in release 1.0, P2) | P3, 08f35aa |
-| SLVT share | at most 25% of cells | 0% | own script, G4, 08f35aa |
-| Starting utilization | 54% | 53.8% at the floorplan (54% on the 0.54 um grid) | own floorplan check, G4, 08f35aa |
-| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S7, 08f35aa |
-| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S7, 08f35aa |
+| SLVT share | at most 25% of cells | 0% | own script, S8, 03cb626 |
+| Starting utilization | 54% | 53.8% at the floorplan (54% on the 0.54 um grid) | own floorplan check, S8, 03cb626 |
+| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S8, 03cb626 |
+| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S8, 03cb626 |
 | Planned size | about 50,000 instances | 54,393 cells after routing, without fill | G4, 08f35aa |
-| Coverage | 90% of lines and branches | 100% and 100% | S7, 08f35aa |
-| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | S7, 08f35aa |
-| DRC, LVS, routing | no marker | passed | S7, 08f35aa |
-| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S7, 08f35aa |
-| Hand-off views read back | every view | not yet read back for 1.1 (release 1.0: 3 SDC, LEF, GDS, 3 Liberty passed) | V2 in S5, 32ba3d5 |
+| Coverage | 90% of lines and branches | 100% and 100% | S8, 03cb626 |
+| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | S8, 03cb626 |
+| DRC, LVS, routing | no marker | passed | S8, 03cb626 |
+| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S8, 03cb626 |
+| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty passed; Liberty within 0.5 ps of the block | V4 in S8, 03cb626 |
 
 The power at the workload splits as follows (mW at SS, whole run). Each
 macro is counted by its Liberty view and again by the specification's
