@@ -221,7 +221,7 @@ check that covers the finding.
      - medium
      - Each memory gate is sized to ``ICGx8DC`` (39 ps) when it is hung on the
        tree. Run G2 with ``ICGx1`` put the macro pins at 481 to 507 ps at the
-       clock tree stage, and run G3 with ``ICGx8DC`` at 329 to 356 ps.
+       clock tree stage, and ``ICGx8DC`` on the same tree at 329 to 356 ps.
      - runs G2 and G3, own clock measurement
    * - G5
      - The macro model makes read data unknown after an edge without a read.

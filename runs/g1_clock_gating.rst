@@ -46,9 +46,11 @@ measurement of the tree (placement parasitics) failed::
 G3: memory gates sized up
 -------------------------
 
-Each memory gate is sized to ``ICGx8DC`` when it is hung on the tree. At the
-tree stage the macro pins came to 329 to 356 ps, and the measurement passed
-with 332.0 / 342.8 ps of insertion and 26.0 / 24.2 ps of skew (fabric /
+Each memory gate is sized to ``ICGx8DC`` when it is hung on the tree. The
+size was chosen on G2's tree, where the memory gates swapped to ``ICGx4``,
+``ICGx5p33DC`` and ``ICGx8DC`` put the macro pins at 348 to 372, 336 to 363
+and 329 to 356 ps (placement parasitics). Built with it, G3's tree passed the
+measurement with 332.0 / 342.8 ps of insertion and 26.0 / 24.2 ps of skew (fabric /
 buffer; release 1.0 gave 344.2 / 341.7 ps at the same stage). The routed
 layout gave 332.7 / 324.0 ps and 29.0 / 21.4 ps, and the sign-off checks
 run alone gave 57.07 mW, setup +46.5 ps and hold +6.0 ps. Two checks failed::

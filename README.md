@@ -22,26 +22,31 @@ layout-picture` renders it.
 **Status: release 1.1, signed off.** `make signoff` at commit 03cb626, from
 a clean checkout into an empty build folder, ended SIGNOFF PASS with 29 checks
 passed and all ten of the project's own checks passing (run S8), at 57.06 mW
-against the release goal of 67 mW, and `signoff run signoff/achinsk_oq.toml
---release` in the same checkout ended SIGNOFF PASS with the release bars
-(run S9). Release 1.1 is commit
-03cb626. The commits after it change documents, run
-records and the expected lines of one CI case (`make random-start-case`,
-whose checks moved with the new gates).
+against the release goal of 67 mW. `signoff run signoff/achinsk_oq.toml
+--release` on the same build ended SIGNOFF PASS with the release bars (run
+S9, started beside S8's sign-off run once the layout was built). Release 1.1
+is commit 03cb626. The commits after it change documents, run records and
+the expected assertion lines of one CI case (`make random-start-case`, whose
+checks moved with the new gates), so CI on 03cb626 itself fails that case.
+Release 1.0 is commit 32ba3d5 at 74.38 mW, built from a clean checkout of
+that commit and signed off in runs S5 and S6.
 
-Release 1.0 is commit 32ba3d5 (runs S5 and S6) at
-74.38 mW, and stays buildable from its commit. `signoff/pending` is empty, so
-no sign-off item is open. What stays open is listed where it belongs: the
-known weaknesses of the verification in the specification (section Known
-weaknesses), and the limits of the macros' typical-only views in the
-integration guide. Two figures are close to or over plan: the worst hold
-slack is +3.4 ps (lane inputs into their gated skid input registers, in
-capture at FF, run G4; +7.5 ps in release 1.0), and the routed block has
-54,393 cells against the planned 50,000, mostly hold buffers on the short
-lane-input paths and, since 1.1, the 336 clock gates. The Liberty views' extra hold
-of up to 14.8 ps at two ring inputs in release 1.0 was traced to gate inputs
-that the view timer took as switching together, and is gone in 1.1 (runs V3
-and V4).
+Closed in 1.1: the power goal, every target of 1.0 with the margins in the
+table below, and the Liberty views' extra hold of up to 14.8 ps at two ring
+inputs, which came from gate inputs that the view timer took as switching
+together (runs V3 and V4). `signoff/pending` is empty, so no sign-off item is
+open. What stays open:
+
+- The worst hold slack is +3.4 ps (+7.5 ps in 1.0): a lane input into its
+  gated skid input register, in capture at FF (run G4).
+- The routed block has 54,393 cells against the planned 50,000, mostly hold
+  buffers on the short lane-input paths and the 336 clock gates.
+- A stopped macro clock keeps the old read data, so no run of 1.1 would show
+  logic that took read data one cycle late, and no proof ties 1.1 to 1.0
+  (specification, section Known weaknesses, with the other limits of the
+  verification).
+- Every figure that rests on the macros' typical-only views is an estimate
+  (integration guide, section Open items).
 
 ## Targets and results
 
@@ -73,7 +78,7 @@ macro is counted by its Liberty view and again by the specification's
 planning figure, which the sign-off configuration adds; the integration guide
 gives the split over the steady window too.
 
-| Part | Release 1.0 (S5) | Release 1.1 (S7) |
+| Part | Release 1.0 (S5, 32ba3d5) | Release 1.1 (S7, 08f35aa; S8 gives the same total) |
 |---|---|---|
 | Banks (4), Liberty view | 24.97 | 16.71 |
 | Pointer macros (2), Liberty view | 5.70 | 2.70 |
