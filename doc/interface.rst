@@ -486,6 +486,13 @@ Register map
      - buffer
      - 2048
      - Free pointers, staged and prefetched ones included
+   * - 0x39
+     - FREE_MIN
+     - RW [11:0]
+     - buffer
+     - 2048
+     - Lowest FREE_COUNT since the last buffer reset or restart. A write
+       of any value restarts it.
 
 The LANE_BEATS counters are reset by ``fabric_rst_n``. All other registers are
 reset by ``buffer_rst_n``, and none by ``ring_rst_n``.
@@ -507,6 +514,28 @@ Bits     Field        STATUS
                       buffer reset
 [15:8]   stopped      Bit 8 + c is set while class c is stopped
 =======  ===========  ========================================================
+
+Free-pointer low watermark
+--------------------------
+
+FREE_MIN follows FREE_COUNT one buffer_clk cycle late. If FREE_COUNT is *n* in
+cycle *t*, FREE_MIN is at most *n* from cycle *t* + 1 on, until the next
+restart or buffer reset. FREE_MIN never rises by itself.
+
+* A read taken in cycle *t* returns the lowest FREE_COUNT of the cycles from
+  the restart, or from the end of the last buffer reset, to cycle *t* - 1, and
+  2048 if FREE_COUNT has not fallen since the reset. A read changes nothing.
+* A write of any value is a restart. If the buffer domain takes it in cycle
+  *t*, FREE_MIN in cycle *t* + 1 equals the FREE_COUNT of cycle *t*, even when
+  that is higher than the old FREE_MIN. The write data is ignored, and the write
+  is acknowledged like a write to a setting, once the domain has taken it. A
+  read sent after the acknowledge therefore returns only values from cycle *t*
+  on.
+* A buffer reset sets FREE_MIN to 2048 at edge 2, together with FREE_COUNT, and
+  it reads 2048 until the first pointer is taken after the reset ends.
+
+Chip software that sizes thresholds from the watermark restarts it, runs
+traffic, and reads it. A value of 0 means that the pool ran dry at least once.
 
 Counter identities
 ------------------
@@ -612,6 +641,19 @@ in which its class is granted.
        only after the write's acknowledge.
    * - Ring write to a counter
      - Ignored and acknowledged. Counting goes on.
+   * - FREE_MIN restart in a cycle in which FREE_COUNT changes
+     - The restart takes the FREE_COUNT in force in the cycle of the take,
+       before the change. The changed value counts from the next cycle, so
+       FREE_MIN then holds the lower of the two.
+   * - FREE_MIN read in a cycle in which FREE_COUNT changes
+     - The read returns the lowest value of the earlier cycles. The changed
+       value is not included, and neither is the FREE_COUNT of the read's own
+       cycle.
+   * - FREE_MIN restart and a buffer reset
+     - As for any request in flight at a buffer reset, a response is always
+       sent, and whether the restart took effect is free. Either way FREE_MIN
+       is 2048 when the reset ends, and a restart taken in the first accepted
+       cycle after it (cycle 4) also gives 2048.
    * - ERROR_INJECT write in the cycle the armed injection is made
      - The write wins. The new setting stays armed if its arm bit is 1.
    * - Ring request for this node while one is in flight
