@@ -264,3 +264,4 @@ include scripts/shift_cuts.mk
 include scripts/ci.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/eco.mk
