@@ -705,6 +705,200 @@ and laid out again from the same floorplan and outline, and release 1.0 stays
 buildable from its own commit.
 
 
+Free-pointer watermark ECO
+==========================
+
+Release 1.2 adds one register, FREE_MIN at ring offset 0x39, the lowest
+FREE_COUNT since the last buffer reset or restart. Its behaviour at the ring is
+given in the interface specification (section Free-pointer low watermark). The
+change is made as an ECO on the routed database of release 1.1, so every cell,
+wire and clock branch of 1.1 stays where it is, and the RTL, the bench and the
+flow scripts of 1.1 stay unchanged, so that make still rebuilds release 1.1
+exactly.
+
+The change in the RTL
+---------------------
+
+FREE_MIN lives in the buffer-domain registers of the ring node, beside the
+other registers that the ring reads there. It loads FREE_COUNT whenever a ring
+write to 0x39 is taken (a restart) or FREE_COUNT is lower than FREE_MIN, and the
+buffer reset sets it to 2048. The read multiplexer gets one more offset. The
+change is the patch ``eco/free_min.patch``, which make applies to a copy of the
+RTL under ``build/eco``. The bench's change is a second patch there, written
+from the interface specification apart from the RTL change.
+
+FREE_MIN takes its value from the free list's count register
+(``free_count_q``), not from the logic that computes its next value. The
+worst buffer_clk setup path of 1.1 ends at ``free_count_q[11]`` (+45.8 ps,
+run S7), and a tap ahead of that register would lengthen it. Taken after the
+register, FREE_MIN follows FREE_COUNT one cycle late, as the interface
+specification states, and the count's own paths gain only the load of two
+more input pins on each register output.
+
+Why an all-layer ECO
+--------------------
+
+The 1.1 layout has no spare cells. Its rows hold the logic, the taps and
+one-site filler cells, so new logic needs new cells, and new cells change the
+base layers. This ECO therefore changes every layer, but it moves no start
+cell. A later change that must keep the base layers (a metal-only ECO) needs
+spare gates and flops placed in a new base: spread through the buffer domain
+after global placement, inputs tied, kept by dont_touch (flops left free, so
+that the tree builder can clock them). Such a change then rewires spares on
+the metal layers alone, and its sign-off keeps ``base_layers`` in its
+[frozen] table.
+
+Start database
+--------------
+
+The ECO starts from ``build/achinsk_oq/10_final.odb``, the routed database of
+release 1.1 that make rebuilds from the 1.1 RTL and scripts at the pinned
+thread count of 8, and from its SPEF. The ECO stage reads it and writes
+``build/achinsk_oq_eco``. ``make signoff`` builds 1.1 first, then the ECO, and
+judges the ECO layout against the 1.1 DEF.
+
+The netlist change
+------------------
+
+No tool computes a functional patch here, and synthesis of the patched RTL
+changes the names of gates and nets throughout. The change is therefore
+written by hand, as kit cells in the ECO script. Every object that it
+connects to is found by query, by register name, and the patch is proved by
+sign-off's equivalence checks: ``equiv`` against the synthesis of the patched
+RTL and ``rtl`` against the patched RTL.
+
+==================================  ======================================  =====
+Function                            Cells                                   Count
+==================================  ======================================  =====
+FREE_MIN registers                  ``SDFHx1``, scan flops as in 1.1        12
+FREE_MIN outputs, inverted back     ``INVx1``                               12
+FREE_COUNT < FREE_MIN               ``AND2x2`` and ``MAJx2``, a borrow      12
+                                    chain from bit 0 up
+Offset 0x39, access, write          ``XOR2x1``, ``AND4x1``, ``OR4x1``,      6
+                                    ``NAND2x1``, two ``NOR3x1``
+Load and hold selects               ``OR2x2``, ``NOR2x1``                   2
+Next value, reset to 2048           ``AOI221x1`` for bits 0 to 10,          13
+                                    ``AOI22x1`` and ``OR2x2`` for bit 11
+Read path                           ``AO21x1`` ahead of ``read_data[11:0]``  12
+Total                                                                       69
+==================================  ======================================  =====
+
+The scan flops have only an inverted output, so each register's true value
+comes from an inverter, and the comparator and the multiplexers use whichever
+polarity a register gives. The registers it reads are the 12 count registers,
+the request synchronizer, the acknowledge toggle, the held write flag and the
+eight held offset bits. The buffer reset comes from the branch of the reset
+synchronizer's buffer tree nearest the new cells.
+
+Offset 0x39 is unlisted in 1.1, so the old read multiplexer gives 0 there.
+Each of the 12 low bits of ``read_data`` keeps its old next-state logic, and an
+``AO21x1`` adds FREE_MIN's bit when an access to 0x39 is taken outside reset.
+That OR is exact because the old term is 0 in exactly that case. The old
+logic keeps its cells, and its output net drives the ``AO21x1`` instead of the
+register.
+
+Placement
+---------
+
+The new cells go into free sites beside the cells that they connect to, and
+no start cell moves:
+
+#. The filler cells are recorded and taken out of the rows.
+#. Every start cell is set ``LOCKED``.
+#. Each new cell is put at the centre of the cells on its nets, and
+   ``detailed_placement`` legalizes the new cells alone.
+#. The start cells return to their own status, and each recorded filler cell
+   that overlaps no new cell is put back under its own name.
+#. ``filler_placement`` fills the sites that are left, at most a few one-site
+   gaps beside each new cell.
+
+The frozen check of sign-off lists the filler cells that were removed (as
+``FILLER_*``), and no other start cell may be removed or moved.
+
+Clock and scan
+--------------
+
+Each new register joins the buffer_clk tree at the leaf net that clocks the
+count register of its bit, which lies in the same rows, so that the
+count-to-watermark paths see almost no skew. The tree is not rebuilt, and each
+leaf gains one or two sinks. The scan enable of each new register comes from
+the leaf net of the scan enable that serves the count register of its bit.
+
+The five buffer-domain chains hold 630 or 631 flops, and the floorplan and scan
+check allows a spread of at most two flops within a domain. The 12 new
+registers are therefore shared out as 3, 3, 2, 2 and 2 over the five chains.
+Each group goes into its chain at the link between two chained flops whose
+detour through the group is shortest, and the chain description
+(``scan_chains.txt``) is written again with the new order, lengths and
+inversion parity.
+
+Timing repair
+-------------
+
+Every start cell and start net is set dont_touch. ``repair_design`` and
+``repair_timing`` (setup, then hold) then run at both corners in the flow mode
+and both test modes, so that they can only size new cells and buffer new nets.
+If a start path fails, which the plan does not expect, the cells on it may be
+swapped to another threshold flavor of the same size, which moves nothing.
+
+The new paths are short against the period. The comparator's borrow chain is
+about 12 gates from a count register to a FREE_MIN register, about 500 ps at
+SS *(estimate)* of the 970 ps that the period less the uncertainty leaves. The
+read path gains one ``AO21x1`` (about 25 ps at SS *(estimate)*) ahead of each of
+the 12 ``read_data`` registers. The count-to-watermark hold paths are one gate
+long between registers on one leaf net, so hold repair may put a few delay
+buffers on them.
+
+Routing and fill
+----------------
+
+The global router runs incrementally (``global_route -start_incremental`` and
+``-end_incremental``) over the new nets and the start nets that gain or lose a
+pin, whose old wires are destroyed first. ``detailed_route`` then routes them
+between the existing wires. A net that detailed routing cannot reach
+(DRT-1231) has its wires destroyed and is routed again. The antenna check and
+repair run before the filler cells are put back, and the fill is completed as
+above. The stage then extracts both corners, reports timing in every mode,
+and saves ``11_eco.odb``, its DEF, netlist and SPEF, from which make builds the
+GDS and every hand-off view.
+
+Size and targets
+----------------
+
+The ECO adds 69 cells of logic and up to about 20 cells of repair (delay
+buffers on the count-to-watermark paths and buffers on the two select nets,
+each of which drives 12 pins) *(estimate)*. The filler cells that it puts
+back are new instances too, at most about 30 *(estimate)*. The block then
+has about 54,480 cells without fill, and utilization rises by less than 0.1%.
+About 45 start nets gain or lose a pin: the 12 old next-state nets of
+``read_data``, the outputs of the 12 count registers, of the 8 offset bits, the
+request synchronizer, the acknowledge toggle and the write flag, one reset
+branch, the clock and scan-enable leaves of the new registers, and the five
+chain links that are opened. Detailed routing moves some neighbours' wires as
+well.
+
+The ECO's own goals in ``signoff/achinsk_oq_eco.toml`` follow from this
+estimate:
+
+==================  =====  ====================================================
+Frozen figure       Limit  Derivation
+==================  =====  ====================================================
+``cells_added``     120    69 cells of logic, 20 of repair, 30 of fill
+``cells_moved``     0      no start cell moves
+``cells_resized``   20     none planned, and threshold swaps on a failing start
+                           path as the fallback
+``nets_rerouted``   300    about 45 nets changed, with the router's neighbours
+==================  =====  ====================================================
+
+Every target of release 1.1 holds as it stands: all three modes at SS and FF,
+insertion delay at most 350 ps and skew at most 80 ps in each fast domain, IR
+drop at most 3%, SLVT at most 25% of cells, the 26,958 um2 die, 256.0 Gb/s in
+and out at the workload, the power goal of at most 67 mW, DRC, LVS, antennas
+and routing, and every own check of the project. The 12 new registers run on
+the free-running buffer_clk tree, so they add about 0.1 mW *(estimate)* to the
+57.06 mW of release 1.1.
+
+
 Verification
 ============
 
