@@ -79,4 +79,7 @@ occ-sim:
 RANDOM_START = --threads 1 --seed $(1) --two-state=random:$(1) --two-state-module $(DESIGN_NAME)
 
 # A failed assertion or $error in a source under rtl/, as the simulator reports it
-FAILED_CHECK_PATTERN = ^ERROR: [^ ]*rtl/[A-Za-z0-9_]+\.sv:[0-9]+:
+FAILED_CHECK_PATTERN = ^ERROR: (?P<path>[^ ]*rtl/[A-Za-z0-9_]+\.sv):(?P<line>[0-9]+): (?P<message>.*)
+
+# Message of a failed assertion that has no action block
+UNNAMED_CHECK_PATTERN = ^\[ProcAssertFail\] (concurrent|immediate) assertion failed$$
