@@ -13,11 +13,11 @@ ci:
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 # Bench, coverage and mutants in sign-off, the bench's failing case, and the bench
-# from a random start with its case
+# from a random start with its case and the case's bad inputs
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
 	$(MAKE) --no-print-directory bench-case
-	$(MAKE) --no-print-directory random-start random-start-case
+	$(MAKE) --no-print-directory random-start random-start-case random-start-case-bad
 
 # Flow through placement, then the checks that read its result
 ci-layout:

@@ -9,19 +9,22 @@ RANDOM_START_TEST ?= workload
 RANDOM_START_DIR ?= build/random_start
 
 # The case takes the qualifiers out of a copy of the RTL
+# Its checks are named by file and message, or by label or expression where the
+# check has no message, since line numbers move with every edit of the RTL.
 RANDOM_START_CASE ?= tests/cases/random_start_unqualified.patch
 RANDOM_START_CASE_SEED ?= 26
-RANDOM_START_CASE_EXPECT ?= oq_skid.sv:155 oq_write_arbiter.sv:204 oq_drain.sv:159 oq_free_list.sv:325
+RANDOM_START_CASE_EXPECT ?= tests/cases/random_start_unqualified.expect
 
 random_start_bench_top := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 random_start_bench := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 random_start_models := $(wildcard sim/*.sv)
+random_start_patterns = --pattern '$(FAILED_CHECK_PATTERN)' --unnamed '$(UNNAMED_CHECK_PATTERN)'
 
 # Run the bench from the random start of seed $(3) on the RTL files $(2), into log $(1)
 random_start_run = $(SIMULATE) $(call RANDOM_START,$(3)) --top $(random_start_bench_top) \
   $(2) $(random_start_models) $(random_start_bench) +test=$(RANDOM_START_TEST) +seed=$(3) > $(1) 2>&1
 
-.PHONY: random-start random-start-case
+.PHONY: random-start random-start-case random-start-case-bad
 
 # Fail if any check of the RTL fires, or if the bench fails
 random-start:
@@ -31,7 +34,7 @@ random-start:
 	for seed in $(RANDOM_START_SEEDS); do \
 	  log=$(RANDOM_START_DIR)/runs/seed_$$seed.log; \
 	  $(call random_start_run,$$log,$(RTL_FILES),$$seed); status=$$?; \
-	  python3 scripts/random_start_check.py $$log --status $$status --pattern '$(FAILED_CHECK_PATTERN)' \
+	  python3 scripts/random_start_check.py $$log --status $$status $(random_start_patterns) \
 	    --label "random-start: seed $$seed" || failed="$$failed $$seed"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "random-start: FAILED at seeds$$failed"; exit 1; fi; \
@@ -46,5 +49,29 @@ random-start-case:
 	patch -p1 -F0 -s --no-backup-if-mismatch -d $(RANDOM_START_DIR)/case < $(RANDOM_START_CASE)
 	@log=$(RANDOM_START_DIR)/case/case.log; \
 	$(call random_start_run,$$log,$(addprefix $(RANDOM_START_DIR)/case/,$(RTL_FILES)),$(RANDOM_START_CASE_SEED)); status=$$?; \
-	python3 scripts/random_start_check.py $$log --status $$status --pattern '$(FAILED_CHECK_PATTERN)' \
-	  --label random-start-case --expect $(RANDOM_START_CASE_EXPECT)
+	python3 scripts/random_start_check.py $$log --status $$status $(random_start_patterns) \
+	  --label random-start-case --expect $(RANDOM_START_CASE_EXPECT) --sources $(RANDOM_START_DIR)/case/rtl
+
+# Show that the case fails on a wrong expectation, on a patch that keeps the skid's
+# qualifier, and on a log without the bench's verdict
+random-start-case-bad: random-start-case
+	@echo "random-start-case-bad: five bad inputs, each must fail the case"
+	@bad=$(RANDOM_START_DIR)/bad; rm -rf $$bad && mkdir -p $$bad; \
+	check() { python3 scripts/random_start_check.py $$1 --status 1 $(random_start_patterns) --label "random-start-case-bad: $$2" \
+	  --expect $$3 --sources $(RANDOM_START_DIR)/case/rtl; }; \
+	refuse() { if "$$@" > $$bad/out.txt 2>&1; then cat $$bad/out.txt; return 1; fi; \
+	  sed -n '/FAILED/,$$p' $$bad/out.txt | grep -v '^make' > $$bad/verdict.txt; \
+	  grep -qF "$$reason" $$bad/verdict.txt || { cat $$bad/out.txt; return 1; }; cat $$bad/verdict.txt; }; \
+	sed 's/skid overflow/pop of an empty skid/' $(RANDOM_START_CASE_EXPECT) > $$bad/swapped.expect; \
+	sed '$$d' $(RANDOM_START_CASE_EXPECT) > $$bad/short.expect; \
+	sed 's/skid overflow$$/skid overflow now/' $(RANDOM_START_CASE_EXPECT) > $$bad/renamed.expect; \
+	: > $$bad/empty.log; \
+	reason="did not fire" refuse check $(RANDOM_START_DIR)/case/case.log "a check that does not fire" $$bad/swapped.expect && \
+	reason="not expected" refuse check $(RANDOM_START_DIR)/case/case.log "a check left out" $$bad/short.expect && \
+	reason="unusable" refuse check $(RANDOM_START_DIR)/case/case.log "a name not in the file" $$bad/renamed.expect && \
+	reason="without the bench" refuse check $$bad/empty.log "an empty log" $(RANDOM_START_CASE_EXPECT) && \
+	awk '/^diff / {skip = ($$3 == "a/rtl/oq_skid.sv")} !skip' $(RANDOM_START_CASE) > $$bad/skid_qualified.patch && \
+	reason="oq_skid.sv: skid overflow" refuse $(MAKE) --no-print-directory random-start-case \
+	  RANDOM_START_DIR=$$bad/run RANDOM_START_CASE=$$bad/skid_qualified.patch || \
+	{ echo "random-start-case-bad: the case passed a bad input, or failed for another reason"; exit 1; }; \
+	echo "random-start-case-bad: all five bad inputs failed the case"
