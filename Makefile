@@ -39,7 +39,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid global check repair place cts groute route finish views image cells signoff clean_layout FORCE
+.PHONY: all synth floorplan grid global check repair place cts groute route finish views image cells signoff signoff-base signoff-layout clean_layout FORCE
 
 all: place
 
@@ -215,44 +215,55 @@ cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt
 
 # Sign-off
-# The build runs from the RTL to the GDS, the views and the picture. The project's
-# own checks then run on the routed layout, and the sign-off command runs in full,
-# with the read-back of the views beside it. Every check runs even when an earlier
-# one fails, and the target fails at the end if any did. The configuration reads the
-# layout from build/achinsk_oq, so this target refuses any other build folder.
-# The checks hold the built stages as they are (make -o), so that they judge the
+# make signoff judges release 1.2: it builds release 1.1 from the RTL, the ECO on its
+# routed database, and the ECO's GDS and views, and then judges the ECO's folder with
+# the ECO's configuration. make signoff-base judges release 1.1 in its own folder.
+#
+# In the folder judged, the project's own checks run on the routed layout, and the
+# sign-off command runs in full, with the read-back of the views beside it. Every
+# check runs even when an earlier one fails, and the target fails at the end if any
+# did. The checks hold the built stages as they are (make -o), so that they judge the
 # layout that this target built even if the flow's scripts change meanwhile, and they
 # write their netlist afresh from it. They run in a plain make, not $(MAKE), so that
 # make -n only lists them and does not start them.
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS ?= 9
 SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan shift-cuts occ-sim random-start
 SIGNOFF_BESIDE := views-check views-check-case
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
 SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
 SIGNOFF_HELD := $(addprefix -o ,$(addprefix $(RESULTS_DIR)/,10_final.odb 10_final.def 6_place.def 2_floorplan.def))
+SIGNOFF_CHECK_VARS ?=
 
-signoff: views image
-	@test "$(RESULTS_DIR)" = "build/$(DESIGN_NAME)" || { echo "signoff: $(SIGNOFF_CONFIG) reads build/$(DESIGN_NAME), not $(RESULTS_DIR)"; exit 1; }
+signoff: eco eco-sources eco-synth
+	@$(MAKE) --no-print-directory signoff-layout BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) $(ECO_HELD) \
+	  SIGNOFF_CHECK_VARS="CHECK_FLOORPLAN_DEF=$(ECO_START)/2_floorplan.def CHECK_PLACED_DEF=$(ECO_BUILD)/10_final.def RANDOM_START_DESIGN=$(ECO_DESIGN)"
+
+signoff-base: image
+	@$(MAKE) --no-print-directory signoff-layout
+
+signoff-layout: views
+	@grep -q '"$(RESULTS_DIR)/10_final.def"' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not read $(RESULTS_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_CHECK_LOGS)
 	@rm -f $(CHECK_BUILD)/10_final.v
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: $$check on the routed layout"; \
-	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
+	  echo "signoff: $$check on the routed layout of $(RESULTS_DIR)"; \
+	  make --no-print-directory $$check BUILD=$(BUILD) $(SIGNOFF_ON_ROUTE) $(SIGNOFF_CHECK_VARS) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT), log $(SIGNOFF_CHECK_LOGS)/signoff.log"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_CHECK_LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_BESIDE); do \
 	  echo "signoff: $$check beside the sign-off run"; \
-	  make --no-print-directory $$check $(SIGNOFF_ON_ROUTE) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
+	  make --no-print-directory $$check BUILD=$(BUILD) $(SIGNOFF_ON_ROUTE) $(SIGNOFF_CHECK_VARS) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: waiting for the sign-off run"; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	cat $(SIGNOFF_CHECK_LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed (logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
-	echo "signoff: the sign-off run and all $(words $(SIGNOFF_CHECKS) $(SIGNOFF_BESIDE)) own checks passed"
+	echo "signoff: the sign-off run of $(SIGNOFF_CONFIG) and all $(words $(SIGNOFF_CHECKS) $(SIGNOFF_BESIDE)) own checks passed"
 
 clean_layout:
 	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(STAMPS) $(REPORTS_DIR) $(LOGS)

@@ -2,7 +2,7 @@
 
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_STAMPS := $(ECO_DIR)/eco_stamps
 
 ECO_PATCHES := eco/free_min.patch $(wildcard eco/free_min_bench.patch)
 ECO_DESIGN := $(ECO_SRC)/design.json
@@ -39,3 +39,46 @@ eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(eco_rtl_files)"
+
+# ECO layout on the routed database of release 1.1
+# The ECO's last stage writes 10_final, the name under which the views, the checks
+# and sign-off read a build folder's layout.
+ECO_BUILD := build/$(DESIGN_NAME)_eco
+ECO_START := build/$(DESIGN_NAME)
+ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
+ECO_HELD := $(addprefix -o ,$(addprefix $(ECO_BUILD)/,10_final.odb 10_final.def))
+eco_stage_env = RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports ECO_START_DIR=$(ECO_START) \
+  SCAN_CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt
+
+INPUTS_eco_place := flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(ECO_START)/10_final.odb $(ECO_START)/scan_chains.txt
+INPUTS_eco_route := flow/eco_route.tcl $(FLOW_COMMON) $(SDC_FILES) $(ECO_BUILD)/11_eco_place.odb
+
+.PHONY: eco eco-views eco-picture
+
+# The rules of the ECO's own stages stand only in the make that builds release 1.1,
+# not in the one that reads the ECO's folder as its build.
+ifneq ($(RESULTS_DIR),$(ECO_BUILD))
+eco: $(ECO_BUILD)/10_final.odb
+
+$(ECO_STAMPS)/place.sha: | $(ECO_START)/10_final.odb
+$(ECO_STAMPS)/route.sha: | $(ECO_BUILD)/11_eco_place.odb
+
+$(ECO_BUILD)/11_eco_place.odb: $(ECO_STAMPS)/place.sha
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "make: stage eco"
+	$(eco_stage_env) $(PLACE_ROUTE) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/10_final.odb: $(ECO_STAMPS)/route.sha
+	@echo "make: stage eco_route"
+	$(eco_stage_env) $(PLACE_ROUTE) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_route.log
+
+$(ECO_BUILD)/10_final.def: $(ECO_BUILD)/10_final.odb
+
+# GDS and hand-off views of the ECO layout
+eco-views: eco
+	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) $(ECO_HELD)
+
+# Picture of the ECO layout for runs/
+eco-picture: eco
+	@$(MAKE) --no-print-directory layout-picture BUILD=$(ECO_BUILD) $(ECO_HELD)
+endif

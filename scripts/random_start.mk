@@ -15,8 +15,11 @@ RANDOM_START_CASE ?= tests/cases/random_start_unqualified.patch
 RANDOM_START_CASE_SEED ?= 26
 RANDOM_START_CASE_EXPECT ?= tests/cases/random_start_unqualified.expect
 
-random_start_bench_top := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-random_start_bench := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The design description gives the RTL and the bench; an ECO's sign-off names its patched copies
+RANDOM_START_DESIGN ?= design.json
+random_start_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RANDOM_START_DESIGN)"))["files"]))')
+random_start_bench_top = $(shell python3 -c 'import json; print(json.load(open("$(RANDOM_START_DESIGN)"))["bench"]["top"])')
+random_start_bench = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RANDOM_START_DESIGN)"))["bench"]["files"]))')
 random_start_models := $(wildcard sim/*.sv)
 random_start_patterns = --pattern '$(FAILED_CHECK_PATTERN)' --unnamed '$(UNNAMED_CHECK_PATTERN)'
 
@@ -33,7 +36,7 @@ random-start:
 	@failed=""; \
 	for seed in $(RANDOM_START_SEEDS); do \
 	  log=$(RANDOM_START_DIR)/runs/seed_$$seed.log; \
-	  $(call random_start_run,$$log,$(RTL_FILES),$$seed); status=$$?; \
+	  $(call random_start_run,$$log,$(random_start_rtl),$$seed); status=$$?; \
 	  python3 scripts/random_start_check.py $$log --status $$status $(random_start_patterns) \
 	    --label "random-start: seed $$seed" || failed="$$failed $$seed"; \
 	done; \

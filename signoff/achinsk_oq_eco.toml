@@ -4,7 +4,7 @@ design = "build/eco/src/design.json"
 # release 1.2: FREE_MIN added by an ECO on the routed database of release 1.1
 [files]
 synth = "build/eco/synth/achinsk_oq.v"
-def = "build/achinsk_oq_eco/11_eco.def"
+def = "build/achinsk_oq_eco/10_final.def"
 gds = "build/achinsk_oq_eco/achinsk_oq.gds"
 
 [frozen]

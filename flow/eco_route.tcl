@@ -1,0 +1,49 @@
+# Detailed route, extraction and reports of the ECO
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 11_eco_place.odb {ss ff}
+
+# Route the new and changed nets between the start's wires
+set_routing_layers -signal M2-M7 -clock M5-M7
+detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+check_antennas -report_file $reports_dir/eco_antenna.rpt
+global_connect
+check_placement -verbose
+
+# Extract the routed wires, once for both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/$design.spef
+add_test_modes {ss ff}
+read_spef $results_dir/$design.spef
+
+# Report the routed timing in every mode
+report_clock_slacks $reports_dir/final_setup.txt "ECO routing, extracted, both corners"
+report_clock_slacks $reports_dir/final_hold.txt "ECO routing, extracted, both corners" min
+foreach mode $test_modes {
+  report_clock_slacks $reports_dir/final_setup_$mode.txt "ECO routing, extracted, both corners" max $mode
+  report_clock_slacks $reports_dir/final_hold_$mode.txt "ECO routing, extracted, both corners" min $mode
+}
+foreach corner {ss ff} {
+  report_clock_latency -corner $corner > $reports_dir/final_latency_$corner.txt
+  report_clock_skew -corner $corner > $reports_dir/final_skew_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/final_hold_paths.txt
+report_checks -through [get_cells u_ring_node.u_buffer_registers.free_min*] -path_delay max -group_path_count 3 -format full_clock_expanded > $reports_dir/eco_new_paths.txt
+report_checks -through [get_cells u_ring_node.u_buffer_registers.free_min*] -path_delay min -group_path_count 3 -format full_clock_expanded >> $reports_dir/eco_new_paths.txt
+report_cell_counts $reports_dir/cells_final.txt "ECO routing"
+
+# Estimate the static drop with the default activity
+# M8 and M9 have no resistance in the kit's files; take those of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $reports_dir/final_ir_$net.csv
+}
+
+# Write the final database, DEF and netlist
+write_verilog -remove_cells {FILLER*} $results_dir/$design.v
+# Save under the final name that the views, the checks and sign-off read
+save_stage 10_final
