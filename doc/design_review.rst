@@ -8,7 +8,10 @@ as a concrete case, and the plan was then fixed. R1 to R15 come from that
 review. S1 to S3 come from a second review of the refined reset, error and
 settings rules, and each of them held for the plan. G1 to G9 come from a
 review of the clock gating of release 1.1, by a reviewer who had only the
-requirements and the plan with its new clock-gating section.
+requirements and the plan with its new clock-gating section. E1 to E12 come
+from a review of the release 1.2 ECO, by a reviewer who had only the
+requirements of the change and the plan with its new ECO section, and who
+tried the placement steps on a few rows of the kit.
 
 The last column names the testbench runs by their ``+test`` names, or the
 check that covers the finding.
@@ -263,3 +266,95 @@ check that covers the finding.
      - low
      - The estimate is corrected to about 61 mW with the copies' power.
      - sign-off power over the whole run and over the steady window
+   * - E1
+     - Start cells were locked only for the first legalization, and fill was
+       put back before timing repair. A repair buffer then could not be
+       legalized among the filler cells (DPL-0038), or, with fill out and start
+       cells only dont_touch, it moved two start cells aside.
+     - high
+     - Fill is taken out once, at the start. Every legalization, including
+       the one after repair, runs with every start cell locked. Fill is put
+       back once, after the last legalization.
+     - sign-off frozen check (cells_moved 0), run E-records
+   * - E2
+     - Filler placement after the fill was put back placed a second filler on
+       each restored one in one build of the router, and the fill allowance of
+       30 was not derived from the fill cells in use.
+     - low
+     - Filler placement only fills sites left free, under its own prefix. The
+       allowance is derived from the two-site fillers of 1.1 that a new cell
+       can cut.
+     - placement check in the ECO stage and in sign-off, cells_added goal
+   * - E3
+     - The plan did not say what ``read_data`` takes on a write to 0x39, and
+       whether the old read logic is exactly 0 there in every case.
+     - medium
+     - ``read_data`` loads the selected register on every access, a write
+       included, in 1.1 and in the patched RTL. The read select is the taken
+       access to 0x39 outside reset, and the OR is exact. The plan states it.
+     - sign-off equiv (against the synthesized patched RTL) and rtl
+   * - E4
+     - The scan-enable leaves beside the count registers drive 31 or 32 flops,
+       so 12 more broke the limit of 32 (38 on one leaf in a trial). The plan
+       also promised one or two sinks for each clock leaf.
+     - medium
+     - A new scan-enable buffer, fed from the trunk net of the count
+       registers' leaf buffer, drives the 12 new registers. The plan states
+       the clock leaves' real gain.
+     - floorplan and scan check (scan enable), scan shift simulation
+   * - E5
+     - New cells that connect only to new cells have no placed neighbour to be
+       centred on.
+     - medium
+     - Every new cell starts at a count register and settles in 20 rounds.
+       The taps and the read ORs are held beside their registers.
+     - ECO stage log, sign-off timing
+   * - E6
+     - The incremental global route was started after the edits, so it would
+       see no changed nets.
+     - medium
+     - The incremental session starts before the first edit.
+     - sign-off routing check
+   * - E7
+     - Each count register gains two pins and a wire, about 10 ps on the
+       worst buffer_clk path of 1.1, and nothing repairs after extraction.
+     - medium
+     - Each count register is tapped by one buffer beside it. The stage
+       reports every mode after extraction, and the run records give the
+       worst paths before and after.
+     - sign-off timing at SS and FF in every mode, run records
+   * - E8
+     - The reset branch would gain 13 pins under dont_touch, and the plan
+       counted two select nets, not three.
+     - low
+     - The reset reaches the new cells through one new buffer, from a branch
+       of the reset's own polarity. The estimate counts three select nets.
+     - sign-off electrical and equiv checks
+   * - E9
+     - The restart reads the held request of the ring domain, so the FREE_MIN
+       registers are new ends of a crossing.
+     - low
+     - They are registers of the buffer-domain register block, whose D pins
+       the crossing constraints already bound by name, and the qualified
+       crossing of the held request names no end.
+     - sign-off crossings check
+   * - E10
+     - A read of FREE_MIN in flight at a buffer reset can return 0, which
+       otherwise means that the pool ran dry.
+     - low
+     - The interface specification says so in the row of the restart and
+       the buffer reset.
+     - bench: buffer reset alone in mid-traffic
+   * - E11
+     - ``except = ["FILLER_*"]`` would also pass a filler removed away from
+       the new cells.
+     - low
+     - The ECO script puts back every filler that no new cell overlaps, and
+       the run records count those removed against the new cells' sites.
+     - ECO stage log, run records
+   * - E12
+     - The limit of 300 rerouted nets had no derivation.
+     - low
+     - The plan derives it from the changed start nets, the new nets and the
+       neighbours that detailed routing moves, as an estimate.
+     - frozen figures of the sign-off run

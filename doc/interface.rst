@@ -653,7 +653,9 @@ in which its class is granted.
      - As for any request in flight at a buffer reset, a response is always
        sent, and whether the restart took effect is free. Either way FREE_MIN
        is 2048 when the reset ends, and a restart taken in the first accepted
-       cycle after it (cycle 4) also gives 2048.
+       cycle after it (cycle 4) also gives 2048. A read of FREE_MIN in flight
+       at the reset may return 0, like any read that the reset meets, so a 0
+       read across a buffer reset does not show that the pool ran dry.
    * - ERROR_INJECT write in the cycle the armed injection is made
      - The write wins. The new setting stays armed if its arm bit is 1.
    * - Ring request for this node while one is in flight

@@ -770,6 +770,7 @@ RTL and ``rtl`` against the patched RTL.
 ==================================  ======================================  =====
 Function                            Cells                                   Count
 ==================================  ======================================  =====
+Taps of the 12 count registers      ``BUFx2``, beside each register         12
 FREE_MIN registers                  ``SDFHx1``, scan flops as in 1.1        12
 FREE_MIN outputs, inverted back     ``INVx1``                               12
 FREE_COUNT < FREE_MIN               ``AND2x2`` and ``MAJx2``, a borrow      12
@@ -780,20 +781,35 @@ Load and hold selects               ``OR2x2``, ``NOR2x1``                   2
 Next value, reset to 2048           ``AOI221x1`` for bits 0 to 10,          13
                                     ``AOI22x1`` and ``OR2x2`` for bit 11
 Read path                           ``AO21x1`` ahead of ``read_data[11:0]``  12
-Total                                                                       69
+Buffer reset for the new cells      ``BUFx2``                               1
+Scan enable for the new registers   ``BUFx2``                               1
+Total                                                                       83
 ==================================  ======================================  =====
 
 The scan flops have only an inverted output, so each register's true value
 comes from an inverter, and the comparator and the multiplexers use whichever
-polarity a register gives. The registers it reads are the 12 count registers,
+polarity a register gives. The registers it reads are the 12 count registers, each through a buffer placed
+beside it, so that the count's own paths see one more input pin and a short wire
+instead of two pins across the new logic. The others are
 the request synchronizer, the acknowledge toggle, the held write flag and the
 eight held offset bits. The buffer reset comes from the branch of the reset
-synchronizer's buffer tree nearest the new cells.
+synchronizer's buffer tree nearest the new cells, with the reset's own polarity
+(the tree has inverters), through one new buffer, so that the branch gains one
+pin and not 13. The new gates and nets are named apart from the ring node's
+registers, because the crossing constraints select those registers' D pins by
+name. The FREE_MIN registers take their RTL names, so their D pins are bounded
+like those of the other buffer-domain registers of the ring node, whose held
+request the restart decodes.
 
 Offset 0x39 is unlisted in 1.1, so the old read multiplexer gives 0 there.
 Each of the 12 low bits of ``read_data`` keeps its old next-state logic, and an
 ``AO21x1`` adds FREE_MIN's bit when an access to 0x39 is taken outside reset.
-That OR is exact because the old term is 0 in exactly that case. The old
+That OR is exact because the old term is 0 in exactly that case. ``read_data``
+loads the selected register on every access, a write included, so a write to
+0x39 also loads FREE_MIN's old value there. A write's response carries the
+request's data, so that value is never seen at the ring, and the patched RTL
+does the same, which the equivalence checks compare. In reset and in a cycle
+without an access the select is 0 and the old term stands. The old
 logic keeps its cells, and its output net drives the ``AO21x1`` instead of the
 register.
 
@@ -803,17 +819,24 @@ Placement
 The new cells go into free sites beside the cells that they connect to, and
 no start cell moves:
 
-#. The filler cells are recorded and taken out of the rows.
-#. Every start cell is set ``LOCKED``.
-#. Each new cell is put at the centre of the cells on its nets, and
-   ``detailed_placement`` legalizes the new cells alone.
-#. The start cells return to their own status, and each recorded filler cell
-   that overlaps no new cell is put back under its own name.
-#. ``filler_placement`` fills the sites that are left, at most a few one-site
-   gaps beside each new cell.
+#. The filler cells are recorded and taken out of the rows, and the global
+   router starts its incremental session (``global_route -start_incremental``)
+   before the first edit, so that it sees every new and changed net.
+#. Each new cell starts at a count register and moves, in 20 rounds, to the
+   centre of the cells on its nets. Nets of more than 16 pins (clock, scan
+   enable, reset, the three selects) do not pull. The taps stay at their count
+   registers, and the read ORs at their ``read_data`` registers.
+#. For every legalization, this one and the one after timing repair, every
+   start cell is set ``LOCKED``, ``detailed_placement`` moves only the new
+   cells, and the start cells then return to ``PLACED``.
+#. After the last legalization, each recorded filler cell that overlaps no new
+   cell is put back under its own name, and ``filler_placement`` (with its own
+   prefix) fills the one-site gaps that the removed two-site fillers leave.
 
 The frozen check of sign-off lists the filler cells that were removed (as
-``FILLER_*``), and no other start cell may be removed or moved.
+``FILLER_*``), and no other start cell may be removed or moved. The pattern
+would also pass a filler removed elsewhere, but the ECO script puts back every
+filler that no new cell overlaps, and the run records count them.
 
 Clock and scan
 --------------
@@ -821,8 +844,11 @@ Clock and scan
 Each new register joins the buffer_clk tree at the leaf net that clocks the
 count register of its bit, which lies in the same rows, so that the
 count-to-watermark paths see almost no skew. The tree is not rebuilt, and each
-leaf gains one or two sinks. The scan enable of each new register comes from
-the leaf net of the scan enable that serves the count register of its bit.
+of those leaves gains one sink for each count register that it clocks. The
+scan-enable leaves near the count registers already drive 31 or 32 scan flops,
+and the floorplan and scan check allows 32. The new registers therefore get a
+scan-enable buffer of their own, fed from the net that feeds the count
+registers' leaf buffer, so that a trunk net gains one pin.
 
 The five buffer-domain chains hold 630 or 631 flops, and the floorplan and scan
 check allows a spread of at most two flops within a domain. The 12 new
@@ -837,7 +863,10 @@ Timing repair
 
 Every start cell and start net is set dont_touch. ``repair_design`` and
 ``repair_timing`` (setup, then hold) then run at both corners in the flow mode
-and both test modes, so that they can only size new cells and buffer new nets.
+and both test modes, on the global routes of the incremental session, so that
+they can only size new cells and buffer new nets. After detailed routing the
+stage extracts and reports every mode, and does not repair again. Sign-off
+judges the extracted layout.
 If a start path fails, which the plan does not expect, the cells on it may be
 swapped to another threshold flavor of the same size, which moves nothing.
 
@@ -845,37 +874,45 @@ The new paths are short against the period. The comparator's borrow chain is
 about 12 gates from a count register to a FREE_MIN register, about 500 ps at
 SS *(estimate)* of the 970 ps that the period less the uncertainty leaves. The
 read path gains one ``AO21x1`` (about 25 ps at SS *(estimate)*) ahead of each of
-the 12 ``read_data`` registers. The count-to-watermark hold paths are one gate
+the 12 ``read_data`` registers. The tightest old paths into those registers
+come from the reset ports in capture, where the reset bypasses its
+synchronizer and the port's 800 ps bound leaves 93 ps in release 1.1 (the read
+multiplexer's reset term). Each ``AO21x1`` therefore stands beside its
+register, so that the old logic reaches it on the short wire that it had, and
+the long wire is on FREE_MIN's own bit, which has a whole cycle. The count-to-watermark hold paths are one gate
 long between registers on one leaf net, so hold repair may put a few delay
 buffers on them.
 
 Routing and fill
 ----------------
 
-The global router runs incrementally (``global_route -start_incremental`` and
-``-end_incremental``) over the new nets and the start nets that gain or lose a
-pin, whose old wires are destroyed first. ``detailed_route`` then routes them
-between the existing wires. A net that detailed routing cannot reach
-(DRT-1231) has its wires destroyed and is routed again. The antenna check and
-repair run before the filler cells are put back, and the fill is completed as
-above. The stage then extracts both corners, reports timing in every mode,
+The incremental session of the global router routes the new nets and the start
+nets that gained or lost a pin, whose old wires are destroyed first.
+``detailed_route`` then routes them between the existing wires, with the
+filler cells already back in place. A net that detailed routing cannot reach
+(DRT-1231) has its wires destroyed and is routed again. The antenna check
+follows. The stage then extracts both corners, reports timing in every mode,
 and saves ``11_eco.odb``, its DEF, netlist and SPEF, from which make builds the
 GDS and every hand-off view.
 
 Size and targets
 ----------------
 
-The ECO adds 69 cells of logic and up to about 20 cells of repair (delay
-buffers on the count-to-watermark paths and buffers on the two select nets,
-each of which drives 12 pins) *(estimate)*. The filler cells that it puts
-back are new instances too, at most about 30 *(estimate)*. The block then
+The ECO adds 83 cells of logic and up to about 20 cells of repair (delay
+buffers on the count-to-watermark paths and buffers on the three select nets,
+each of which drives 12 pins) *(estimate)*. Where a new cell ends in the middle
+of a two-site filler, the filler is removed and a one-site filler fills the
+rest. A new cell that abuts another cuts no filler at that end, so the new
+fill instances are at most two for each new cell and about one for every two
+*(estimate)*, about 50, which the trial placements bore out (52 in run E2). The block then
 has about 54,480 cells without fill, and utilization rises by less than 0.1%.
-About 45 start nets gain or lose a pin: the 12 old next-state nets of
+About 60 start nets gain or lose a pin: the 12 old next-state nets of
 ``read_data``, the outputs of the 12 count registers, of the 8 offset bits, the
 request synchronizer, the acknowledge toggle and the write flag, one reset
-branch, the clock and scan-enable leaves of the new registers, and the five
-chain links that are opened. Detailed routing moves some neighbours' wires as
-well.
+branch, one scan-enable trunk, the clock leaves of the 12 count registers (up
+to 12), and the five chain links that are opened. Their wires are destroyed and
+routed again, and so are the nets whose wires detailed routing moves aside
+near the new cells, about one for each new cell *(estimate)*.
 
 The ECO's own goals in ``signoff/achinsk_oq_eco.toml`` follow from this
 estimate:
@@ -883,11 +920,13 @@ estimate:
 ==================  =====  ====================================================
 Frozen figure       Limit  Derivation
 ==================  =====  ====================================================
-``cells_added``     120    69 cells of logic, 20 of repair, 30 of fill
+``cells_added``     160    83 cells of logic, 20 of repair, 50 of fill
 ``cells_moved``     0      no start cell moves
 ``cells_resized``   20     none planned, and threshold swaps on a failing start
                            path as the fallback
-``nets_rerouted``   300    about 45 nets changed, with the router's neighbours
+``nets_rerouted``   300    about 60 start nets changed, about 100 new nets, and
+                           about 100 neighbours, with room for half as many
+                           again
 ==================  =====  ====================================================
 
 Every target of release 1.1 holds as it stands: all three modes at SS and FF,

@@ -74,7 +74,8 @@ set write_n [output_net [find_register "u_ring_node.held_write"]]
 
 # Create a cell and connect its pins to nets
 # The new gates and nets are named apart from the ring node's registers, whose D pins
-# the crossing constraints select by name.
+# the crossing constraints select by name, and gates apart from nets, since a netlist
+# holds both in one name space.
 set prefix eco_free_min
 set new_insts {}
 
@@ -154,23 +155,32 @@ add_cell NAND2x1_ASAP7_75t_R ${prefix}_access_zeros_nand [list A $access B $offs
 add_cell NOR3x1_ASAP7_75t_R ${prefix}_select_read_nor [list A $offset_high_n B $access_low_n C $reset Y $select_read]
 add_cell NOR3x1_ASAP7_75t_R ${prefix}_restart_nor [list A $offset_high_n B $access_low_n C $write_n Y $restart]
 
+# Tap each count register through a buffer beside it
+# The count's own paths, the worst of the buffer domain, then see one input pin and
+# a short wire more, not two pins across the new logic.
+set anchored [dict create]
+for {set bit 0} {$bit < 12} {incr bit} {
+  set count_n($bit) [new_net ${prefix}_count_n_$bit]
+  set tap [add_cell BUFx2_ASAP7_75t_R ${prefix}_count_tap_$bit [list A [output_net $count_register($bit)] Y $count_n($bit)]]
+  dict set anchored $tap $count_register($bit)
+}
+
 # Registers and their true outputs
 for {set bit 0} {$bit < 12} {incr bit} {
   set kind [expr {$bit == 11 ? {SDFFE_PP1P} : {SDFFE_PP0P}}]
   set next($bit) [new_net ${prefix}_next_$bit]
   set value_n($bit) [new_net ${prefix}_value_n_$bit]
   set value($bit) [new_net ${prefix}_value_$bit]
-  set count_n($bit) [output_net $count_register($bit)]
   set register($bit) [add_cell SDFHx1_ASAP7_75t_R "u_ring_node.u_buffer_registers.free_min\\\[$bit\\\]\$_${kind}_" [list D $next($bit) QN $value_n($bit)]]
   add_cell INVx1_ASAP7_75t_R ${prefix}_value_inverter_$bit [list A $value_n($bit) Y $value($bit)]
 }
 
 # Compare FREE_COUNT < FREE_MIN by the borrow of FREE_COUNT - FREE_MIN
 set borrow(0) [new_net ${prefix}_borrow_0]
-add_cell AND2x2_ASAP7_75t_R ${prefix}_borrow_0 [list A $count_n(0) B $value(0) Y $borrow(0)]
+add_cell AND2x2_ASAP7_75t_R ${prefix}_borrow_and_0 [list A $count_n(0) B $value(0) Y $borrow(0)]
 for {set bit 1} {$bit < 12} {incr bit} {
   set borrow($bit) [new_net ${prefix}_borrow_$bit]
-  add_cell MAJx2_ASAP7_75t_R ${prefix}_borrow_$bit [list A $count_n($bit) B $value($bit) C $borrow([expr {$bit - 1}]) Y $borrow($bit)]
+  add_cell MAJx2_ASAP7_75t_R ${prefix}_borrow_majority_$bit [list A $count_n($bit) B $value($bit) C $borrow([expr {$bit - 1}]) Y $borrow($bit)]
 }
 
 # Load FREE_COUNT on a restart or a new low, else hold
@@ -181,30 +191,47 @@ add_cell NOR2x1_ASAP7_75t_R ${prefix}_hold_nor [list A $restart B $borrow(11) Y 
 
 # Next value, cleared by the reset to 2048
 for {set bit 0} {$bit < 11} {incr bit} {
-  add_cell AOI221x1_ASAP7_75t_R ${prefix}_next_$bit [list A1 $load A2 $count_n($bit) B1 $hold B2 $value_n($bit) C $reset Y $next($bit)]
+  add_cell AOI221x1_ASAP7_75t_R ${prefix}_next_aoi_$bit [list A1 $load A2 $count_n($bit) B1 $hold B2 $value_n($bit) C $reset Y $next($bit)]
 }
 set kept(11) [new_net ${prefix}_kept_11]
-add_cell AOI22x1_ASAP7_75t_R ${prefix}_kept_11 [list A1 $load A2 $count_n(11) B1 $hold B2 $value_n(11) Y $kept(11)]
-add_cell OR2x2_ASAP7_75t_R ${prefix}_next_11 [list A $kept(11) B $reset Y $next(11)]
+add_cell AOI22x1_ASAP7_75t_R ${prefix}_kept_aoi_11 [list A1 $load A2 $count_n(11) B1 $hold B2 $value_n(11) Y $kept(11)]
+add_cell OR2x2_ASAP7_75t_R ${prefix}_next_or_11 [list A $kept(11) B $reset Y $next(11)]
 
 # Read FREE_MIN at offset 0x39
 # The old read logic gives 0 at this unlisted offset, so its next value is ORed in.
+# Each OR stands beside its register: the old logic carries the reset's paths from
+# the ports, which have the least room, and the new bit has a whole cycle.
 for {set bit 0} {$bit < 12} {incr bit} {
   set pin [$read_register($bit) findITerm D]
   set old_next [$pin getNet]
   set read_next [new_net ${prefix}_read_next_$bit]
   $pin disconnect
   connect_pin $pin $read_next
-  add_cell AO21x1_ASAP7_75t_R ${prefix}_read_$bit [list A1 $select_read A2 $value($bit) B $old_next Y $read_next]
+  set read_or [add_cell AO21x1_ASAP7_75t_R ${prefix}_read_or_$bit [list A1 $select_read A2 $value($bit) B $old_next Y $read_next]]
+  dict set anchored $read_or $read_register($bit)
 }
-puts "eco: [llength $new_insts] cells added to the netlist"
 
-# Clock and scan enable of each new register from its count register
+# Clock each new register from the leaf net of its count register
 for {set bit 0} {$bit < 12} {incr bit} {
-  foreach pin {CLK SE} {
-    connect_pin [$register($bit) findITerm $pin] [[$count_register($bit) findITerm $pin] getNet]
-  }
+  connect_pin [$register($bit) findITerm CLK] [[$count_register($bit) findITerm CLK] getNet]
 }
+
+# Give the new registers a scan-enable leaf of their own
+# The leaves near the count registers drive 31 or 32 scan flops, against a limit of 32,
+# so a new buffer takes the scan enable from the net that feeds their leaf buffer.
+set count_leaf [[$count_register(6) findITerm SE] getNet]
+set leaf_buffer [[$count_leaf getFirstOutput] getInst]
+if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  error "eco: the scan-enable leaf [$count_leaf getName] is driven by [[$leaf_buffer getMaster] getName], not a buffer"
+}
+set enable_trunk [[$leaf_buffer findITerm A] getNet]
+set scan_enable [new_net ${prefix}_scan_enable]
+set enable_buffer [add_cell BUFx2_ASAP7_75t_R ${prefix}_scan_enable_buffer [list A $enable_trunk Y $scan_enable]]
+for {set bit 0} {$bit < 12} {incr bit} {
+  connect_pin [$register($bit) findITerm SE] $scan_enable
+}
+puts "eco: scan enable of the new registers from [$enable_trunk getName], beside [$leaf_buffer getName]"
+puts "eco: [llength $new_insts] cells added to the netlist"
 
 # Legalize the new cells alone
 # Start cells are locked meanwhile, and return to their own status after.
@@ -222,6 +249,18 @@ proc place_new_cells {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Centre and distance of cells
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 # Put each new cell among the cells that it connects to
@@ -254,6 +293,9 @@ for {set round 0} {$round < 20} {incr round} {
       $inst setLocation [expr {round($x / $n)}] [expr {round($y / $n)}]
     }
   }
+  dict for {inst anchor} $anchored {
+    $inst setLocation {*}[$anchor getLocation]
+  }
 }
 foreach inst $new_insts {
   $inst setPlacementStatus PLACED
@@ -281,17 +323,6 @@ while {[gets $chain_in line] >= 0} {
   }
 }
 close $chain_in
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc distance {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
 
 set buffer_chains {}
 foreach index [dict keys $chains] {
@@ -359,16 +390,16 @@ close $chain_out
 
 # Note the start nets that gained or lost a pin
 for {set bit 0} {$bit < 12} {incr bit} {
-  lappend changed_nets $count_n($bit) [[$read_register($bit) findITerm D] getNet] \
+  lappend changed_nets [output_net $count_register($bit)] [[$read_register($bit) findITerm D] getNet] \
     [[$register($bit) findITerm CLK] getNet] [[$register($bit) findITerm SE] getNet]
 }
 for {set bit 0} {$bit < 12} {incr bit} {
-  lappend changed_nets [[[$block findInst ${prefix}_read_$bit] findITerm B] getNet]
+  lappend changed_nets [[[$block findInst ${prefix}_read_or_$bit] findITerm B] getNet]
 }
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend changed_nets $offset_n($bit)
 }
-lappend changed_nets $synced_n $acknowledge_n $write_n $reset_net
+lappend changed_nets $synced_n $acknowledge_n $write_n $reset_net $enable_trunk
 set changed_nets [lsort -unique $changed_nets]
 puts "eco: [llength $changed_nets] start nets gained or lost a pin"
 

@@ -16,7 +16,7 @@ reason = "filler cells in the sites that the new cells take are removed; no othe
 # limits of the ECO, from the plan's estimate of the cells that it adds
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 160
 
 [[goal]]
 figure = "cells_moved"
