@@ -71,3 +71,4 @@ equiv-fault: $(EQUIV_DB) $(NETLIST)
 	python3 tools/equiv_fault.py $(EQUIV_FAULT_DIR)/inputs/netlist_good.v $(EQUIV_FAULT_DIR)/inputs/netlist.v \
 	  --register $(EQUIV_FAULT_REGISTER)
 	tools/equiv_run.sh $(EQUIV_FAULT_DIR) different
+include tools/equiv_releases.mk
