@@ -275,7 +275,7 @@ check that covers the finding.
      - Fill is taken out once, at the start. Every legalization, including
        the one after repair, runs with every start cell locked. Fill is put
        back once, after the last legalization.
-     - sign-off frozen check (cells_moved 0), run E-records
+     - sign-off frozen check (cells_moved 0), runs W1 to W3
    * - E2
      - Filler placement after the fill was put back placed a second filler on
        each restored one in one build of the router, and the fill allowance of
@@ -351,7 +351,9 @@ check that covers the finding.
      - low
      - The ECO script puts back every filler that no new cell overlaps, and
        the run records count those removed against the new cells' sites.
-     - ECO stage log, run records
+       Sign-off's frozen check turned out not to count fill among the start
+       cells, so the table lists no exception.
+     - ECO stage log, run records (W3)
    * - E12
      - The limit of 300 rerouted nets had no derivation.
      - low

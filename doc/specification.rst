@@ -833,10 +833,11 @@ no start cell moves:
    cell is put back under its own name, and ``filler_placement`` (with its own
    prefix) fills the one-site gaps that the removed two-site fillers leave.
 
-The frozen check of sign-off lists the filler cells that were removed (as
-``FILLER_*``), and no other start cell may be removed or moved. The pattern
-would also pass a filler removed elsewhere, but the ECO script puts back every
-filler that no new cell overlaps, and the run records count them.
+No start cell may be removed or moved. Sign-off's frozen check does not
+count filler cells among the start cells (an ``except`` entry for the removed
+ones matched no change in run W3), so its table lists no exception. The ECO
+script puts back every filler that no new cell overlaps, and the run records
+count those that stay out.
 
 Clock and scan
 --------------
@@ -892,8 +893,9 @@ nets that gained or lost a pin, whose old wires are destroyed first.
 filler cells already back in place. A net that detailed routing cannot reach
 (DRT-1231) has its wires destroyed and is routed again. The antenna check
 follows. The stage then extracts both corners, reports timing in every mode,
-and saves ``11_eco.odb``, its DEF, netlist and SPEF, from which make builds the
-GDS and every hand-off view.
+and saves the database, its DEF, netlist and SPEF in ``build/achinsk_oq_eco``
+under the final names (``10_final``) that the views, the checks and sign-off
+read. make builds the GDS and every hand-off view from them.
 
 Size and targets
 ----------------
@@ -904,8 +906,9 @@ each of which drives 12 pins) *(estimate)*. Where a new cell ends in the middle
 of a two-site filler, the filler is removed and a one-site filler fills the
 rest. A new cell that abuts another cuts no filler at that end, so the new
 fill instances are at most two for each new cell and about one for every two
-*(estimate)*, about 50, which the trial placements bore out (52 in run E2). The block then
-has about 54,480 cells without fill, and utilization rises by less than 0.1%.
+*(estimate)*, about 50, which the trial placements bore out (52 in runs W2 and
+W3). The block then has about 54,500 cells without fill, and utilization rises
+by less than 0.1%.
 About 60 start nets gain or lose a pin: the 12 old next-state nets of
 ``read_data``, the outputs of the 12 count registers, of the 8 offset bits, the
 request synchronizer, the acknowledge toggle and the write flag, one reset

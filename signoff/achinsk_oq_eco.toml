@@ -10,8 +10,6 @@ gds = "build/achinsk_oq_eco/achinsk_oq.gds"
 [frozen]
 start = "build/achinsk_oq/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells in the sites that the new cells take are removed; no other start cell is removed or moved"
 
 # limits of the ECO, from the plan's estimate of the cells that it adds
 [[goal]]
