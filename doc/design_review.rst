@@ -245,7 +245,11 @@ check that covers the finding.
        and an entry takes them only in the cycle after a beat, which the
        entry's own condition (``input_valid``) requires.
      - the twelve testbench runs, unchanged, and the mutants of the gate
-       enables
+       enables; ``make equiv-releases`` proves the 1.1 RTL equal to the 1.0
+       RTL in functional mode, with the memory wrappers compared at their
+       pins and the clock gates read as enables, in two checks (the tops with
+       the skids boxed, and the skid alone), while a single check of the
+       whole top stays undecided (run Q1)
    * - G7
      - The plan did not say whether 1.1 is an ECO on the frozen 1.0 database
        or a new freeze.

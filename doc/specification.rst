@@ -1044,11 +1044,13 @@ The following limits of the verification are known and stay open.
   1.1 would show logic that took read data one cycle late. The logic that
   takes read data is the same as in release 1.0, whose runs had the unknown
   data (design review G5).
-* Nothing proves release 1.1 equal to release 1.0. The gated registers keep
-  their hold multiplexers, and the twelve runs pass unchanged on the 1.1 RTL.
-  An equivalence check of the 1.1 placed netlist against the 1.0 RTL was
-  tried, and it stops at the macros' clock pins, which differ by design,
-  because the macros are compared at their pins alone (design review G6).
+* The RTL of release 1.1 is proved equal to release 1.0's in functional mode
+  only in two parts (the tops with the skids boxed, and the skid alone),
+  because one check of the whole top stays undecided. The proof does not
+  reach inside the memory wrappers, into the test modes or the other
+  direction of the claim (run Q1, design review G6). An earlier check of the
+  1.1 placed netlist against the 1.0 RTL stopped at the macros' clock pins,
+  which differ by design.
 
 
 Floorplan

@@ -360,3 +360,13 @@ column.
      - 0 (drc and routing passed)
      - as S8
      - ``s9_release``
+   * - Q1
+     - 9a5a2d7 (``rtl/`` of 03cb626) against 32ba3d5; ``make equiv-releases``
+     - RTL equivalence in functional mode: tops with skids boxed and the skid alone proved equal, the single job of the whole top undecided, the skid case found different
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 5,419 / 5,419 and 1,375 / 1,380 storage elements; 8 s and 100 s
+     - ``q1_release_equivalence``
