@@ -40,6 +40,29 @@ eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(eco_rtl_files)"
 
+# Show that the patched bench fails on the 1.1 RTL, where 0x39 is unlisted and reads 0, and
+# only on its FREE_MIN checks. The run must reach its end, so that no other check is cut off.
+ECO_CASE_DIR ?= $(ECO_DIR)/bench_case
+
+.PHONY: eco-bench-case
+eco-bench-case: eco-sources
+	@echo "eco-bench-case: the patched bench on the 1.1 RTL must fail the ring_regs run on FREE_MIN alone"
+	@mkdir -p $(ECO_CASE_DIR)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
+	  -j 4 --top-module oq_tb --Mdir $(ECO_CASE_DIR)/obj -o bench \
+	  $(wildcard sim/*.sv) $(RTL_FILES) $(ECO_SRC)/tb/oq_model_pkg.sv $(ECO_SRC)/tb/oq_tb.sv > $(ECO_CASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO_CASE_DIR)/build.log; echo "eco-bench-case: the bench did not build"; exit 1; }
+	@$(ECO_CASE_DIR)/obj/bench +test=ring_regs +period_ns=1 > $(ECO_CASE_DIR)/run.log 2>&1; \
+	grep -E "ERROR|BENCH" $(ECO_CASE_DIR)/run.log | sed "s/^/  case | /"; \
+	if ! grep -q "^BENCH FAIL" $(ECO_CASE_DIR)/run.log; then echo "eco-bench-case: the run did not fail"; exit 1; fi; \
+	if ! grep -q "ERROR reset values: FREE_MIN reads 0, expected 2048 to 2048" $(ECO_CASE_DIR)/run.log; then \
+	  echo "eco-bench-case: the run failed, but not on FREE_MIN after reset"; exit 1; fi; \
+	if [ "$$(grep -c ' ERROR ' $(ECO_CASE_DIR)/run.log)" -ne "$$(grep -c ' ERROR .*: FREE_MIN reads ' $(ECO_CASE_DIR)/run.log)" ]; then \
+	  echo "eco-bench-case: more than the FREE_MIN checks failed"; exit 1; fi; \
+	if ! grep -q "ring_regs: [0-9]* ring packets passed on unchanged" $(ECO_CASE_DIR)/run.log; then \
+	  echo "eco-bench-case: the run stopped before its end"; exit 1; fi; \
+	echo "eco-bench-case: failed as expected, on $$(grep -c ' ERROR ' $(ECO_CASE_DIR)/run.log) FREE_MIN checks alone"
+
 # ECO layout on the routed database of release 1.1
 # The ECO's last stage writes 10_final, the name under which the views, the checks
 # and sign-off read a build folder's layout.
