@@ -377,22 +377,25 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
      end
  
      // hold a read response behind passing packets, then reset the buffer domain
-@@ -1707,6 +1778,29 @@
+@@ -1707,6 +1778,32 @@
      check_settings("after a buffer reset behind a read");
      quiesce("buffer reset", 20000);
      check_counters("buffer reset", 0);
 +
 +    // The block is quiet, so FREE_COUNT stays 2048, and FREE_MIN must read exactly 2048 whether the
-+    // restart is taken before, during or after the end of the reset.
-+    phase("FREE_MIN restarts sent as a quiet buffer reset ends");
-+    for (int offset = 0; offset < 3; offset++) begin
++    // restart is taken before, during or after the end of the reset. The port rises 9 to 12 buffer
++    // cycles after the pulse's wait of six fabric cycles, so the sends sweep across its rise, and
++    // the hold moves the rise against the ring clock, whose edges alone can carry a request.
++    phase("FREE_MIN restarts sent around the end of a quiet buffer reset");
++    for (int offset = 0; offset < 12; offset++) begin
 +      longint sent;
 +      longint answered;
 +      fork
-+        buffer_reset_pulse(random_range(STREAM_TEST, 2, 6));
++        buffer_reset_pulse(8 + offset % 4);
 +        begin
-+          @(posedge buffer_rst_n);
-+          wait_buffer(2 * offset);
++          @(negedge buffer_rst_n);
++          wait_fabric(6);
++          wait_buffer(2 + offset);
 +          ring_request_now = 1;
 +          ring_write(REG_FREE_MIN, random_word(STREAM_TEST));
 +          sent = ring_sent_cycle;
@@ -407,7 +410,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
    endtask
  
    // ring reset alone: traffic goes on with the settings in force
-@@ -1737,12 +1831,12 @@
+@@ -1737,12 +1834,12 @@
        begin
          wait (ring_request_sent);
          wait_ring(1);
@@ -422,7 +425,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
      while (ring_request_pending)
        @(negedge ring_clk);
      if (ring_request_cycle != 1)
-@@ -1757,12 +1851,37 @@
+@@ -1757,12 +1854,37 @@
        phase("read taken in cycle 4 after the ring reset port rose, CLASS_ENABLE df as in force");
      check_settings("after ring reset");
  
@@ -461,7 +464,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
        end
      join
      ring_read(REG_QUANTUM + 8'd1, data);
-@@ -1861,6 +1980,7 @@
+@@ -1861,6 +1983,7 @@
        if (data[11:0] != 0)
          fail($sformatf("FREE_COUNT reads %0d with every pointer held", data[11:0]));
        phase($sformatf("all %0d pointers held, block stalled", POINTERS));
@@ -469,7 +472,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
        longest_release_burst = 0;
        if (round == 0) begin
          phase("releases in bursts of 144");
-@@ -1878,6 +1998,48 @@
+@@ -1878,6 +2001,48 @@
          fail($sformatf("longest release burst %0d is shorter than planned", longest_release_burst));
        release_burst = 0;
      end
@@ -518,7 +521,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
      release_percent = 100;
      quiesce("pointers", 30000);
      if (reused_count < POINTERS)
-@@ -2000,6 +2162,7 @@
+@@ -2000,6 +2165,7 @@
      phase("double-bit free-memory error");
      ring_write(REG_ERROR_INJECT, (1 << INJECT_ARM) | (1 << INJECT_TARGET_FREE) | (1 << INJECT_DOUBLE) | (9 << 6) | 2);
      error_inject[INJECT_ARM] = 0;
@@ -526,7 +529,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
      written = pm_writes;
      free_pointer.delete();
      for (int index = 0; index < 24; index++)
-@@ -2045,7 +2208,7 @@
+@@ -2045,7 +2211,7 @@
      logic [31:0] value;
      bit ok;
      logic [7:0] undefined [12];
@@ -535,7 +538,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
      ring_pass_percent = 40;
      phase("settings at reset values");
      check_settings("reset values");
-@@ -2090,6 +2253,13 @@
+@@ -2090,6 +2256,13 @@
      quiesce("known traffic", 20000);
      check_counters("known traffic", 0);
  
@@ -549,7 +552,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
      phase("read-only registers written, undefined offsets written");
      for (int offset = int'(REG_ENQUEUED); offset <= int'(REG_FREE_COUNT); offset++)
        if (offset <= int'(REG_STATUS) || offset >= int'(REG_QUEUE_LENGTH))
-@@ -2127,6 +2297,7 @@
+@@ -2127,6 +2300,7 @@
          fail($sformatf("%0d descriptors wait at the output, expected the two entries of the output full", in_skid));
      end
      expect_register(REG_FREE_COUNT, POINTERS - held_count, "cells queued");
@@ -557,7 +560,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
  
      phase("dense passing traffic and a second request while one is in flight");
      ring_pass_percent = 90;
-@@ -2380,6 +2551,7 @@
+@@ -2380,6 +2554,7 @@
      scan_step(0);
      ring_rst_n = 1'b1;
      scan_read(REG_FREE_COUNT, POINTERS, 4, "first read after a ring reset in capture");
@@ -565,7 +568,7 @@ Release 1.2 testbench: a model of FREE_MIN and checks of it in the twelve runs
  
      // end the fabric reset: SKID_DEPTH credits, one in each of the first capture pulses
      fabric_rst_n = 1'b1;
-@@ -2403,6 +2575,7 @@
+@@ -2403,6 +2578,7 @@
      for (int lane = 0; lane < LANES; lane++)
        scan_read(REG_LANE_BEATS + 8'(lane), 2 * (SKID_DEPTH / 2), 0, "beats sent in capture");
      scan_read(REG_FREE_COUNT, POINTERS - 1, 0, "one cell waits in the drain for a slot grant");
