@@ -950,6 +950,22 @@ twelve runs, chosen by ``+test`` and ``+seed``, and the design review names the
 runs that cover each of its findings. Sign-off runs them in Verilator, measures
 their coverage of the RTL, and runs them again on mutants of the RTL.
 
+Release 1.2 checks FREE_MIN in the existing runs. The bench bounds FREE_COUNT in
+each buffer cycle from the pointers it holds, allowing for a release that is not
+counted yet and for a cell that may already hold a pointer in the drain. A ring
+access reaches the buffer domain in a cycle that the bench cannot see, so each
+FREE_MIN read must lie between the lowest bounds over the cycles in which its
+restart and the read itself can be taken. FREE_MIN is read after reset, under
+the workload and random traffic, after restarts with any write data, with every
+pointer held, after buffer resets with and without traffic, in the first ring
+cycle after a ring reset, and in capture. In the ``pointers`` run a restart is
+sent while a release in every cycle raises FREE_COUNT and no cell is on its way,
+and the bench confirms from its model that FREE_COUNT moved in every cycle from
+the send to the acknowledge, so the restart is taken in a cycle in which
+FREE_COUNT changes. ``make eco-bench-case`` runs the patched bench on the RTL of
+release 1.1, where offset 0x39 reads 0, and passes only if the ``ring_regs`` run
+fails on its FREE_MIN checks alone.
+
 Mutants that no test catches
 ----------------------------
 
@@ -959,7 +975,11 @@ default draw on the RTL of release 1.1, whose new gates moved the draw, and
 mutant 103 was number 104 in the draw of release 1.0. In that draw sign-off
 proved mutants 1 and 30 equivalent, and set mutant 14 aside, because it holds
 the free memory's clock gate open and so changes only the macro's clock while
-the macro is idle (run S7).
+the macro is idle (run S7). The ECO of release 1.2 leaves this draw as it was.
+Its patched RTL gives the same mutants under the same numbers, none of them in
+the FREE_MIN logic, and the same three survive. Of the draws with ``--seed 2``
+and ``--seed 3``, only the second places a mutant in the FREE_MIN logic, and
+the FREE_MIN check of the ``drr`` run catches it.
 
 Mutant 20 holds bit 24 of the incremented DEQUEUED value at 0, so a DEQUEUED
 counter would wrap from 0x00FFFFFF to 0 instead of counting on. A ring write
@@ -1019,6 +1039,11 @@ The following limits of the verification are known and stay open.
   synchronizer in functional mode.
 * No run exercises the upper bits of the 32-bit counters, so a fault there
   (mutant 20) is found only by review.
+* The interface specification does not give the buffer cycle in which a ring
+  access is taken, so the bench cannot tell whether a FREE_MIN restart or read
+  that meets a change of FREE_COUNT takes the count before or after the change.
+  It bounds the value by the counts of the cycles in which the access can be
+  taken.
 * The bench is at its limit of twelve runs, so a new test must join an
   existing run. Round 3 of ``fabric_reset`` has a zero hold time, and whether
   its pulse spans one rising edge or none depends on the random delay. The
