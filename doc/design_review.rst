@@ -279,7 +279,7 @@ check that covers the finding.
      - Fill is taken out once, at the start. Every legalization, including
        the one after repair, runs with every start cell locked. Fill is put
        back once, after the last legalization.
-     - sign-off frozen check (cells_moved 0), runs W1 to W3
+     - sign-off frozen check (cells_moved 0), runs W1 to W4
    * - E2
      - Filler placement after the fill was put back placed a second filler on
        each restored one in one build of the router, and the fill allowance of
@@ -357,7 +357,7 @@ check that covers the finding.
        the run records count those removed against the new cells' sites.
        Sign-off's frozen check turned out not to count fill among the start
        cells, so the table lists no exception.
-     - ECO stage log, run records (W3)
+     - ECO stage log, run records (W4)
    * - E12
      - The limit of 300 rerouted nets had no derivation.
      - low

@@ -216,6 +216,34 @@ The ring master must keep at most one request to this node in flight. The
 value is ready at most 10 ``ring_clk`` cycles after the request is taken off
 the ring, and packets for other nodes pass through the node in one cycle.
 
+Release 1.2 adds FREE_MIN at offset 0x39, the lowest FREE_COUNT since the last
+buffer reset or restart (interface specification, section Free-pointer low
+watermark). To size the fabric's flow-control thresholds, write any value to
+0x39 to restart it, wait for the acknowledge, run traffic, and read it. A read
+returns the lowest count of the cycles before the read reached the buffer
+domain, and changes nothing. A buffer reset sets it to 2048, and a read in
+flight at a buffer reset may return 0, so discard a 0 read across such a
+reset. No port, pin or other register changed.
+
+
+ECO of release 1.2
+==================
+
+Release 1.2 was made as an ECO on the routed database of release 1.1, so the
+views keep 1.1's floorplan, pins, macro places, power grid and clock trees,
+and every cell of 1.1 stands where it stood. ``make signoff`` builds release
+1.1 from its RTL into ``build/achinsk_oq``, then the ECO into
+``build/achinsk_oq_eco``, and the hand-off views of release 1.2 are those of
+the ECO's folder (``make eco-views``). ``make views`` still builds the views
+of release 1.1.
+
+The ECO adds the 12 FREE_MIN registers and their gates, about 100 cells with
+repair, beside the free list's count registers and the ring node's read
+registers (specification, section Free-pointer watermark ECO). Their scan
+flops join the five buffer-domain chains, which grow from 630 or 631 flops to
+632 or 633, so a tester's pattern file for 1.1 does not fit 1.2. Take the
+chain order from the ECO's ``scan_chains.txt``.
+
 
 Test
 ====
@@ -273,9 +301,12 @@ chain's domain, length, inversion and order of flops into
 Domain  Chains         Flops each   Chains that invert
 ======  =============  ===========  ==============================
 fabric  0 to 9         757 or 758   0, 2, 4, 5, 7, 9
-buffer  10 to 14       630 or 631   11, 13
+buffer  10 to 14       632 or 633   10 to 13
 ring    15             167          15
 ======  =============  ===========  ==============================
+
+The table gives release 1.2. In release 1.1 the buffer chains held 630 or 631
+flops, and of them only chains 11 and 13 inverted.
 
 
 Power

@@ -535,7 +535,8 @@ restart or buffer reset. FREE_MIN never rises by itself.
   it reads 2048 until the first pointer is taken after the reset ends.
 
 Chip software that sizes thresholds from the watermark restarts it, runs
-traffic, and reads it. A value of 0 means that the pool ran dry at least once.
+traffic, and reads it. A value of 0 means that no pointer was free in at least
+one cycle.
 
 Counter identities
 ------------------
@@ -638,7 +639,8 @@ in which its class is granted.
        traffic has stopped returns the exact count.
    * - Ring write, then read of the same register
      - The read returns the written value, because the master sends the read
-       only after the write's acknowledge.
+       only after the write's acknowledge. FREE_MIN is the exception: a write
+       restarts it, and the read returns what it has held since.
    * - Ring write to a counter
      - Ignored and acknowledged. Counting goes on.
    * - FREE_MIN restart in a cycle in which FREE_COUNT changes

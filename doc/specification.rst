@@ -835,7 +835,7 @@ no start cell moves:
 
 No start cell may be removed or moved. Sign-off's frozen check does not
 count filler cells among the start cells (an ``except`` entry for the removed
-ones matched no change in run W3), so its table lists no exception. The ECO
+ones matched no change in run W4), so its table lists no exception. The ECO
 script puts back every filler that no new cell overlaps, and the run records
 count those that stay out.
 
@@ -906,8 +906,8 @@ each of which drives 12 pins) *(estimate)*. Where a new cell ends in the middle
 of a two-site filler, the filler is removed and a one-site filler fills the
 rest. A new cell that abuts another cuts no filler at that end, so the new
 fill instances are at most two for each new cell and about one for every two
-*(estimate)*, about 50, which the trial placements bore out (52 in runs W2 and
-W3). The block then has about 54,500 cells without fill, and utilization rises
+*(estimate)*, about 50, which the trial placements bore out (52 in runs W3 and
+W4). The block then has about 54,500 cells without fill, and utilization rises
 by less than 0.1%.
 About 60 start nets gain or lose a pin: the 12 old next-state nets of
 ``read_data``, the outputs of the 12 count registers, of the 8 offset bits, the
