@@ -780,7 +780,8 @@ Offset 0x39, access, write          ``XOR2x1``, ``AND4x1``, ``OR4x1``,      6
 Load and hold selects               ``OR2x2``, ``NOR2x1``                   2
 Next value, reset to 2048           ``AOI221x1`` for bits 0 to 10,          13
                                     ``AOI22x1`` and ``OR2x2`` for bit 11
-Read path                           ``AO21x1`` ahead of ``read_data[11:0]``  12
+Read path                           ``AO21x1`` ahead of each of the 12      12
+                                    low ``read_data`` bits
 Buffer reset for the new cells      ``BUFx2``                               1
 Scan enable for the new registers   ``BUFx2``                               1
 Total                                                                       83

@@ -370,3 +370,43 @@ column.
      - not judged
      - 5,419 / 5,419 and 1,375 / 1,380 storage elements; 8 s and 100 s
      - ``q1_release_equivalence``
+   * - W1
+     - dc52160, ECO on the routed 1.1 database (``make eco-views``)
+     - routed and extracted; the floorplan and scan check failed on a scan-enable leaf of 38 flops
+     - +81.2 / +27.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 70 cells of logic added
+     - ``w1_free_min_eco``
+   * - W2
+     - count taps, then a scan-enable buffer of the new registers
+     - stopped in routing: read ORs among the new cells, reset port paths -21.2 at global route in the flow mode
+     - +77.5 / +35.3 (global route)
+     - -35.2 (flow mode, port bound)
+     - +9.5
+     - not routed
+     - not routed
+     - 83 cells of logic added
+     - ``w1_free_min_eco``
+   * - W3
+     - read ORs held beside their registers
+     - routed and extracted; sign-off could not read the netlist (a gate and a net of one name)
+     - +81.2 / +35.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 154 cells added
+     - ``w1_free_min_eco``
+   * - W4
+     - b6d2375, gates named apart from nets
+     - the layout of W3; own checks passed; sign-off frozen failed only on the fill exception, taken out in 90797dd
+     - +81.2 / +35.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 154 cells added, none moved or resized; 58 start nets rerouted
+     - ``w1_free_min_eco``
