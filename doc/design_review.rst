@@ -286,8 +286,9 @@ check that covers the finding.
        30 was not derived from the fill cells in use.
      - low
      - Filler placement only fills sites left free, under its own prefix. The
-       allowance is derived from the two-site fillers of 1.1 that a new cell
-       can cut.
+       fill is derived from the two-site fillers of 1.1 that a new cell can
+       cut (52 in run W4). Sign-off's frozen check counts no fill, so the
+       limit on ``cells_added`` holds the logic and repair alone.
      - placement check in the ECO stage and in sign-off, cells_added goal
    * - E3
      - The plan did not say what ``read_data`` takes on a write to 0x39, and

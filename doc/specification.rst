@@ -908,7 +908,8 @@ of a two-site filler, the filler is removed and a one-site filler fills the
 rest. A new cell that abuts another cuts no filler at that end, so the new
 fill instances are at most two for each new cell and about one for every two
 *(estimate)*, about 50, which the trial placements bore out (52 in runs W3 and
-W4). The block then has about 54,500 cells without fill, and utilization rises
+W4). Sign-off's frozen check counts neither the removed nor the new filler
+cells, so its ``cells_added`` holds the logic and the repair alone. The block then has about 54,500 cells without fill, and utilization rises
 by less than 0.1%.
 About 60 start nets gain or lose a pin: the 12 old next-state nets of
 ``read_data``, the outputs of the 12 count registers, of the 8 offset bits, the
@@ -924,7 +925,8 @@ estimate:
 ==================  =====  ====================================================
 Frozen figure       Limit  Derivation
 ==================  =====  ====================================================
-``cells_added``     160    83 cells of logic, 20 of repair, 50 of fill
+``cells_added``     110    83 cells of logic and about 20 of repair; sign-off
+                           does not count fill (run W4)
 ``cells_moved``     0      no start cell moves
 ``cells_resized``   20     none planned, and threshold swaps on a failing start
                            path as the fallback

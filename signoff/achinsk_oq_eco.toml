@@ -11,10 +11,10 @@ gds = "build/achinsk_oq_eco/achinsk_oq.gds"
 start = "build/achinsk_oq/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# limits of the ECO, from the plan's estimate of the cells that it adds
+# limits of the ECO, from the plan's estimate of the cells and nets that it changes
 [[goal]]
 figure = "cells_added"
-max = 160
+max = 110
 
 [[goal]]
 figure = "cells_moved"
