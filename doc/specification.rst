@@ -1357,4 +1357,5 @@ The runs named in the table are recorded in the runs folder.
 The clock gates of release 1.1 change the counts. Synthesis gives 39,464
 cells (36 clock gates, 30 of them new), the first placement 49,125, and the
 routed block 54,393 (run G4), of which 336 are clock gates after the skid
-gates are copied in layout.
+gates are copied in layout. The ECO of release 1.2 adds 102 cells (83 of logic and 19
+hold buffers), so the routed block has 54,495 (run W4).
