@@ -11,8 +11,8 @@ port behaviour is given in the Achinsk-OQ interface specification, and the
 floorplan and budgets in the Achinsk-OQ specification.
 
 Measured figures change with each layout. They are collected in the table of
-section Measured figures, each with the run and commit it came from, and the
-other sections refer to them there.
+section Measured figures, each with the run it came from, and the other
+sections refer to them there. The table of runs gives each run's commit.
 
 
 Hand-off views
@@ -369,20 +369,23 @@ The figures below come from the named runs of the table of runs in
 to update.
 
 ======================================  ====================  ===================
-Figure                                  Value                 Run, commit
+Figure                                  Value                 Run
 ======================================  ====================  ===================
-Insertion delay, pin to registers, SS   327.5 ps fabric,      S8, 03cb626
-                                        307.2 ps buffer
-Skew per fast domain, SS                22.7 ps fabric,       S8, 03cb626
-                                        28.5 ps buffer
-Worst clock slew at a register, TT      32.6 ps               S8, 03cb626
-Worst setup slack, all modes, SS        +45.8 ps              S8, 03cb626
-Worst hold slack, all modes, FF         +3.4 ps               S8, 03cb626
-Static IR drop, worst rail              1.53% (of 3%)         S8, 03cb626
-Power at the workload, SS               57.06 mW              S8, 03cb626
-Power over the steady window, SS        65.80 mW              P3, 08f35aa
-Cells after routing, without fill       54,393                G4, 08f35aa
+Insertion delay, pin to registers, SS   327.5 ps fabric,      W4
+                                        307.4 ps buffer
+Skew per fast domain, SS                22.7 ps fabric,       W4
+                                        28.4 ps buffer
+Worst clock slew at a register, TT      32.6 ps               S10
+Worst setup slack, all modes, SS        +47.9 ps              S10
+Worst hold slack, all modes, FF         +3.4 ps               S10
+Static IR drop, worst rail              1.52% (of 3%)         S10
+Power at the workload, SS               56.80 mW              S10
+Power over the steady window, SS        65.80 mW (1.1)        P3
+Cells after routing, without fill       54,495                W4
 ======================================  ====================  ===================
+
+The figures are those of release 1.2 (layout W4, the ECO on release 1.1),
+except the steady-window power, which was measured on release 1.1 only.
 
 The insertion and skew come from the project's own clock measurement on the
 routed layout, and the clock slew and the slack from the sign-off command's
@@ -395,9 +398,9 @@ delay is not measured.
 Open items
 ==========
 
-The block passes sign-off and its release bars (runs S8 and S9, release 1.1 at
-commit 03cb626; release 1.0 was commit 32ba3d5, runs S5 and S6). The
-following limits stay with it.
+Release 1.2 passed its recording run (S10). Release 1.1 passed sign-off and
+its release bars at commit 03cb626 (runs S8 and S9), and release 1.0 at commit
+32ba3d5 (runs S5 and S6). The following limits stay with the block.
 
 * Both macro kinds have only an abstract view and a typical-only timing view.
   Every figure that rests on them is an estimate: paths that start or end at
