@@ -410,3 +410,13 @@ column.
      - 0
      - 154 cells added, none moved or resized; 58 start nets rerouted
      - ``w1_free_min_eco``
+   * - S10
+     - e2036b4, layout W4; ``signoff run signoff/achinsk_oq_eco.toml --record``
+     - SIGNOFF PASS, 29 checks passed, frozen judged against the routed 1.1 database; renewed ``runs/signoff.csv``
+     - +47.9 (worst of all modes and corners)
+     - 0
+     - +3.4 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - 54,495 cells; 102 added, none moved or resized, 160 nets rerouted; 56.80 mW; IR 1.52%
+     - ``s10_recording_run``
