@@ -420,3 +420,13 @@ column.
      - 0 (drc and routing passed)
      - 54,495 cells; 102 added, none moved or resized, 160 nets rerouted; 56.80 mW; IR 1.52%
      - ``s10_recording_run``
+   * - S11
+     - e0a35f1, ``make signoff`` from a clean checkout into an empty build folder
+     - SIGNOFF PASS, 29 checks passed, frozen judged, and all 10 own checks passed: release 1.2
+     - +47.9 (worst of all modes and corners)
+     - 0
+     - +3.4 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as W4 (the same DEF); 56.80 mW; insertion 327.5 / 307.4 ps; skew 22.7 / 28.4 ps
+     - ``s11_signoff``
