@@ -398,9 +398,10 @@ delay is not measured.
 Open items
 ==========
 
-Release 1.2 passed its recording run (S10). Release 1.1 passed sign-off and
-its release bars at commit 03cb626 (runs S8 and S9), and release 1.0 at commit
-32ba3d5 (runs S5 and S6). The following limits stay with the block.
+Release 1.2 passes sign-off and its release bars at commit e0a35f1 (runs S11
+and S12). Release 1.1 did so at commit 03cb626 (runs S8 and S9), and release
+1.0 at commit 32ba3d5 (runs S5 and S6). The following limits stay with the
+block.
 
 * Both macro kinds have only an abstract view and a typical-only timing view.
   Every figure that rests on them is an estimate: paths that start or end at

@@ -430,3 +430,13 @@ column.
      - 0 (drc and routing passed)
      - as W4 (the same DEF); 56.80 mW; insertion 327.5 / 307.4 ps; skew 22.7 / 28.4 ps
      - ``s11_signoff``
+   * - S12
+     - e0a35f1, ``signoff run signoff/achinsk_oq_eco.toml --release`` beside S11, on the build of W4
+     - SIGNOFF PASS with the release bars, 30 checks passed, frozen judged: release 1.2
+     - +47.9 (worst of all modes and corners)
+     - 0
+     - +3.4 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as S11
+     - ``s12_release``

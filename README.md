@@ -22,11 +22,16 @@ keep-out on the west edge, and the two pointer macros beside the east
 channel. The ECO's 102 cells lie beside the free list and the ring node's read
 registers. `make eco-picture` renders it.
 
-**Status: release 1.2 candidate.** The recording run S10 on layout W4 ended
-SIGNOFF PASS with 29 checks passed, the frozen check among them, judged
-against the routed database of release 1.1, and the project's own checks
-passed on W4. A clean-checkout `make
-signoff` (release 1.1 rebuilt, the ECO, sign-off) and the release run follow.
+**Status: release 1.2, signed off.** `make signoff` at commit e0a35f1, from
+a clean checkout into an empty build folder (release 1.1 rebuilt from its RTL,
+the ECO on its routed database, GDS and views, the own checks, sign-off),
+ended SIGNOFF PASS with 29 checks passed, the frozen check among them, and all
+ten of the project's own checks passing (run S11). `signoff run
+signoff/achinsk_oq_eco.toml --release` ended SIGNOFF PASS with the release
+bars, 30 checks passed (run S12). The lock check, which has no locked copy
+beside a clean checkout, was not applicable in S11 and passed in S10 and S12.
+Release 1.2 is commit e0a35f1, and CI passes on that commit. The recording run
+S10 gave the same figures.
 
 Release 1.2 is made as follows. The RTL change and the bench change are the
 patches in `eco/`, which make applies to copies under `build/eco`, so `rtl/`,
@@ -62,44 +67,47 @@ Q1). What stays open:
   weaknesses, with the other limits of the verification).
 - The bench bounds a FREE_MIN restart or read that meets a change of
   FREE_COUNT, because the interface does not give the cycle in which a ring
-  access is taken, and sign-off's default mutant draw puts no mutant in the
-  FREE_MIN logic (one of a second draw's did, and was caught).
+  access is taken. Sign-off's default mutant draw puts no mutant in the
+  FREE_MIN logic, and of two other draws only one placed a mutant there,
+  which the bench caught.
 - Every figure that rests on the macros' typical-only views is an estimate
   (integration guide, section Open items).
 
 ## Targets and results
 
-Release 1.2's figures come from the recording run S10 on layout W4, in which
-sign-off judged the ECO's folder with `signoff/achinsk_oq_eco.toml`. Release
-1.1's figures (run S8, commit 03cb626) are given in parentheses where they
-differ.
+Release 1.2's figures come from the clean-checkout sign-off S11 at commit
+e0a35f1, in which sign-off judged the ECO's folder with
+`signoff/achinsk_oq_eco.toml` (the recording run S10 and the release run S12
+gave the same figures), and from its own checks on layout W4, which S11
+rebuilt unchanged. Release 1.1's figures (run S8, commit 03cb626) are given in
+parentheses where they differ.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S10 |
-| Worst setup slack, all modes and corners | at least 0 | +47.9 ps (+45.8 ps) | S10 |
-| Worst hold slack, all modes and corners | at least 0 | +3.4 ps | S10 |
-| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S10 |
-| Clock slew at register pins, TT | at most 60 ps | 32.6 ps | S10 |
-| Insertion delay, pin through controller, SS | at most 350 ps | 327.5 ps fabric, 307.4 ps buffer (307.2 ps) | own clock measurement, W4 |
-| Skew per fast domain, SS | at most 80 ps | 22.7 ps fabric, 28.4 ps buffer (28.5 ps) | own clock measurement, W4 |
-| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD (1.53%, 1.02%) | S10 |
-| Power at the workload, SS (release goal) | at most 67 mW | 56.80 mW (57.06 mW; 74.38 mW in release 1.0) | sign-off goals, S10 |
-| SLVT share | at most 25% of cells | 0% | own script, W4 |
-| Starting utilization | 54% | 53.8% at the floorplan of 1.1, which the ECO keeps | own floorplan check, W4 |
-| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S10 |
-| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S10 |
+| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S11 |
+| Worst setup slack, all modes and corners | at least 0 | +47.9 ps (+45.8 ps) | S11 |
+| Worst hold slack, all modes and corners | at least 0 | +3.4 ps | S11 |
+| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S11 |
+| Clock slew at register pins, TT | at most 60 ps | 32.6 ps | S11 |
+| Insertion delay, pin through controller, SS | at most 350 ps | 327.5 ps fabric, 307.4 ps buffer (307.2 ps) | own clock measurement, S11 |
+| Skew per fast domain, SS | at most 80 ps | 22.7 ps fabric, 28.4 ps buffer (28.5 ps) | own clock measurement, S11 |
+| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD (1.53%, 1.02%) | S11 |
+| Power at the workload, SS (release goal) | at most 67 mW | 56.80 mW (57.06 mW; 74.38 mW in release 1.0) | sign-off goals, S11 |
+| SLVT share | at most 25% of cells | 0% | own script, S11 |
+| Starting utilization | 54% | 53.8% at the floorplan of 1.1, which the ECO keeps | own floorplan check, S11 |
+| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S11 |
+| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S11 |
 | Planned size | about 50,000 instances | 54,495 cells after routing, without fill (54,393) | W4 |
-| Coverage of the patched RTL | 90% of lines and branches | 100% and 100% | S10 |
-| Mutants of the patched RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S10 |
-| DRC, LVS, routing | no marker | passed | S10 |
-| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S10 |
-| Equivalence, layout against the patched RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S10 |
-| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty passed | own check, W4 |
-| Frozen against the routed 1.1 database | ports, pins, pin order, outline, placement unchanged | 0 changes in each | S10 |
-| Cells added (ECO goal) | at most 110 | 102 | S10 |
-| Cells moved, cells resized (ECO goals) | 0, at most 20 | 0, 0 | S10 |
-| Nets rerouted (ECO goal) | at most 300 | 160 (58 start nets, 102 new) | S10 |
+| Coverage of the patched RTL | 90% of lines and branches | 100% and 100% | S11 |
+| Mutants of the patched RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S11 |
+| DRC, LVS, routing | no marker | passed | S11 |
+| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S11 |
+| Equivalence, layout against the patched RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S11 |
+| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty passed | own check, S11 |
+| Frozen against the routed 1.1 database | ports, pins, pin order, outline, placement unchanged | 0 changes in each | S11 |
+| Cells added (ECO goal) | at most 110 | 102 | S11 |
+| Cells moved, cells resized (ECO goals) | 0, at most 20 | 0, 0 | S11 |
+| Nets rerouted (ECO goal) | at most 300 | 160 (58 start nets, 102 new) | S11 |
 
 The power at the workload of release 1.1 splits by class and unit as its
 record (run S7) and the integration guide give it. The ECO adds 12 flops on
