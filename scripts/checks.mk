@@ -52,15 +52,18 @@ BENCH_CASE_DIR ?= build/bench_case
 BENCH_CASE_PATCH := tests/cases/oq_ring_node_response_reload.patch
 BENCH_CASE_RTL := $(patsubst rtl/oq_ring_node.sv,$(BENCH_CASE_DIR)/oq_ring_node.sv,$(RTL_FILES))
 
+# Build the top-level bench in the simulator into folder $(1) from the RTL and bench
+# files $(2), for the case named $(3)
+build_case_bench = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
+  -j 4 --top-module oq_tb --Mdir $(1)/obj -o bench $(wildcard sim/*.sv) $(2) > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; echo "$(3): the bench did not build"; exit 1; }
+
 .PHONY: bench-case
 bench-case:
 	@echo "bench-case: a ring node that reloads its held response must fail the buffer_reset run"
 	@mkdir -p $(BENCH_CASE_DIR)
 	@patch -s -o $(BENCH_CASE_DIR)/oq_ring_node.sv rtl/oq_ring_node.sv $(BENCH_CASE_PATCH)
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
-	  -j 4 --top-module oq_tb --Mdir $(BENCH_CASE_DIR)/obj -o bench \
-	  $(wildcard sim/*.sv) $(BENCH_CASE_RTL) tb/oq_model_pkg.sv tb/oq_tb.sv > $(BENCH_CASE_DIR)/build.log 2>&1 \
-	  || { tail -20 $(BENCH_CASE_DIR)/build.log; echo "bench-case: the bench did not build"; exit 1; }
+	@$(call build_case_bench,$(BENCH_CASE_DIR),$(BENCH_CASE_RTL) tb/oq_model_pkg.sv tb/oq_tb.sv,bench-case)
 	@$(BENCH_CASE_DIR)/obj/bench +test=buffer_reset +period_ns=1 > $(BENCH_CASE_DIR)/run.log 2>&1; \
 	grep -E "ERROR|BENCH" $(BENCH_CASE_DIR)/run.log | sed "s/^/  case | /"; \
 	if ! grep -q "^BENCH FAIL" $(BENCH_CASE_DIR)/run.log; then echo "bench-case: the run did not fail"; exit 1; fi; \

@@ -48,10 +48,7 @@ ECO_CASE_DIR ?= $(ECO_DIR)/bench_case
 eco-bench-case: eco-sources
 	@echo "eco-bench-case: the patched bench on the 1.1 RTL must fail the ring_regs run on FREE_MIN alone"
 	@mkdir -p $(ECO_CASE_DIR)
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
-	  -j 4 --top-module oq_tb --Mdir $(ECO_CASE_DIR)/obj -o bench \
-	  $(wildcard sim/*.sv) $(RTL_FILES) $(ECO_SRC)/tb/oq_model_pkg.sv $(ECO_SRC)/tb/oq_tb.sv > $(ECO_CASE_DIR)/build.log 2>&1 \
-	  || { tail -20 $(ECO_CASE_DIR)/build.log; echo "eco-bench-case: the bench did not build"; exit 1; }
+	@$(call build_case_bench,$(ECO_CASE_DIR),$(RTL_FILES) $(ECO_SRC)/tb/oq_model_pkg.sv $(ECO_SRC)/tb/oq_tb.sv,eco-bench-case)
 	@$(ECO_CASE_DIR)/obj/bench +test=ring_regs +period_ns=1 > $(ECO_CASE_DIR)/run.log 2>&1; \
 	grep -E "ERROR|BENCH" $(ECO_CASE_DIR)/run.log | sed "s/^/  case | /"; \
 	if ! grep -q "^BENCH FAIL" $(ECO_CASE_DIR)/run.log; then echo "eco-bench-case: the run did not fail"; exit 1; fi; \
