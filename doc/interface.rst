@@ -391,6 +391,8 @@ Access rules
   QUANTUM value below 64 is stored as 64, and reads return the stored value.
 * A write to a read-only register or to an unlisted offset is ignored and
   acknowledged. An unlisted offset reads 0.
+* A write-one-to-clear field (W1C) is cleared by a write of 1 to it, and a
+  write of 0 leaves it as it is.
 * Bits outside a register's fields read 0 and are ignored on a write.
 * Counters are 32 bits wide and wrap.
 
@@ -470,7 +472,7 @@ Register map
      - Releases dropped because all 2048 pointers were free
    * - 0x28
      - STATUS
-     - RO
+     - W1C [1:0]
      - buffer
      - 0
      - Error status (fields below)
@@ -511,9 +513,37 @@ Bits     Field        ERROR_INJECT
 Bits     Field        STATUS
 =======  ===========  ========================================================
 [0]      double seen  An uncorrectable error has been found since the last
-                      buffer reset
-[15:8]   stopped      Bit 8 + c is set while class c is stopped
+                      buffer reset or clear. Write 1 to clear.
+[1]      single seen  A corrected single-bit error has been found in either
+                      memory since the last buffer reset or clear. Write 1
+                      to clear.
+[15:8]   stopped      Bit 8 + c is set while class c is stopped. Read only.
 =======  ===========  ========================================================
+
+Error flags
+-----------
+
+Double seen is set by every event that ECC_DOUBLE counts, and single seen by
+every event that ECC_SINGLE counts. A flag set in cycle *t* reads 1 from a read
+taken in cycle *t* + 1 on, and stays set until it is cleared or a buffer reset
+clears it.
+
+* A ring write to STATUS clears each flag whose data bit is 1, in the buffer
+  cycle after the domain takes the write. A data bit of 0 leaves its flag as it
+  is, and data bits [31:2] are ignored. The write is acknowledged like a write
+  to a setting, once the domain has taken it, so a read sent after the
+  acknowledge shows the clear.
+* If the event that sets a flag comes in the cycle in which the domain takes a
+  write that clears it, the flag stays set. No error is lost between a read and
+  the clear that follows it.
+* Clearing double seen restarts no class. The stopped bits, the classes that
+  they stop and the counters are unchanged by a write to STATUS.
+
+Chip software polls STATUS, and writes back the flags that it found set, so
+that it learns of the next error without comparing the counters.
+
+Release 2.0 reads bit 1 as 0, and ignores writes to STATUS (they are
+acknowledged). Release 2.1 adds single seen and the clear by a write.
 
 Free-pointer low watermark
 --------------------------
@@ -643,6 +673,13 @@ in which its class is granted.
        restarts it, and the read returns what it has held since.
    * - Ring write to a counter
      - Ignored and acknowledged. Counting goes on.
+   * - STATUS clear in the cycle of an error that sets the same flag
+     - The flag stays set, and the error is counted. The clear of the other
+       flag, if its bit is 1, takes effect.
+   * - STATUS clear and a buffer reset
+     - As for any request in flight at a buffer reset, a response is always
+       sent. Both flags are 0 when the reset ends, whether or not the clear
+       took effect.
    * - FREE_MIN restart in a cycle in which FREE_COUNT changes
      - The restart takes the FREE_COUNT in force in the cycle of the take,
        before the change. The changed value counts from the next cycle, so

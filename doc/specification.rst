@@ -1163,6 +1163,222 @@ island's place and cells. After routing, make writes the spare inventory
 its inputs) among the hand-off views. The integration guide says how a change
 uses it, and the layout picture frames the islands.
 
+STATUS error flags ECO
+======================
+
+Release 2.1 adds one function to the routed layout of release 2.0 by a
+metal-only change. STATUS gains bit [1], single seen, which every corrected
+single-bit error sets, and bits [1:0] become write-one-to-clear (interface
+specification, section Error flags). Chip software then learns of a corrected
+error without comparing ECC_SINGLE, and can clear double seen without a buffer
+reset. Every cell of release 2.0 keeps its place and orientation, the filler
+cells stay, and the change rewires spare cells of one island and two existing
+pins in the lower metal layers.
+
+The change in the RTL
+---------------------
+
+The change is ``eco/status_clear.patch`` on the RTL of release 2.0. In the
+buffer-domain registers a STATUS write (``write_access`` at offset 0x28)
+gives ``double_seen_clear`` from data bit 0, which the ring node and the top
+pass to the queue manager, and a new register ``single_seen`` is set by
+``ecc_single_pulse`` and cleared by the same write with data bit 1. Both flags
+take ``(flag && !clear) || event``, so the event wins where the two meet, and
+both are reset by the buffer reset. The read multiplexer returns
+``{16'b0, stopped, 6'b0, single_seen, double_seen}`` at 0x28. The bench change
+is ``eco/status_clear_bench.patch`` on a copy of the bench, so that the bench
+of release 2.0 stays as it is.
+
+Synthesis of the patched RTL (``make eco-synth``) maps each flag's next state
+onto one OA331 cell with a shared OR3 for the write decode, and adds one
+register. The islands hold no OA331 or OR3, so the change is mapped by hand
+onto the kinds that they hold.
+
+The logic on spare cells
+------------------------
+
+The change joins these existing nets of release 2.0, each found from the
+named registers around it:
+
+================================  ============================================
+Net                               Found as
+================================  ============================================
+not access                        output of the AO32 that compares the
+                                  acknowledge toggle with the synchronized
+                                  request
+offset[7:4] = 2, offset[3:0] = 8  the two inputs of the NAND that selects
+                                  double seen in the read multiplexer
+held write, held data 0 and 1     QN of the held request registers
+double seen (inverted)            QN of ``u_queue_mgr.double_seen_q``
+corrected error                   the NAND of the QN of
+                                  ``u_queue_mgr.link_single_q`` and of
+                                  ``u_free_list.single_pulse_q``
+not reset                         the inverter on the buffer reset's OR gate
+                                  with the fewest loads
+read select of bit 1              input of the inverter that drives
+                                  ``read_data[1]``'s D
+================================  ============================================
+
+The select net of offset 0x28 itself reaches M5, so the change rebuilds the
+select from its two inputs instead of branching it.
+
+================================  ===========  ===================================
+Spare and function                Kind         Inputs
+================================  ===========  ===================================
+select of offset 0x28, low        NAND2        offset[7:4] = 2, offset[3:0] = 8
+access to STATUS, low             OR2          not access, select low
+write to STATUS, low              OR2          access low, QN of held write
+clear double seen                 NOR2         write low, QN of held data 0
+clear single seen                 NOR2         write low, QN of held data 1
+keep double seen                  NOR2         QN of double seen, clear
+keep single seen                  NOR2         QN of single seen, clear
+single seen next, low             OAI21        keep, corrected error; not reset
+single seen next                  INVx1        the above
+single seen                       SDFHx1       D from the above
+single seen, true                 INVx1        QN of single seen
+single seen out of reset, low     NAND2        not reset, single seen
+read data bit 1 next              OAI21        access low, the above; read select
+scan enable of single seen        BUFx2        the scan-enable leaf net
+================================  ===========  ===================================
+
+Two existing pins move. A2 of the OA21 that gives double seen's next state
+moves from the inverter of its QN to the keep term, so the next state becomes
+``(error | seen & !clear) & !reset``. D of ``read_data[1]`` moves from the
+inverter of the multiplexer's AND to the new OAI21, whose output is
+``!select | (access & offset 0x28 & !reset & single_seen)``. At offset 0x28
+the old multiplexer gives bit 1 as 0, so the OR adds exactly the new term, and
+the reset and the held value of a cycle without access keep their old paths.
+The two inverters whose outputs lose their loads stay in place with open
+outputs.
+
+That is 14 spare cells of one island: 1 SDFHx1, 1 BUFx2, 2 NAND2, 2 OR2,
+4 NOR2, 2 OAI21 and 2 INVx1. Four NOR2 and two OR2 and OAI21 are all that an
+island holds of these kinds, so a change of this kind uses one island's stock
+in full.
+
+Island and timing
+-----------------
+
+The change script sums, for each buffer-domain island, the Manhattan distance
+from the island's centre to the ten cells whose pins the change joins, and
+takes the nearest. ``buffer_registers_0`` is 164.7 um in sum, against 409.9 um
+for ``buffer_scheduler_0`` and 443.7 um for ``buffer_queue_1``, and lies within
+about 15 um of every joined cell but the corrected-error NAND (23 um) and the
+held data registers (25 um). Every new path then has about 20 um of wire and
+at most five gates.
+
+A trial of the change script on a copy of the 2.0 layout (run E0), made while
+the splice method was tried out and before this plan was written, gave these
+slacks after extraction, timed with the constraints below (ps, worst of SS and
+FF; func is the flow's own functional mode):
+
+=====================================  ======  ======  =======  =======
+Endpoint                               func    func    capture  capture
+                                       setup   hold    setup    hold
+=====================================  ======  ======  =======  =======
+D of ``read_data[1]``                  +71.0   +68.9   +83.0    +68.9
+D of double seen                       +411.5  +46.1   +411.5   +46.1
+D of single seen                       +409.3  +61.9   +409.3   +61.9
+SI of single seen                      +776.8  +36.0   +776.8   +36.0
+SI of the flop after single seen       +786.1  +32.9   +786.1   +32.9
+=====================================  ======  ======  =======  =======
+
+The ring-domain held data reach double seen and single seen only through the
+crossing of the held request, so both D pins join the crossing constraints of
+the buffer-domain registers (a 1,000 ps bound without clock latency and no hold
+check, and the hold cut in shift). The constraint names the spare flop, since it
+keeps its spare name. In release 2.0 neither pin has a path from the ring domain,
+so the lines change no timing of the base.
+
+Read data bit 1 has the least margin, and its path from the synchronized request
+through the XNOR, OR2 and OAI21 is shorter than the multiplexer's. Every hold
+slack is above 30 ps, so no hold buffer is planned. If a path misses after the
+change, the fallback is another mapping within the island (an AOI or AO term
+for two cells), then the hold buffers of the island in series on a short path,
+then the island ``buffer_scheduler_0``. A cell is never added or resized.
+
+The new flop in the scan chains
+-------------------------------
+
+Single seen is the island's first SDFHx1. Its clock pin hangs on a leaf of the
+buffer clock tree already. The change opens the shortest buffer-domain chain
+(chain 12, 632 flops) at the direct link nearest to the island whose nets lie
+within the change's layers: the earlier flop's QN drives the new flop's SI, and
+the new flop's QN drives the later flop's SI. Chain 12 then holds 633 flops, as
+do chains 10, 11, 13 and 14, and it inverts, since SDFHx1 drives QN only. The
+change script writes the chain list again, which the scan shift simulation
+reads. SE comes from the island's BUFx2, whose input joins the scan-enable net
+of the later flop of the link. A hold miss on D or SI would be mended with the
+island's HB1xp67 and HB2xp67 cells alone.
+
+Masks
+-----
+
+Every net that the change joins was chosen to lie within M1 to M4 in release
+2.0, and the router keeps the changed nets to M2 to M4. The change therefore
+touches seven masks: M1 (the enclosures of new V1 cuts on cell pins), V1, M2,
+V2, M3, V3 and M4. M5 to M9 and V4 to V9 stay as they are, and sign-off's frozen
+check holds them with the layers of the base. The changed nets are routed in a
+scratch copy of the layout in which every other net is special and keeps its
+shapes in the change's window as obstructions, so that the router moves no
+other wire. Their wires are then spliced into the layout.
+
+Frozen figures
+--------------
+
+Sign-off judges the change against the routed DEF of release 2.0 with this
+[frozen] table (``signoff/achinsk_oq_eco.toml``):
+
+=================  ===========================================================
+Setting            Value
+=================  ===========================================================
+``start``          the routed DEF of release 2.0, built from ``rtl/``
+``keep``           ports, pins, pin_order, outline, placement, base_layers,
+                   clock_tree
+``layers``         M1, V1, M2, V2, M3, V3, M4
+``cells_added``    0
+``cells_removed``  0
+``cells_moved``    0
+``cells_resized``  0
+``nets_rerouted``  33 at most: the 14 new nets, and 19 existing nets that gain
+                   or lose a pin (the ten joined nets, the two replaced terms,
+                   the chain link, the scan-enable net and five holding tie
+                   nets of the island)
+=================  ===========================================================
+
+The clock tree keeps its cells, places and sinks, since the spare flops were
+sinks of the tree from release 2.0 on.
+
+Spares after the change
+-----------------------
+
+The spare inventory of 2.1 marks each used spare with the net that it drives,
+and the coverage figure is measured again on the spares left. The island keeps
+its five other SDFHx1, so the buffer domain's coverage of 55.5 um is expected
+to stay.
+
+What the change cannot do
+-------------------------
+
+The change cannot move the flags to another domain, add a clock gate to the new
+flop, or add a synchronizer. It relies on the held request being stable while
+its toggle crosses, as every register of the bank does. A second change of this
+size near the register bank would find the island's NOR2, OR2 and OAI21 used up
+and needs the islands of the scheduler or the queue manager.
+
+Flow
+----
+
+``make eco ECO_CHANGE=eco/status_clear.tcl ECO_KEEP_FILL=1`` runs the change on
+the routed base of ``build/achinsk_oq`` into ``build/achinsk_oq_eco``: the
+change stage (``flow/eco.tcl`` with the change script), the scratch routing
+(``flow/eco_scratch.tcl``), the splice (``scripts/eco_splice.py``) and the
+extraction and reports (``flow/eco_route.tcl``). The change script writes a
+change list of each spare used, pin moved and net made. ``make signoff``
+builds release 2.0 from the RTL, makes the change and judges it with
+``signoff/achinsk_oq_eco.toml``, and ``make signoff-base`` judges release 2.0
+alone.
+
 Verification
 ============
 
