@@ -6,6 +6,11 @@
 # runs on ring_clock, which is scan_clk in capture. In shift the crossings carry
 # nothing that a flop captures, and only their hold checks are cut.
 
+# Registers outside the buffer-domain bank that take the held request
+# Double seen is cleared, and single seen (a spare flop of the bank's island) set, by a
+# STATUS write. Neither exists as such a path before release 2.1.
+set held_request_pins [get_pins -quiet {u_queue_mgr.double_seen_q*/D spare_buffer_registers_0_flop_0/D}]
+
 if {$sdc_mode ne "shift"} {
   # Cell queue, fabric to buffer
   # The Gray write pointer and the fabric side's front-path state enter their
@@ -28,6 +33,10 @@ if {$sdc_mode ne "shift"} {
   # buffer-domain registers once the toggle has passed it.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks $ring_clock] -to [get_pins u_ring_node.u_buffer_registers.*/D]
   set_false_path -hold -from [get_clocks $ring_clock] -to [get_pins u_ring_node.u_buffer_registers.*/D]
+  if {[llength $held_request_pins]} {
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks $ring_clock] -to $held_request_pins
+    set_false_path -hold -from [get_clocks $ring_clock] -to $held_request_pins
+  }
 
   # Register ring, ring to fabric
   # The same handshake serves the lane counters in the fabric clock.
@@ -57,6 +66,9 @@ if {$sdc_mode ne "shift"} {
   # Register ring, ring to buffer and fabric
   # The request toggles and the held request reach both register banks.
   set_false_path -hold -from [get_cells {u_ring_node.held_* u_ring_node.buffer_request_toggle* u_ring_node.fabric_request_toggle*}] -to [get_pins {u_ring_node.u_buffer_registers.*/D u_ring_node.u_fabric_registers.*/D}]
+  if {[llength $held_request_pins]} {
+    set_false_path -hold -from [get_cells u_ring_node.held_*] -to $held_request_pins
+  }
 
   # Cell queue, fabric to buffer
   # The Gray write pointer, the fabric side's front-path state and the queue entries.

@@ -77,6 +77,27 @@ if {[llength $new_insts]} {
 set changed_nets [lsort -unique $changed_nets]
 puts "eco: [llength $new_insts] new cells, [llength $changed_nets] start nets gained or lost a pin"
 
+# Write the change list, and the nets that a metal-only change routes
+# A change script that keeps the base's other wires names the nets to route and the
+# layers that they may use.
+if {[info exists change_rows]} {
+  set out [open $results_dir/eco_changes.csv w]
+  puts $out "# Change list of the ECO, written by flow/eco.tcl from [file tail $change_script]"
+  puts $out "kind,object,detail"
+  foreach row $change_rows {
+    puts $out [join [lmap field $row {expr {[string match *,* $field] ? "\"$field\"" : $field}}] ,]
+  }
+  close $out
+}
+if {[info exists eco_route_nets]} {
+  set out [open $results_dir/eco_route.txt w]
+  puts $out "layers $eco_route_bottom $eco_route_top"
+  foreach name $eco_route_nets {
+    puts $out "net $name"
+  }
+  close $out
+}
+
 # Route them again from scratch, with the new nets
 foreach net $changed_nets {
   set wire [$net getWire]

@@ -2,14 +2,30 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 11_eco_place.odb {ss ff}
+set keep_fill [expr {[info exists ::env(ECO_KEEP_FILL)] && $::env(ECO_KEEP_FILL)}]
 
-# Route the new and changed nets between the start's wires
-set_routing_layers -signal M2-M7 -clock M5-M7
-detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+if {$keep_fill} {
+  # Open the metal-only change with its changed nets spliced in
+  read_libraries {ss ff}
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $results_dir/13_eco_spliced.def
+  set_mode flow
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  flow_barred_cells
+} else {
+  load_stage 11_eco_place.odb {ss ff}
+
+  # Route the new and changed nets between the start's wires
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+  global_connect
+}
 check_antennas -report_file $reports_dir/eco_antenna.rpt
-global_connect
 check_placement -verbose
 
 # Extract the routed wires, once for both corners
