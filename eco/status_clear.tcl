@@ -159,13 +159,20 @@ set read_next [driver $read_next_net]
 expect_master $read_next INV* "the next state of read data bit 1"
 set read_select_net [pin_net $read_next A]
 
-# Access: the XNOR of the acknowledge and the synchronized request reads !access
+# Access: the AO32 (ack & req) | (!ack & !req) of the acknowledge and the synchronized
+# request reads !access
 set acknowledge_n [pin_net $acknowledge QN]
 set request_n [pin_net $request_synced QN]
+proc inverts {net source} {
+  set cell [driver $net]
+  return [expr {[string match INV* [master_of $cell]] && [pin_net $cell A] eq $source}]
+}
 set access_n {}
 foreach load [loads_on $acknowledge_n B1] {
   set cell [lindex $load 0]
-  if {[string match AO32* [master_of $cell]] && [pin_net $cell B2] eq $request_n} {
+  if {[string match AO32* [master_of $cell]] && [pin_net $cell B2] eq $request_n
+      && [inverts [pin_net $cell A1] $acknowledge_n] && [inverts [pin_net $cell A2] $request_n]
+      && [pin_net $cell A3] eq [pin_net $cell A2]} {
     lappend access_n [pin_net $cell Y]
   }
 }
@@ -460,10 +467,21 @@ close $out
 note_change chain $scan_chain "[$flop getName] at position [expr {$link_position + 1}], after [$link_earlier getName]"
 
 # Leave the replaced terms without loads
+# Their inverters stay in place with open outputs, like a spare.
 foreach net [list $double_keep_net $read_next_net] {
   if {[llength [loads_on $net]]} {
     error "eco: [$net getName] still has loads"
   }
 }
+
+# Check that every existing net whose wires the change replaces lies within its layers
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  expect_within_layers $net "a changed net"
+}
 set eco_route_nets [lsort -unique $route_nets]
-puts "eco: [dict size $taken] spare kinds, [llength $eco_route_nets] nets to route"
+set used 0
+dict for {function count} $taken {
+  incr used $count
+}
+puts "eco: $used spares of [dict size $taken] kinds used, [llength $changed_nets] existing nets gain or lose a pin, [expr {[llength $eco_route_nets] - [llength $changed_nets]}] nets made, [llength $eco_route_nets] nets to route"

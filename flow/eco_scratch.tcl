@@ -106,5 +106,19 @@ set_routing_layers -signal $bottom_layer-$top_layer
 global_route -congestion_report_file $reports_dir/eco_scratch_congestion.rpt
 detailed_route -output_drc $reports_dir/eco_scratch_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64
+# Check that the changed nets stay within the window, where every other net is held
+dict for {name net} $route_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    lassign $window x1 y1 x2 y2
+    if {[$shape xMin] < $x1 || [$shape xMax] > $x2 || [$shape yMin] < $y1 || [$shape yMax] > $y2} {
+      error "eco scratch: net $name leaves the window at [$shape xMin] [$shape yMin]"
+    }
+  }
+}
 write_def $results_dir/12_eco_scratch.def
 puts "flow: saved 12_eco_scratch"
