@@ -14,6 +14,8 @@ requirements of the change and the plan with its new ECO section, and who
 tried the placement steps on a few rows of the kit. P1 to P12 come from a
 review of the spare cells of release 2.0, by a reviewer who had only the
 requirements of the change and the plan with its new section on spare cells.
+T1 to T13 come from a review of the release 2.1 change, by a reviewer who had
+only the requirements and the plan with its new section on the change.
 
 The last column names the testbench runs by their ``+test`` names, or the
 check that covers the finding.
@@ -457,3 +459,117 @@ check that covers the finding.
      - The plan derives about 0.1 mW, and the run records the measured
        leakage and clock power against 1.2.
      - power figures of the sign-off run
+   * - T1
+     - Nine existing nets that the change rewires besides the ten joined ones
+       (the scan-enable leaf, the chain link, the two replaced terms and the
+       holding tie nets) had no check of their layers. A net routed again whole
+       from M5 would change a held mask, and a wire routed out of the scratch
+       window, where no other net is held, could short.
+     - high
+     - The change script stops unless every existing net whose pins change
+       lies within M1 to M4 in the base, and the scratch routing stops if a
+       changed net leaves the window. Sign-off's frozen check holds M5 to M9
+       and V4 to V9, and its DRC and LVS judge the splice.
+     - change script, frozen, drc and lvs of the sign-off run
+   * - T2
+     - The nets of the change are found by structure, and a wrong pick (an
+       AO32 that is not the access compare, a merged decode) would pass
+       unseen.
+     - high
+     - The change script checks the structure of each pick (the compare's
+       inverted inputs, the decode NAND of the read term of double seen), and
+       sign-off's equivalence and RTL checks compare the changed netlist with
+       the patched RTL, register by register.
+     - equiv and rtl of the sign-off run, gate simulation
+   * - T3
+     - The plan gave no shift-mode figures, and the rewritten chain 12 was not
+       said to be simulated.
+     - high
+     - The plan gives shift hold of the two new scan links, sign-off times all
+       three modes at both corners, and the scan shift simulation reads the
+       rewritten chain list through every chain.
+     - slack of the sign-off run, scan shift simulation
+   * - T4
+     - The nets that feed the scan-enable leaf buffers reach M5 and M6, so
+       tapping one, as the metal-only steps say, would change a held mask. The
+       floorplan and scan check requires every spare flop's inputs to be tied.
+     - medium
+     - The island's BUFx2 joins the scan-enable leaf of the flop that follows
+       the new one in the chain (M1 to M4). That leaf still drives 32 scan
+       flops, and the new flop hangs on the BUFx2. The floorplan and scan
+       check counts a used spare flop in the chain list as a scan flop.
+     - floorplan and scan check of the change
+   * - T5
+     - The limit of 33 rerouted nets rested on a count of five tie nets that
+       the plan did not derive, with no margin.
+     - medium
+     - The change script reports the nets that gain or lose a pin and the nets
+       that it makes, and the limit is the script's count (19 and 14). A
+       different mapping gets a new count in the plan.
+     - change list, frozen figures
+   * - T6
+     - The crossing constraints change, so the base rebuilt at 2.1 might not
+       be the layout of release 2.0.
+     - medium
+     - The base rebuilt with the new constraints was compared with the routed
+       DEF of release 2.0, byte for byte (SHA-256 402b2426...acb0c5), and
+       sign-off's frozen check compares the change with that rebuild.
+     - run E1 (base comparison), frozen
+   * - T7
+     - The new endpoints of the held-request crossing might fail the crossing
+       check, and a ring reset during a STATUS write was not stated.
+     - medium
+     - Both new D pins take the held request through gates qualified by the
+       synchronized toggle, like every register of the bank. A ring request in
+       flight at a ring reset is lost, and whether a write took effect is free,
+       as the interface specification states for every write.
+     - crossings of the sign-off run
+   * - T8
+     - The bench cannot see the buffer cycle in which a ring access is taken,
+       so the rule that the error wins over a clear cannot be aimed at.
+     - medium
+     - The bench bounds each flag after a clear by the errors in the window in
+       which the take can lie, as for FREE_MIN, and its failing case shows the
+       new checks fail on the 2.0 RTL alone.
+     - patched bench (ecc, ring_regs), eco-bench-case
+   * - T9
+     - The plan's timing came from a trial before the plan, counted five gates
+       where the offset reaches single seen through seven, and named a
+       fallback island too far for the read path's margin.
+     - medium
+     - Run E1 with the final script records the extracted slack of every new
+       path. The fallback keeps to the island (another mapping or its hold
+       buffers); a path that still misses is a finding for an all-layer
+       change, never an added cell.
+     - run E1, slack of the sign-off run
+   * - T10
+     - The two inverters whose outputs lose their loads are not spares, and
+       the structure check might name them.
+     - low
+     - They stay with open outputs, as the spares do. If the structure check
+       names them, the entry lists them with this reason.
+     - structure of the sign-off run
+   * - T11
+     - The coverage after the change was only expected, and the flop figure
+       hides that the island has no NOR2, OR2 or OAI21 left.
+     - low
+     - The run records the measured coverage on the spares left and the kinds
+       left in the island.
+     - spare coverage check, run E1
+   * - T12
+     - The interface text said that no error is lost between a read and the
+       clear that follows it, but an error between the read and the clear is
+       cleared with the flag and shows only in the counter.
+     - low
+     - The interface specification states the rule for the cycle of the clear
+       alone, and tells software to compare the counter where an error
+       between the read and the clear matters.
+     - interface specification
+   * - T13
+     - The choice of the reset net and the lifting of dont_touch were not
+       stated.
+     - low
+     - Any inverter of the buffer reset's OR output gives the same signal in
+       the same cycle, and the change script lifts dont_touch from the spares
+       and nets that it rewires only.
+     - equiv and rtl, four-state reset simulation

@@ -534,8 +534,10 @@ clears it.
   to a setting, once the domain has taken it, so a read sent after the
   acknowledge shows the clear.
 * If the event that sets a flag comes in the cycle in which the domain takes a
-  write that clears it, the flag stays set. No error is lost between a read and
-  the clear that follows it.
+  write that clears it, the flag stays set. An event in an earlier cycle, after
+  the read that found the flag set, is cleared with it and shows only in the
+  counter, so software that must see every error compares ECC_SINGLE or
+  ECC_DOUBLE as well.
 * Clearing double seen restarts no class. The stopped bits, the classes that
   they stop and the counters are unchanged by a write to STATUS.
 
