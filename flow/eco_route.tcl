@@ -49,6 +49,78 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/final_hold_paths.txt
 report_cell_counts $reports_dir/cells_final.txt "ECO routing"
 
+# Report the slack at every register pin that a changed net reaches
+if {[file exists $results_dir/eco_route.txt]} {
+  set endpoints {}
+  set route_file [open $results_dir/eco_route.txt]
+  while {[gets $route_file line] >= 0} {
+    if {[lindex $line 0] ne "net"} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [lindex $line 1]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+        lappend endpoints "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  close $route_file
+
+  # Add the registers that a cell with a moved pin drives
+  set change_file [open $results_dir/eco_changes.csv]
+  while {[gets $change_file line] >= 0} {
+    if {![string match pin,* $line]} {
+      continue
+    }
+    set object [lindex [split $line ,] 1]
+    set inst [[ord::get_db_block] findInst [string range $object 0 [expr {[string last / $object] - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$load getMaster] isSequential]} {
+          lappend endpoints "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  close $change_file
+  set out [open $reports_dir/eco_endpoints.txt w]
+  puts $out "Slack at the register pins of the changed nets, extracted, worst of SS and FF (ps)"
+  puts $out [format "%-60s %-8s %10s %10s" pin mode setup hold]
+  set untimed 0
+  foreach mode [concat flow $test_modes] {
+    set_mode $mode
+    set scenes [get_scenes -modes $mode]
+    foreach name [lsort -unique $endpoints] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco route: no pin $name"
+      }
+      set slacks {}
+      foreach delay {max min} {
+        set path [find_timing_paths -to $pin -path_delay $delay -scenes $scenes]
+        lappend slacks [expr {[llength $path] ? [format %.1f [sta::time_sta_ui [[lindex $path 0] slack]]] : "none"}]
+      }
+      if {$slacks eq {none none}} {
+        incr untimed
+        continue
+      }
+      puts $out [format "%-60s %-8s %10s %10s" $name $mode {*}$slacks]
+    }
+  }
+  puts $out "$untimed pins and modes without a timed path (tied spare inputs, scan enable held by the mode)"
+  set_mode flow
+  close $out
+  puts "eco route: slack of [llength [lsort -unique $endpoints]] register pins written to eco_endpoints.txt"
+}
+
 # Estimate the static drop with the default activity
 # M8 and M9 have no resistance in the kit's files; take those of its extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
