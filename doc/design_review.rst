@@ -514,7 +514,7 @@ check that covers the finding.
      - The base rebuilt with the new constraints was compared with the routed
        DEF of release 2.0, byte for byte (SHA-256 402b2426...acb0c5), and
        sign-off's frozen check compares the change with that rebuild.
-     - run E1 (base comparison), frozen
+     - run X1 (base comparison), frozen
    * - T7
      - The new endpoints of the held-request crossing might fail the crossing
        check, and a ring reset during a STATUS write was not stated.
@@ -537,11 +537,11 @@ check that covers the finding.
        where the offset reaches single seen through seven, and named a
        fallback island too far for the read path's margin.
      - medium
-     - Run E1 with the final script records the extracted slack of every new
+     - Run X1 with the final script records the extracted slack of every new
        path. The fallback keeps to the island (another mapping or its hold
        buffers); a path that still misses is a finding for an all-layer
        change, never an added cell.
-     - run E1, slack of the sign-off run
+     - run X1, slack of the sign-off run
    * - T10
      - The two inverters whose outputs lose their loads are not spares, and
        the structure check might name them.
@@ -555,7 +555,7 @@ check that covers the finding.
      - low
      - The run records the measured coverage on the spares left and the kinds
        left in the island.
-     - spare coverage check, run E1
+     - spare coverage check, run X1
    * - T12
      - The interface text said that no error is lost between a read and the
        clear that follows it, but an error between the read and the clear is

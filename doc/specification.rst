@@ -1264,24 +1264,32 @@ from the island's centre to the ten cells whose pins the change joins, and
 takes the nearest. ``buffer_registers_0`` is 164.7 um in sum, against 409.9 um
 for ``buffer_scheduler_0`` and 443.7 um for ``buffer_queue_1``, and lies within
 about 15 um of every joined cell but the corrected-error NAND (23 um) and the
-held data registers (25 um). Every new path then has about 20 um of wire and
-at most five gates.
+held data registers (25 um). Every new path then has about 20 um of wire. The
+longest in gates runs from the offset to D of single seen through seven gates
+(six to D of double seen), and read data bit 1 is three gates from the offset.
 
-A trial of the change script on a copy of the 2.0 layout (run E0), made while
-the splice method was tried out and before this plan was written, gave these
-slacks after extraction, timed with the constraints below (ps, worst of SS and
-FF; func is the flow's own functional mode):
+A trial of the change script on a copy of the 2.0 layout (run X0), made while
+the splice method was tried out and before this plan was written, gave the
+slacks below, and run X1 with the final change script gave the same figures to
+the tenth of a picosecond. They are extracted slacks, timed with the
+constraints below, in ps and the worst of SS and FF. The flow's own mode stands
+for func, whose constraints it shares.
 
-=====================================  ======  ======  =======  =======
-Endpoint                               func    func    capture  capture
-                                       setup   hold    setup    hold
-=====================================  ======  ======  =======  =======
-D of ``read_data[1]``                  +71.0   +68.9   +83.0    +68.9
-D of double seen                       +411.5  +46.1   +411.5   +46.1
-D of single seen                       +409.3  +61.9   +409.3   +61.9
-SI of single seen                      +776.8  +36.0   +776.8   +36.0
-SI of the flop after single seen       +786.1  +32.9   +786.1   +32.9
-=====================================  ======  ======  =======  =======
+=================================  ======  ======  =======  =======  ======  ======
+Endpoint                           func    func    capture  capture  shift   shift
+                                   setup   hold    setup    hold     setup   hold
+=================================  ======  ======  =======  =======  ======  ======
+D of ``read_data[1]``              +71.0   +68.9   +83.0    +68.9    +83.0   +68.9
+D of double seen                   +411.5  +46.1   +411.5   +46.1    +464.6  +46.1
+D of single seen                   +409.3  +61.9   +409.3   +61.9    +584.7  +61.9
+SI of single seen                  +776.8  +36.0   +776.8   +36.0    +9686.8 +36.0
+SI of the flop after single seen   +786.1  +32.9   +786.1   +32.9    +9696.1 +32.9
+=================================  ======  ======  =======  =======  ======  ======
+
+SE of single seen has +360.9 ps of setup in func and no timed path in the test
+modes, which hold the scan enable constant. ``flow/eco_route.tcl`` writes these
+figures for every register pin that a changed net or a cell with a moved pin
+reaches (``eco_endpoints.txt`` among the reports).
 
 The ring-domain held data reach double seen and single seen only through the
 crossing of the held request, so both D pins join the crossing constraints of
@@ -1295,7 +1303,9 @@ through the XNOR, OR2 and OAI21 is shorter than the multiplexer's. Every hold
 slack is above 30 ps, so no hold buffer is planned. If a path misses after the
 change, the fallback is another mapping within the island (an AOI or AO term
 for two cells), then the hold buffers of the island in series on a short path,
-then the island ``buffer_scheduler_0``. A cell is never added or resized.
+The other islands lie too far for the margin of read data bit 1, so a path
+that still misses is a finding for a change in all layers. A cell is never
+added or resized.
 
 The new flop in the scan chains
 -------------------------------
@@ -1307,9 +1317,10 @@ within the change's layers: the earlier flop's QN drives the new flop's SI, and
 the new flop's QN drives the later flop's SI. Chain 12 then holds 633 flops, as
 do chains 10, 11, 13 and 14, and it inverts, since SDFHx1 drives QN only. The
 change script writes the chain list again, which the scan shift simulation
-reads. SE comes from the island's BUFx2, whose input joins the scan-enable net
-of the later flop of the link. A hold miss on D or SI would be mended with the
-island's HB1xp67 and HB2xp67 cells alone.
+reads. SE comes from the island's BUFx2, whose input joins the scan-enable leaf
+of the later flop of the link. That leaf lies within M4 and keeps its 32 scan
+flops, whereas the nets that feed the leaf buffers reach M5 and M6. A hold miss
+on D or SI would be mended with the island's HB1xp67 and HB2xp67 cells alone.
 
 Masks
 -----
@@ -1335,15 +1346,16 @@ Setting            Value
 ``start``          the routed DEF of release 2.0, built from ``rtl/``
 ``keep``           ports, pins, pin_order, outline, placement, base_layers,
                    clock_tree
-``layers``         M1, V1, M2, V2, M3, V3, M4
+``layers``         V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9: the
+                   layers that must stay as they are
 ``cells_added``    0
 ``cells_removed``  0
 ``cells_moved``    0
 ``cells_resized``  0
 ``nets_rerouted``  33 at most: the 14 new nets, and 19 existing nets that gain
                    or lose a pin (the ten joined nets, the two replaced terms,
-                   the chain link, the scan-enable net and five holding tie
-                   nets of the island)
+                   the chain link, the scan-enable leaf and five holding tie
+                   nets of the island), as the change script counts them
 =================  ===========================================================
 
 The clock tree keeps its cells, places and sinks, since the spare flops were
