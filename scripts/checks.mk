@@ -6,7 +6,11 @@ SCAN_CHAIN_FILE ?= $(RESULTS_DIR)/scan_chains.txt
 CHECK_FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_floorplan.def
 CHECK_PLACED_DEF ?= $(RESULTS_DIR)/6_place.def
 CHECK_ROUTED_DEF ?=
-CHECK_SETTINGS ?= $(wildcard flow/*.tcl)
+CHECK_CHAIN_DEF ?= $(CHECK_PLACED_DEF)
+
+# The scratch routing of a metal-only change keeps the changed nets to the change's
+# own layers, so its range is left out of the flow's.
+CHECK_SETTINGS ?= $(filter-out flow/eco_scratch.tcl,$(wildcard flow/*.tcl))
 CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, \
   asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef \
@@ -15,13 +19,15 @@ CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, \
   fakeram7_2048x39.lef \
   fakeregfile_128x64.lef)
 
-.PHONY: check-floorplan check-floorplan-case check-floorplan-spare-case
+.PHONY: check-floorplan check-floorplan-case check-floorplan-spare-case check-floorplan-spare-used-case
 
 # Hold the placed design and the flow's settings to the targets
-check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF)
+# The chains are traced on CHECK_CHAIN_DEF, which a metal-only change sets to its own
+# routed layout while the floorplan and placement stay those of its base.
+check-floorplan: $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF) $(CHECK_CHAIN_DEF)
 	python3 scripts/floorplan_check.py --lef $(CHECK_LEFS) \
 	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --placed-def $(CHECK_PLACED_DEF) \
-	  --chains $(SCAN_CHAIN_FILE) --settings $(CHECK_SETTINGS) \
+	  --chains $(SCAN_CHAIN_FILE) --chain-def $(CHECK_CHAIN_DEF) --settings $(CHECK_SETTINGS) \
 	  $(if $(CHECK_ROUTED_DEF),--routed-def $(CHECK_ROUTED_DEF))
 
 # Show that the check fails on a pin moved to the wrong edge, and on nothing else
@@ -54,6 +60,28 @@ check-floorplan-spare-case: $(CHECK_PLACED_DEF)
 	scripts/expect_failure.sh check-floorplan-spare-case $(CHECK_SPARE_CASE_DIR)/check.log 1 \
 	  "chains: spare flops: FAIL: .*$$instance/$$pin is not tied low" -- \
 	  python3 scripts/floorplan_check.py --lef $(CHECK_LEFS) --placed-def $(CHECK_SPARE_CASE_DIR)/placed.def \
+	  --chains $(SCAN_CHAIN_FILE) --only chains
+
+# Show that the chain check fails on a spare flop that leaves its tie for the logic but
+# stays out of the chain list, and only on that flop
+CHECK_USED_CASE := tests/cases/spare_flop_used_unchained.txt
+CHECK_USED_CASE_DIR ?= $(RESULTS_DIR)/checks/spare_flop_used_case
+
+check-floorplan-spare-used-case: $(CHECK_PLACED_DEF)
+	@mkdir -p $(CHECK_USED_CASE_DIR)
+	@read -r instance pin net < $(CHECK_USED_CASE); \
+	echo "check-floorplan-spare-used-case: $$instance/$$pin moved to $$net, outside the chain list, must fail the chain check"; \
+	sed -e "/^NETS /,/^END NETS/{s/ ( $$instance $$pin )//;s/^\( *- $$net\) /\1 ( $$instance $$pin ) /}" \
+	  $(CHECK_PLACED_DEF) > $(CHECK_USED_CASE_DIR)/placed.def; \
+	if ! grep -q "^ *- $$net ( $$instance $$pin ) " $(CHECK_USED_CASE_DIR)/placed.def \
+	  || [ "$$(grep -c "( $$instance $$pin )" $(CHECK_USED_CASE_DIR)/placed.def)" -ne 1 ]; then \
+	  echo "check-floorplan-spare-used-case: $$instance/$$pin could not be moved to $$net in $(CHECK_PLACED_DEF)"; exit 1; fi; \
+	grep -q "^cell .* $$instance$$" $(SCAN_CHAIN_FILE) && { echo "check-floorplan-spare-used-case: $$instance is in $(SCAN_CHAIN_FILE)"; exit 1; }; \
+	scripts/expect_failure.sh check-floorplan-spare-used-case $(CHECK_USED_CASE_DIR)/check.log 3 \
+	  "chains: spare flops: FAIL: .*; $$instance is used but not in the chain list" \
+	  "chains: coverage: FAIL: .*, $$instance in none" \
+	  "chains: scan enable: FAIL: .*; 1 flops not fed from scan_en .*such as $$instance" -- \
+	  python3 scripts/floorplan_check.py --lef $(CHECK_LEFS) --placed-def $(CHECK_USED_CASE_DIR)/placed.def \
 	  --chains $(SCAN_CHAIN_FILE) --only chains
 
 # Hold the share of SLVT cells to its limit

@@ -36,6 +36,7 @@ PIN_RULES = [
 REGISTER = re.compile(r"^(DFF|SDF|DH|DL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 SPARE_PREFIX = "spare_"
+HOLDING_TIE = re.compile(r"^spare_\w+_tie_[0-9]+$")
 BUFFER = re.compile(r"^(BUF|CKBUF|HB[0-9])")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -806,6 +807,13 @@ def read_chains(path):
     return chains
 
 
+def spare_flop_used(netlist, name):
+    """A spare flop is used once its D leaves the holding tie or its output drives a load."""
+    driver = netlist.driver.get(netlist.net(name, "D"))
+    tied = driver is not None and HOLDING_TIE.match(driver[0])
+    return not tied or any(netlist.loads.get(netlist.net(name, pin)) for pin in ("Q", "QN"))
+
+
 def check_chains(results, design, macros, chain_path):
     group = "chains"
     netlist = Netlist(design, macros)
@@ -877,22 +885,31 @@ def check_chains(results, design, macros, chain_path):
         results.check(group, f"chain {index}", not problems,
                       f"{chain['domain']}, {len(order)} flops" + (": " + "; ".join(problems) if problems else ""))
 
-    # spare flops stay out of the chains, with scan enable and scan input tied low
+    # unused spare flops stay out of the chains, with scan enable and scan input tied low
+    # A spare flop that a change used is a scan flop of the logic and must stand in the
+    # chain list, which the tracing above then holds to the netlist.
     spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    used = {name for name in spares if spare_flop_used(netlist, name)}
+    unused = spares - used
+    listed = {cell for chain in chains.values() for cell in chain["cells"]}
     loose = []
-    for name in sorted(spares):
+    for name in sorted(unused):
         for pin in ("SE", "SI", "D"):
             driver = netlist.driver.get(netlist.net(name, pin))
             if driver is None or driver[0] == "PIN" or not netlist.master(driver[0]).startswith("TIELO"):
                 loose.append(f"{name}/{pin}")
-    results.check(group, "spare flops", not (spares & chained) and not loose,
-                  f"{len(spares)} spare flops outside the chains, D, SE and SI tied low"
-                  + (f"; {sorted(spares & chained)[0]} is in a chain" if spares & chained else "")
-                  + (f"; {loose[0]} is not tied low" if loose else ""))
+    unlisted = sorted(used - listed)
+    results.check(group, "spare flops", not (unused & chained) and not loose and not unlisted,
+                  f"{len(unused)} unused spare flops outside the chains with D, SE and SI tied low, "
+                  f"{len(used)} used, {len(used & listed)} of them in the chain list"
+                  + (f"; {sorted(unused & chained)[0]} is in a chain" if unused & chained else "")
+                  + (f"; {loose[0]} is not tied low" if loose else "")
+                  + (f"; {unlisted[0]} is used but not in the chain list" if unlisted else ""))
 
-    missing = scan_flops - spares - chained
+    logic_flops = scan_flops - unused
+    missing = logic_flops - chained
     results.check(group, "coverage", not missing,
-                  f"{len(chained)} of {len(scan_flops - spares)} scan flops of the logic in a chain" + (f", {sorted(missing)[0]} in none" if missing else ""))
+                  f"{len(chained)} of {len(logic_flops)} scan flops of the logic in a chain" + (f", {sorted(missing)[0]} in none" if missing else ""))
     spread = {domain: (min(values), max(values)) for domain, values in lengths.items() if values}
     uneven = [f"{d} {lo} to {hi}" for d, (lo, hi) in spread.items() if hi - lo > 2]
     results.check(group, "balance", not uneven,
@@ -901,7 +918,7 @@ def check_chains(results, design, macros, chain_path):
     # scan enable reaches every scan flop of the logic through buffers alone
     fanout = defaultdict(int)
     wrong = []
-    for flop in scan_flops - spares:
+    for flop in logic_flops:
         fanout[netlist.net(flop, "SE")] += 1
         port, inversions = netlist.backward_to_port(flop, "SE")
         if port != "scan_en" or inversions % 2:
@@ -946,11 +963,12 @@ def main():
     parser.add_argument("--placed-def", required=True, help="DEF written after placement and the scan stitch")
     parser.add_argument("--routed-def", help="DEF written after routing")
     parser.add_argument("--chains", help="scan chain description")
+    parser.add_argument("--chain-def", help="DEF whose connections the chain check traces, by default the placed DEF")
     parser.add_argument("--settings", nargs="*", default=[], help="flow scripts that set the routing layers")
     parser.add_argument("--only", nargs="*", help="groups to run: outline utilization keepout pins supply macros chains layers")
     args = parser.parse_args()
 
-    missing = [path for path in args.lef + [args.placed_def, args.floorplan_def, args.routed_def, args.chains] + args.settings
+    missing = [path for path in args.lef + [args.placed_def, args.floorplan_def, args.routed_def, args.chains, args.chain_def] + args.settings
                if path and not os.path.exists(path)]
     if missing:
         for path in missing:
@@ -987,8 +1005,14 @@ def main():
     if "macros" in groups:
         check_macros(results, placed, macros, sites)
     if "chains" in groups:
+        chain_design = placed
+        if args.chain_def and routed is not None and args.chain_def == args.routed_def:
+            chain_design = routed
+        elif args.chain_def and args.chain_def != args.placed_def:
+            print(f"floorplan check: reading {args.chain_def}", flush=True)
+            chain_design = read_def(args.chain_def)
         if args.chains:
-            check_chains(results, placed, macros, args.chains)
+            check_chains(results, chain_design, macros, args.chains)
         else:
             results.check("chains", "description", False, "no chain description given")
     if "layers" in groups:

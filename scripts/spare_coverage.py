@@ -8,20 +8,46 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan_check import DOMAINS, REGISTER, SPARE_PREFIX, Netlist, Results, read_def, read_lef  # noqa: E402
+from floorplan_check import DOMAINS, HOLDING_TIE, REGISTER, SPARE_PREFIX, Netlist, Results, read_def, read_lef  # noqa: E402
 
 # Longest distance from a register to a spare flop of its domain, from the spare-cell plan
 COVERAGE_LIMIT_UM = 60.0
 LOCATION_TOLERANCE_UM = 0.01
+COLUMNS = ["name", "cell", "function", "domain", "island", "x_um", "y_um", "orient", "inputs", "state", "serves"]
 
 
 def read_inventory(path):
-    rows = []
     with open(path) as source:
         lines = [line for line in source if not line.startswith("#")]
-    for row in csv.DictReader(lines):
-        rows.append(row)
-    return rows
+    reader = csv.DictReader(lines)
+    return reader.fieldnames or [], list(reader)
+
+
+def layout_use(design, macros, netlist, tie_nets, name):
+    """State and served nets of a spare as its connections give them."""
+    master = macros[design.components[name]["master"]]
+    holding = HOLDING_TIE.match(name)
+    driven = []
+    serves = []
+    used = False
+    if REGISTER.match(master.name) and netlist.net(name, "D") not in tie_nets:
+        used = True
+    for pin, info in master.pins.items():
+        net = netlist.net(name, pin)
+        if net is None or info["direction"] != "OUTPUT":
+            continue
+        driven.append(net)
+
+        # a holding tie drives spare inputs by design, so only a load outside the spares counts
+        loads = [load for load, _ in netlist.loads.get(net, []) if load != name and not (holding and load.startswith(SPARE_PREFIX))]
+        loads += [port for port, pin_name in design.nets.get(net, []) if port == "PIN"
+                  and design.pins.get(pin_name, {}).get("direction") == "OUTPUT"]
+        if loads:
+            used = True
+            serves.append(net)
+    if used and REGISTER.match(master.name):
+        serves = driven
+    return ("used", sorted(serves)) if used else ("unused", [])
 
 
 def centre(design, macros, name):
@@ -50,10 +76,19 @@ def main():
     print(f"spare coverage: reading {args.def_path}", flush=True)
     design = read_def(args.def_path)
     netlist = Netlist(design, macros)
-    inventory = read_inventory(args.inventory)
+    columns, inventory = read_inventory(args.inventory)
     print(f"spare coverage: {len(inventory)} spares in {args.inventory}", flush=True)
+    absent = [column for column in COLUMNS if column not in columns]
+    results.check("inventory", "columns", not absent,
+                  f"{len(columns)} columns" + (f", without {', '.join(absent)}" if absent else ""))
+    if absent:
+        print(f"{results.passed} passed, {results.failed} failed")
+        return 1
 
     # The inventory must describe the layout as it stands
+    tie_nets = {netlist.net(name, pin) for name in design.components if HOLDING_TIE.match(name)
+                for pin, info in macros[design.components[name]["master"]].pins.items() if info["direction"] == "OUTPUT"}
+    tie_nets.discard(None)
     stale = []
     for row in inventory:
         entry = design.components.get(row["name"])
@@ -66,14 +101,22 @@ def main():
         x, y = centre(design, macros, row["name"])
         if abs(x - float(row["x_um"])) > LOCATION_TOLERANCE_UM or abs(y - float(row["y_um"])) > LOCATION_TOLERANCE_UM:
             stale.append(f"{row['name']} stands at ({x:.3f}, {y:.3f}) um, the inventory gives ({row['x_um']}, {row['y_um']})")
+            continue
+        state, serves = layout_use(design, macros, netlist, tie_nets, row["name"])
+        if (state, serves) != (row["state"], sorted(row["serves"].split())):
+            stale.append(f"{row['name']} is {state}{' serving ' + ' '.join(serves) if serves else ''} in the layout, "
+                         f"{row['state']}{' serving ' + row['serves'] if row['serves'] else ''} in the inventory")
     listed = {row["name"] for row in inventory}
     unlisted = sorted(name for name in design.components if name.startswith(SPARE_PREFIX) and name not in listed)
     stale += [f"{name} is not in the inventory" for name in unlisted]
+    used = [row for row in inventory if row["state"] == "used"]
     results.check("inventory", "layout", bool(inventory) and not stale,
-                  f"{len(inventory)} spares listed" + (f", {len(stale)} differ from the layout, such as: {stale[0]}" if stale else ""))
+                  f"{len(inventory)} spares listed, {len(used)} used"
+                  + (f", {len(stale)} differ from the layout, such as: {stale[0]}" if stale else ""))
 
-    # Spare flops, each in the domain whose tree clocks it
+    # Spare flops by the domain whose tree clocks them, the used ones apart
     spare_flops = defaultdict(list)
+    used_flops = defaultdict(list)
     wrong_domain = []
     for row in inventory:
         if row["function"] != "flop" or row["name"] not in design.components:
@@ -82,16 +125,23 @@ def main():
         if domain != row["domain"]:
             wrong_domain.append(f"{row['name']} is clocked from {domain}, listed in {row['domain']}")
             continue
-        spare_flops[domain].append((row["island"], centre(design, macros, row["name"])))
+        if row["state"] == "unused":
+            spare_flops[domain].append((row["island"], centre(design, macros, row["name"])))
+        else:
+            used_flops[domain].append(row["name"])
     results.check("inventory", "domains", not wrong_domain,
-                  f"{sum(len(v) for v in spare_flops.values())} spare flops clocked by their own domain's tree"
+                  f"{sum(len(v) for v in spare_flops.values()) + sum(len(v) for v in used_flops.values())} "
+                  "spare flops clocked by their own domain's tree"
                   + (f", {len(wrong_domain)} not, such as: {wrong_domain[0]}" if wrong_domain else ""))
+    left_out = sorted(name for names in used_flops.values() for name in names)
+    results.note("coverage", f"{len(left_out)} of the {len(used)} used spares are flops, left out of the figures"
+                 + (f" ({', '.join(left_out[:4])}{', ...' if len(left_out) > 4 else ''})" if left_out else ""))
 
-    # Registers of the logic by domain
+    # Registers of the logic by domain, with the spare flops that a change used
     registers = defaultdict(list)
     outside = defaultdict(int)
     for name, entry in design.components.items():
-        if name.startswith(SPARE_PREFIX) or not REGISTER.match(entry["master"]):
+        if (name.startswith(SPARE_PREFIX) and name not in left_out) or not REGISTER.match(entry["master"]):
             continue
         domain = netlist.domain_name(netlist.clock_domain(name))
         if domain in DOMAINS:
@@ -116,7 +166,8 @@ def main():
         islands = len({island for island, _ in flops})
         results.check("coverage", domain, worst[0] <= COVERAGE_LIMIT_UM,
                       f"{worst[0]:.1f} um at most (limit {COVERAGE_LIMIT_UM:.0f}), from {worst[1]} to island {worst[2]}; "
-                      f"{len(registers[domain])} registers, {len(flops)} spare flops in {islands} islands")
+                      f"{len(registers[domain])} registers, {len(flops)} unused spare flops in {islands} islands"
+                      + (f", {len(used_flops[domain])} used left out" if used_flops.get(domain) else ""))
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
