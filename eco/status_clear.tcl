@@ -237,8 +237,8 @@ while {[gets $inventory line] >= 0} {
   if {[string match #* $line] || [string match name,* $line]} {
     continue
   }
-  lassign [split $line ,] name cell function domain island x y
-  if {$domain ne "buffer"} {
+  lassign [split $line ,] name cell function domain island x y orient inputs state
+  if {$domain ne "buffer" || $state ne "unused"} {
     continue
   }
   dict lappend islands $island [list $x $y]

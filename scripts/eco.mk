@@ -57,7 +57,8 @@ ECO_HELD := $(addprefix -o ,$(addprefix $(ECO_BUILD)/,10_final.odb 10_final.def)
 eco_stage_env = RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports ECO_START_DIR=$(ECO_START) \
   ECO_CHANGE=$(ECO_CHANGE) ECO_KEEP_FILL=$(ECO_KEEP_FILL) SCAN_CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt
 
-INPUTS_eco_place := flow/eco.tcl $(ECO_CHANGE) $(FLOW_COMMON) $(SDC_FILES) $(ECO_START)/10_final.odb $(ECO_START)/scan_chains.txt
+INPUTS_eco_place := flow/eco.tcl $(ECO_CHANGE) $(FLOW_COMMON) $(SDC_FILES) $(ECO_START)/10_final.odb $(ECO_START)/scan_chains.txt \
+  $(ECO_START)/views/$(DESIGN_NAME)_spares.csv
 INPUTS_eco_scratch := flow/eco_scratch.tcl $(FLOW_COMMON) $(ECO_BUILD)/11_eco_place.odb
 INPUTS_eco_splice := scripts/eco_splice.py $(ECO_BUILD)/11_eco_place.def $(ECO_BUILD)/12_eco_scratch.def $(ECO_BUILD)/eco_route.txt
 ifeq ($(ECO_KEEP_FILL),1)
@@ -73,7 +74,7 @@ $(ECO_STAMPS)/%.sha: FORCE
 	done > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: inputs of eco $* changed"; fi
 
-.PHONY: eco eco-views
+.PHONY: eco eco-views eco-picture
 
 # The rules of the ECO's own stages stand only in the make that builds the base,
 # not in the one that reads the ECO's folder as its build.
@@ -116,4 +117,10 @@ $(ECO_BUILD)/10_final.def: $(ECO_BUILD)/10_final.odb
 # GDS and hand-off views of the ECO layout
 eco-views: eco
 	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) $(ECO_HELD)
+
+# Picture of the ECO layout, for runs/ unless ECO_PICTURE names another file
+ECO_PICTURE ?= runs/layout.png
+
+eco-picture: eco-views
+	@$(MAKE) --no-print-directory layout-picture BUILD=$(ECO_BUILD) $(ECO_HELD) LAYOUT_PICTURE=$(ECO_PICTURE)
 endif
