@@ -235,8 +235,9 @@ Spare cells
 Release 2.0 carries 15 islands of spare cells, so that a later fix can be
 made in the metal layers alone (specification, section Spare cells). Each
 island holds 60 spare cells (6 scan flops and 54 gates, buffers, hold buffers
-and tie cells) and 8 tie cells that hold every spare input low. The spare outputs are open, and
-the spare flops hang on their domain's clock tree, outside the scan chains.
+and tie cells) and 8 tie cells that hold every spare input low. The unused
+spares' outputs are open, and the spare flops hang on their domain's clock
+tree, outside the scan chains.
 The islands stand among the registers of the skids, the write arbiter, the
 front-buffer control on both sides, the drain, the queue manager and free
 list, the scheduler and the ring node's registers, and the layout picture in
@@ -244,10 +245,12 @@ the README frames them.
 
 ``make views`` writes the spare inventory, ``achinsk_oq_spares.csv``, beside
 the other views: every spare's name, cell, function, clock domain, island,
-centre and the nets at its inputs. A copy of it is kept in
-``doc/achinsk_oq_spares.csv``, and sign-off's rebuilt check holds the copy
-equal to the inventory that the release build writes. To plan a metal-only
-change:
+centre, the nets at its inputs, its state (used or unused) and, for a used
+spare, the nets that it drives. A copy of the inventory of release 2.1 is kept
+in ``doc/achinsk_oq_spares.csv`` and one of release 2.0 in
+``doc/achinsk_oq_spares_base.csv``, and sign-off's rebuilt check holds each
+copy equal to the inventory that its release build writes. To plan a
+metal-only change:
 
 #. Find the islands of the logic's domain nearest to the logic that the
    change touches, from the ``island`` and ``x_um``/``y_um`` columns.
@@ -262,6 +265,27 @@ change:
 
 The spares are not logic: the cell counts of this guide and of the README give
 them apart.
+
+Release 2.1 is the first such change (specification, section STATUS error
+flags ECO). It gives STATUS its single seen bit and makes bits [1:0]
+write-one-to-clear (interface specification, section Error flags). It uses 14
+spares of island ``buffer_registers_0``: 1 SDFHx1, which holds single seen
+and joins chain 12, 1 BUFx2 for that flop's scan enable, 2 NAND2, 2 OR2,
+4 NOR2, 2 OAI21 and 2 INVx1. It moves two pins of the logic and changes no
+cell, place or filler. Seven masks change (M1, V1, M2, V2, M3, V3 and M4), and
+M5 to M9 with V4 to V9 are those of release 2.0. The spares left are these:
+
+========================  ==================  =========================================
+Island                    Spares left         Kinds used up
+========================  ==================  =========================================
+``buffer_registers_0``    46 of 60, 5 flops   NOR2, OR2 and OAI21 (2 NAND2, 3 BUFx2
+                                              and 4 INVx1 are left)
+the other 14 islands      60 of 60 each       none
+========================  ==================  =========================================
+
+A further change near the ring node's buffer-domain registers that needs NOR2,
+OR2 or OAI21 takes them from ``buffer_scheduler_0`` or ``buffer_queue_1``, or
+builds them from the AOI, OAI22 and inverter spares that remain.
 
 
 Test
@@ -320,15 +344,17 @@ chain's domain, length, inversion and order of flops into
 Domain  Chains         Flops each   Chains that invert
 ======  =============  ===========  ==============================
 fabric  0 to 9         757 or 758   0, 2, 4, 5, 7, 9
-buffer  10 to 14       632 or 633   10, 11, 13, 14
+buffer  10 to 14       633          10 to 14
 ring    15             167          15
 ======  =============  ===========  ==============================
 
-The table gives release 2.0, whose chains are stitched afresh with the FREE_MIN
-registers in the RTL. In release 1.2 the buffer chains were the same lengths,
-and chains 10 to 13 inverted. The 90 spare flops are in no chain. A tester's
-pattern file of 1.2 does not fit 2.0, so take the chain order from 2.0's
-``scan_chains.txt``.
+The table gives release 2.1. Its change put the spare flop that holds single
+seen into chain 12 at position 389 of the chain list, so that chain grew from
+632 to 633 flops and now inverts. Release 2.0 had chains 10 to 14 of 632 or 633
+flops, with chains 10, 11, 13 and 14 inverting, and its chains were stitched
+afresh with the FREE_MIN registers in the RTL. The other 89 spare flops are in
+no chain. A tester's pattern file of one release fits no other, so take the
+chain order from the release's own ``scan_chains.txt``.
 
 
 Power

@@ -1366,8 +1366,10 @@ Spares after the change
 
 The spare inventory of 2.1 marks each used spare with the net that it drives,
 and the coverage figure is measured again on the spares left. The island keeps
-its five other SDFHx1, so the buffer domain's coverage of 55.5 um is expected
-to stay.
+its five other SDFHx1, so the buffer domain's coverage of 55.5 um stays, and
+the coverage check measured 55.5 um on the 41 unused buffer-domain spare flops
+of the changed layout. ``buffer_registers_0`` keeps 46 of its 60 spares, and
+none of its NOR2, OR2 and OAI21. The other 14 islands are untouched.
 
 What the change cannot do
 -------------------------
@@ -1502,11 +1504,19 @@ The following limits of the verification are known and stay open.
   leaves the order of events to the simulator. ``buffer_reset`` marks the
   cells that may be dropped at a fixed six fabric cycles after the reset
   falls.
-* The spare cells are not tested: their flops are outside the scan chains and
-  their gates drive nothing, so a fault in a spare shows only once a change
-  uses it. The ECO stages kept for a metal-only change were last run, with the
-  FREE_MIN change, for release 1.2, and no metal-only change has been made
-  with them.
+* The unused spare cells are not tested: their flops are outside the scan
+  chains and their gates drive nothing, so a fault in a spare shows only once
+  a change uses it. The 14 spares that the STATUS change uses are tested as
+  logic, by the gate simulation of the bench and, for the flop, by the scan
+  shift of chain 12.
+* The two inverters whose outputs lost their loads in the STATUS change stay
+  in place with open outputs. They are logic of release 2.0, not spares, and no
+  inventory lists them.
+* The bench cannot see the buffer cycle in which a STATUS clear is taken, so
+  it bounds each flag after a clear by the errors of the cycles in which the
+  take can lie, and the rule that an error in the cycle of the clear wins is
+  judged only within that bound and by the equivalence checks against the
+  patched RTL.
 * The clock controller simulation runs on the RTL with zero-delay cell
   models, so pulse widths through the built clock trees are judged only by
   sign-off's minimum pulse width check.
