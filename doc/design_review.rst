@@ -531,7 +531,8 @@ check that covers the finding.
      - The bench bounds each flag after a clear by the errors in the window in
        which the take can lie, as for FREE_MIN, and its failing case shows the
        new checks fail on the 2.0 RTL alone.
-     - patched bench (ecc, ring_regs), eco-bench-case
+     - patched bench (ecc, ring_regs, buffer_reset, ring_reset),
+       eco-bench-case
    * - T9
      - The plan's timing came from a trial before the plan, counted five gates
        where the offset reaches single seen through seven, and named a

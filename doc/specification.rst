@@ -337,9 +337,11 @@ c6          38          3, 7, 10, 12, 13, 17, 20, 22, 23, 27, 28, 30, 31
 Error outcomes
 --------------
 
-A single-bit error is corrected and counted in ECC_SINGLE. A double-bit error
-is counted in ECC_DOUBLE and sets STATUS bit 0, which stays set until a buffer
-reset. Its further effect depends on the memory:
+A single-bit error is corrected, counted in ECC_SINGLE and, from release 2.1
+on, sets STATUS bit 1. A double-bit error is counted in ECC_DOUBLE and sets
+STATUS bit 0. Both bits stay set until a buffer reset or, from release 2.1 on,
+a write of 1 to the bit (interface specification, section Error flags). The
+further effect of a double-bit error depends on the memory:
 
 * In a free word, the word's two pointers are dropped, and FREE_COUNT falls
   by two. They come back only with a buffer reset.

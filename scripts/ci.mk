@@ -13,11 +13,17 @@ ci:
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 # Bench, coverage and mutants in sign-off, the bench's failing case, and the bench
-# from a random start with its case and the case's bad inputs
+# from a random start with its case and the case's bad inputs, then the bench,
+# coverage and mutants of the change's patched sources and the patched bench's case
+CI_ECO_CONFIG ?= signoff/achinsk_oq_eco.toml
+
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
 	$(MAKE) --no-print-directory bench-case
 	$(MAKE) --no-print-directory random-start random-start-case random-start-case-bad
+	$(MAKE) --no-print-directory eco-sources
+	signoff run $(CI_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function-eco
+	$(MAKE) --no-print-directory eco-bench-case
 
 # Flow through placement, then the checks that read its result
 ci-layout:
@@ -35,7 +41,7 @@ ci-flow:
 
 ci-floorplan:
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-case check-floorplan-spare-case
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case check-floorplan-spare-case check-floorplan-spare-used-case
 
 ci-spares:
 	@echo "ci: spare-cell inventory and coverage of the placed design"
