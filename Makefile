@@ -39,7 +39,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid global spares check repair place cts groute route finish views image cells signoff signoff-layout clean_layout FORCE
+.PHONY: all synth floorplan grid global spares check repair place cts groute route finish views image cells signoff signoff-base signoff-layout clean_layout FORCE
 
 all: place
 
@@ -214,25 +214,37 @@ $(RESULTS_DIR)/6_place.png: $(STAMPS)/image.sha
 	@test -s $@
 
 # Picture of the routed layout for runs/, in 64 colors, with the spare-cell islands framed
+# After a metal-only change the used spares are dotted red and the nets that the change
+# routed again are drawn in yellow.
+LAYOUT_PICTURE ?= runs/layout.png
+LAYOUT_NETS = $(wildcard $(RESULTS_DIR)/eco_route.txt)
+
 .PHONY: layout-picture
 layout-picture: $(RESULTS_DIR)/10_final.def $(VIEWS_DIR)/views.txt
+	@mkdir -p $(LOGS) $(dir $(LAYOUT_PICTURE))
 	IMAGE_STAGE=10_final IMAGE_WIDTH=300 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/layout_picture.log
-	marks="$$(python3 scripts/island_marks.py $(RESULTS_DIR)/10_final.def $(VIEWS_DIR)/$(DESIGN_NAME)_spares.csv $(RESULTS_DIR)/10_final.png)" && \
-	convert $(RESULTS_DIR)/10_final.png -fill none -stroke white -strokewidth 3 -draw "$$marks" -colors 64 runs/layout.png
+	marks="$$(python3 scripts/island_marks.py $(RESULTS_DIR)/10_final.def $(VIEWS_DIR)/$(DESIGN_NAME)_spares.csv $(RESULTS_DIR)/10_final.png \
+	  $(if $(LAYOUT_NETS),--nets $(LAYOUT_NETS)))" && \
+	convert $(RESULTS_DIR)/10_final.png -fill none -stroke white -strokewidth 3 -draw "$$marks" -colors 64 $(LAYOUT_PICTURE)
 
 # Cell counts at synthesis and at placement
 cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt
 
 # Sign-off
-# make signoff builds the block from the RTL to its GDS and views, runs the project's
-# own checks on the routed layout, and runs the sign-off command in full, with the
-# read-back of the views beside it. Every check runs even when an earlier one fails,
-# and the target fails at the end if any did. The checks hold the built stages as
-# they are (make -o), so that they judge the layout that this target built even if
-# the flow's scripts change meanwhile, and they write their netlist afresh from it.
-# They run in a plain make, not $(MAKE), so that make -n only lists them and does
-# not start them. signoff-layout judges another build folder (an ECO's, say) with
+# make signoff judges release 2.1: it builds release 2.0 from the RTL with the spare
+# inventory that the change script reads, the patched sources and their synthesis, the
+# metal-only change on the routed base, the change's GDS, views and layout picture, and
+# then judges the change's folder with its own configuration. make signoff-base judges
+# release 2.0 alone in its own folder.
+#
+# In the folder judged, the project's own checks run on the routed layout, and the
+# sign-off command runs in full, with the read-back of the views beside it. Every check
+# runs even when an earlier one fails, and the target fails at the end if any did. The
+# checks hold the built stages as they are (make -o), so that they judge the layout
+# that this target built even if the flow's scripts change meanwhile, and they write
+# their netlist afresh from it. They run in a plain make, not $(MAKE), so that make -n
+# only lists them and does not start them. signoff-layout judges any build folder with
 # the configuration that reads it.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -247,7 +259,20 @@ SIGNOFF_CHECK_VARS ?=
 # --record or --release, passed to the sign-off run
 SIGNOFF_ARGS ?=
 
-signoff: image
+# The change keeps every cell of its base, so its floorplan and placement are the
+# base's, read from the base's folder. The chains, the bench and all else are the
+# change's own.
+ECO_CONFIG ?= signoff/$(DESIGN_NAME)_eco.toml
+ECO_SIGNOFF_VARS = CHECK_FLOORPLAN_DEF=$(ECO_START)/2_floorplan.def CHECK_PLACED_DEF=$(ECO_START)/6_place.def \
+  CHECK_CHAIN_DEF=$(ECO_BUILD)/10_final.def RANDOM_START_DESIGN=$(ECO_DESIGN)
+
+signoff: eco-sources eco-synth
+	@$(MAKE) --no-print-directory spare-inventory
+	@$(MAKE) --no-print-directory eco-picture ECO_PICTURE=$(ECO_BUILD)/layout.png
+	@$(MAKE) --no-print-directory signoff-layout BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) $(ECO_HELD) \
+	  SIGNOFF_CHECK_VARS="$(ECO_SIGNOFF_VARS)"
+
+signoff-base: image
 	@$(MAKE) --no-print-directory signoff-layout
 
 signoff-layout: views
@@ -283,3 +308,4 @@ include scripts/handoff.mk
 include scripts/power.mk
 include scripts/eco.mk
 include scripts/spares.mk
+include scripts/eco_bench.mk
