@@ -530,3 +530,33 @@ column.
      - 0 (drc and routing passed)
      - as S14
      - ``s15_signoff``
+   * - X0
+     - d4ae2c7 before commit, change script on a copy of the 2.0 layout, 4 threads
+     - STATUS change routed, spliced and extracted (trial)
+     - +78.6 / +35.7 (flow, func constraints)
+     - 0
+     - +8.0
+     - none
+     - scratch routing: 0 on M1 to M4
+     - 14 spares used, 0 cells added; 33 nets routed, 371 um
+     - ``x1_status_eco``
+   * - X1
+     - 0f7a96f, ``make eco THREADS=8`` on the base rebuilt at d4ae2c7
+     - STATUS change routed, spliced and extracted; base DEF equal to 2.0's
+     - +78.6 / +35.7 (flow, func constraints)
+     - 0
+     - +8.0
+     - none
+     - scratch routing: 0 on M1 to M4
+     - 14 spares used, 0 cells added; 33 nets routed, 371 um
+     - ``x1_status_eco``
+   * - S17
+     - 0f7a96f, ``signoff run signoff/achinsk_oq_eco.toml`` on the layout of X1
+     - SIGNOFF FAIL, 29 passed (frozen 18 of 18); failed: rebuilt (inventory copy not yet made), record (no row yet)
+     - +88.2 / +40.8 (sign-off, worst of all modes)
+     - 0
+     - +6.6
+     - none
+     - 0 (drc and routing passed)
+     - cells as 2.0; frozen: 0 added, removed, moved or resized
+     - ``x1_status_eco``
