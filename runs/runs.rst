@@ -560,3 +560,13 @@ column.
      - 0 (drc and routing passed)
      - cells as 2.0; frozen: 0 added, removed, moved or resized
      - ``x1_status_eco``
+   * - B2
+     - 090449a, ``signoff run signoff/achinsk_oq_eco.toml --only lock,design,bench,coverage,mutants`` on the patched sources, three draws
+     - bench 18 of 18, coverage 100% / 100%, mutants 28 of 30 and 19 of 20 (default draw); ``make eco-bench-case`` failed as expected on the 2.0 RTL
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - survivors 20, 29, 103; none of the default draw in the new logic
+     - ``b2_status_bench``
