@@ -3,10 +3,8 @@
 SHIFT_CUTS_SDC ?= constraints/crossings.sdc
 SHIFT_CASE_BUILD ?= $(CHECK_BUILD)/shift_case
 SHIFT_CASE_FLOP ?= u_cell_queue.u_write_pointer_sync.first_stage*
-SHIFT_CASE_SPARE ?= spare_buffer_registers_0_flop_0
-SHIFT_CASE_FAULTS := unchained inverted looped spare
+SHIFT_CASE_FAULTS := unchained inverted looped
 shift_case_reason_unchained := not in the chain list, SI from TIELO
-shift_case_reason_spare := not in the chain list, SI from TIELO
 shift_case_reason_inverted := SE is scan_en inverted
 shift_case_reason_looped := SI from SDF
 
@@ -20,21 +18,20 @@ shift-cuts: $(CHECK_DB) $(SCAN_CHAIN_FILE)
 
 # Show that the check fails for the right reason, and on nothing else, on one crossing
 # endpoint taken out of its chain, enabled through an inverter or fed from its own
-# output, on a spare flop at a cut that takes data but stays out of the chains, and on
-# a shift cut whose pattern matches no pin
+# output, and on a shift cut whose pattern matches no pin
 shift-cuts-case: $(CHECK_DB) $(SCAN_CHAIN_FILE)
 	@rm -rf $(SHIFT_CASE_BUILD)
 	@for fault in $(SHIFT_CASE_FAULTS); do \
 	  out=$(SHIFT_CASE_BUILD)/$$fault; mkdir -p $$out; \
-	  echo "shift-cuts-case: $$fault, a $(SHIFT_CASE_FLOP) flop$$( [ $$fault = spare ] && echo " feeding $(SHIFT_CASE_SPARE)") must fail the check"; \
-	  SHIFT_CASE_DB=$(CHECK_DB) SHIFT_CASE_CHAINS=$(SCAN_CHAIN_FILE) SHIFT_CASE_FLOP='$(SHIFT_CASE_FLOP)' SHIFT_CASE_SPARE=$(SHIFT_CASE_SPARE) SHIFT_CASE_FAULT=$$fault \
+	  echo "shift-cuts-case: $$fault, a $(SHIFT_CASE_FLOP) flop must fail the check"; \
+	  SHIFT_CASE_DB=$(CHECK_DB) SHIFT_CASE_CHAINS=$(SCAN_CHAIN_FILE) SHIFT_CASE_FLOP='$(SHIFT_CASE_FLOP)' SHIFT_CASE_FAULT=$$fault \
 	    SHIFT_CASE_OUT=$$out $(CHECK_LAYOUT) tests/cases/shift_cut_fault.tcl > $$out/build.log 2>&1 \
 	    || { cat $$out/build.log; echo "shift-cuts-case: the $$fault layout was not built"; exit 1; }; \
 	  grep '^shift case:' $$out/build.log; \
 	done
 	@for fault in $(SHIFT_CASE_FAULTS); do \
 	  out=$(SHIFT_CASE_BUILD)/$$fault; flop="$$(cat $$out/flop.txt)"; \
-	  case $$fault in unchained) reason="$(shift_case_reason_unchained)";; inverted) reason="$(shift_case_reason_inverted)";; looped) reason="$(shift_case_reason_looped)";; spare) reason="$(shift_case_reason_spare)";; esac; \
+	  case $$fault in unchained) reason="$(shift_case_reason_unchained)";; inverted) reason="$(shift_case_reason_inverted)";; looped) reason="$(shift_case_reason_looped)";; esac; \
 	  SHIFT_CUTS_DB=$$out/faulty.odb SHIFT_CUTS_CHAINS=$$out/scan_chains.txt SHIFT_CUTS_SDC=$(SHIFT_CUTS_SDC) \
 	    $(CHECK_LAYOUT) scripts/shift_cuts.tcl > $$out/check.log 2>&1; status=$$?; \
 	  sed "s/^/  $$fault | /" $$out/check.log; \

@@ -169,7 +169,6 @@ foreach cut $cuts {
   }
 
   set scan_flops 0
-  set unused_spares 0
   set enabled 0
   set chained 0
   set flop_faults 0
@@ -184,15 +183,6 @@ foreach cut $cuts {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set reasons {}
-
-    # an unused spare flop ends no path, since its data input is tied low
-    if {[string match spare_* $name] && $pin_name eq "D"} {
-      lassign [trace_source $iterm] source_kind source inversions source_master
-      if {$source_kind eq "cell" && [string match TIELO* $source_master]} {
-        incr unused_spares
-        continue
-      }
-    }
 
     # a scan flop, cut at its data pin
     set scan_input [$inst findITerm SI]
@@ -254,8 +244,8 @@ foreach cut $cuts {
     lappend faults "$flop_faults endpoints fail"
   }
 
-  puts [format "  %6d endpoints, %d scan flops cut at D, %d enabled from %s, %d stitched in their chains, %d unused spare flops with D tied low" \
-    [llength $to] $scan_flops $enabled $enable_port $chained $unused_spares]
+  puts [format "  %6d endpoints, %d scan flops cut at D, %d enabled from %s, %d stitched in their chains" \
+    [llength $to] $scan_flops $enabled $enable_port $chained]
   foreach fault $faults {
     puts "  $fault"
   }

@@ -6,8 +6,8 @@ foreach name {SHIFT_CASE_DB SHIFT_CASE_CHAINS SHIFT_CASE_FLOP SHIFT_CASE_FAULT S
   }
 }
 set fault $::env(SHIFT_CASE_FAULT)
-if {$fault ni {unchained inverted looped spare}} {
-  error "shift case: SHIFT_CASE_FAULT is unchained, inverted, looped or spare, not $fault"
+if {$fault ni {unchained inverted looped}} {
+  error "shift case: SHIFT_CASE_FAULT is unchained, inverted or looped, not $fault"
 }
 set out_dir $::env(SHIFT_CASE_OUT)
 file mkdir $out_dir
@@ -22,28 +22,6 @@ if {[llength $names] == 0} {
 }
 set flop [$block findInst [lindex $names 0]]
 set flop_name [$flop getName]
-
-# Give a spare flop that ends a cut the flop's data, with its scan pins still tied
-# A used spare must be stitched like any scan flop, so only its tied D exempts it.
-if {$fault eq "spare"} {
-  set spare [$block findInst $::env(SHIFT_CASE_SPARE)]
-  if {$spare eq "NULL"} {
-    error "shift case: no spare flop $::env(SHIFT_CASE_SPARE)"
-  }
-  set data [$spare findITerm D]
-  [$data getNet] setDoNotTouch 0
-  $spare setDoNotTouch 0
-  $data disconnect
-  $data connect [[$flop findITerm D] getNet]
-  file copy -force $::env(SHIFT_CASE_CHAINS) $out_dir/scan_chains.txt
-  set channel [open $out_dir/flop.txt w]
-  puts $channel [$spare getName]
-  close $channel
-  write_db $out_dir/faulty.odb
-  puts "shift case: [$spare getName] takes D from [[[$flop findITerm D] getNet] getName], SI and SE still tied low"
-  puts "shift case: database in $out_dir/faulty.odb"
-  exit
-}
 
 # Find it and its successor in the chain list
 set channel [open $::env(SHIFT_CASE_CHAINS)]
