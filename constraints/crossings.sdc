@@ -8,8 +8,14 @@
 
 # Registers outside the buffer-domain bank that take the held request
 # Double seen is cleared, and single seen (a spare flop of the bank's island) set, by a
-# STATUS write. Neither exists as such a path before release 2.1.
-set held_request_pins [get_pins -quiet {u_queue_mgr.double_seen_q*/D spare_buffer_registers_0_flop_0/D}]
+# STATUS write, which the metal-only change of release 2.1 makes. The base has neither
+# path, and an exception that matches no path fails sign-off, so the pins are named only
+# where the spare flop takes the change's next state instead of its holding tie.
+set held_request_pins {}
+set single_seen_data [get_pins -quiet spare_buffer_registers_0_flop_0/D]
+if {[llength $single_seen_data] && [get_full_name [get_nets -of_objects $single_seen_data]] eq "eco_single_next"} {
+  set held_request_pins [get_pins {u_queue_mgr.double_seen_q*/D spare_buffer_registers_0_flop_0/D}]
+}
 
 if {$sdc_mode ne "shift"} {
   # Cell queue, fabric to buffer

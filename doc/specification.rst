@@ -1298,7 +1298,9 @@ crossing of the held request, so both D pins join the crossing constraints of
 the buffer-domain registers (a 1,000 ps bound without clock latency and no hold
 check, and the hold cut in shift). The constraint names the spare flop, since it
 keeps its spare name. In release 2.0 neither pin has a path from the ring domain,
-so the lines change no timing of the base.
+and sign-off fails an exception that matches no path, so the lines name the pins
+only where D of the spare flop is the change's net ``eco_single_next`` instead of
+its holding tie. The base is timed as without them.
 
 Read data bit 1 has the least margin, and its path from the synchronized request
 through the XNOR, OR2 and OAI21 is shorter than the multiplexer's. Every hold

@@ -79,6 +79,26 @@ Hold, worst group               +8.0        +8.0
 The path delay group's worst path is now D of ``read_data[1]`` from the held
 request, under the crossing's 1,000 ps bound.
 
+Constraints on the base
+-----------------------
+
+The first CI run after the change's sign-off configuration landed failed its
+early sign-off of the placed base, on the exception lines that the change
+brought into the crossing constraints::
+
+    FAIL  exceptions   2 of 3 items passed, 762 s
+            fail paths: 3 of 38 exceptions match no path in any mode: set_max_delay at constraints/crossings.sdc:37, set_false_path at constraints/crossings.sdc:38, set_false_path at constraints/crossings.sdc:70
+
+In the base, the D pins of double seen and of the spare flop have no path from
+the ring domain, so the bound and the two hold cuts match nothing, and
+``make signoff-base`` would have failed in the same way. The shift-cut check
+failed there too, on the unused spare flop that the hold cut of shift names.
+The lines now name the pins only where D of the spare flop is the change's net
+``eco_single_next``, so the base is constrained as release 2.0 was and the
+changed layout as in S17. A first form of the condition asked for the change's
+nets by name, which the flow's own constraint check of the base rejected as a
+query that finds nothing.
+
 What was not judged here
 ------------------------
 
