@@ -18,8 +18,10 @@ sections refer to them there. The table of runs gives each run's commit.
 Hand-off views
 ==============
 
-``make finish`` builds the GDS and ``make views`` the other views, from a clean
-checkout. ``make views-check`` then reads each view back once in a fresh
+The views of release 2.1 are those of the changed layout: ``make eco-views``
+builds release 2.0 from a clean checkout, makes the change on it and writes the
+GDS and the other views into ``views/`` of ``build/achinsk_oq_eco``.
+``make finish`` and ``make views`` build those of release 2.0 alone. ``make views-check`` then reads each view back once in a fresh
 session of the tool that takes it, and writes what it read into
 ``checks/views/views_check.txt`` in the build folder. ``make spare-coverage``
 reads the spare inventory back against the routed DEF.
@@ -423,22 +425,23 @@ to update.
 ======================================  ====================  ===================
 Figure                                  Value                 Run
 ======================================  ====================  ===================
-Insertion delay, pin to registers, SS   331.3 ps fabric,      S14
+Insertion delay, pin to registers, SS   331.3 ps fabric,      S18
                                         318.5 ps buffer
-Skew per fast domain, SS                38.4 ps fabric,       S14
-                                        18.8 ps buffer
-Worst clock slew at a register, TT      30.2 ps               S14
-Worst setup slack, all modes, SS        +41.1 ps              S14
-Worst hold slack, all modes, FF         +6.6 ps               S14
-Static IR drop, worst rail              1.52% (of 3%)         S14
-Power at the workload, SS               56.76 mW              S14
-Power over the steady window, SS        65.80 mW              P4
-Cells after routing, without fill       53,721 and 1,020      S14
-                                        spare cells
-Spare coverage (fabric, buffer, ring)   48.5, 55.5, 28.7 um   S14
+Skew per fast domain, SS                38.4 ps fabric,       S18
+                                        18.7 ps buffer
+Worst clock slew at a register, TT      30.2 ps               S18
+Worst setup slack, all modes, SS        +40.8 ps              S18
+Worst hold slack, all modes, FF         +6.6 ps               S18
+Static IR drop, worst rail              1.52% (of 3%)         S18
+Power at the workload, SS               56.76 mW              S18
+Power over the steady window, SS        65.80 mW              P4 (release 2.0)
+Cells after routing, without fill       53,721 and 1,020      S18
+                                        spare cells, 14 of
+                                        them used
+Spare coverage (fabric, buffer, ring)   48.5, 55.5, 28.7 um   S18
 ======================================  ====================  ===================
 
-The figures are those of release 2.0.
+The figures are those of release 2.1, whose change kept every cell of 2.0.
 
 The insertion and skew come from the project's own clock measurement on the
 routed layout, and the clock slew and the slack from the sign-off command's
@@ -451,10 +454,11 @@ delay is not measured.
 Open items
 ==========
 
-Release 2.0 passed sign-off in its recording run S14. Release 1.2 passed
-sign-off and its release bars at commit e0a35f1 (runs S11 and S12), release
-1.1 at commit 03cb626 (runs S8 and S9), and release 1.0 at commit 32ba3d5 (runs
-S5 and S6). The following limits stay with the block.
+Release 2.1 passed sign-off in its recording run S18. Release 2.0 passed
+sign-off and its release bars at commit a682117 (runs S15 and S16). Release 1.2
+passed sign-off and its release bars at commit e0a35f1 (runs S11 and S12),
+release 1.1 at commit 03cb626 (runs S8 and S9), and release 1.0 at commit
+32ba3d5 (runs S5 and S6). The following limits stay with the block.
 
 * Both macro kinds have only an abstract view and a typical-only timing view.
   Every figure that rests on them is an estimate: paths that start or end at

@@ -570,3 +570,13 @@ column.
      - none
      - survivors 20, 29, 103; none of the default draw in the new logic
      - ``b2_status_bench``
+   * - S18
+     - 40a714f, ``make signoff SIGNOFF_ARGS=--record`` in the working build
+     - SIGNOFF FAIL, 29 passed (frozen 18 of 18, goals 9 of 9), all 12 own checks passed; failed: exceptions, on the reasons of two lines read from constraints edited during the run
+     - +88.2 / +40.8 (sign-off, worst of all modes)
+     - 0
+     - +6.6 (func and capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as 2.0; frozen: 0 added, removed, moved or resized, 33 nets rerouted
+     - ``s18_recording_run``

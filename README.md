@@ -14,55 +14,93 @@ Release 1.1 gates the clocks of the macro ports and of the skids' data
 registers by their load conditions, and release 1.2 added FREE_MIN, a low
 watermark of the free-pointer count at ring offset 0x39. Release 2.0 is a new
 base: FREE_MIN is in the RTL, and 15 islands of spare cells are placed among
-the logic so that a later fix can be made in the metal layers alone.
+the logic so that a later fix can be made in the metal layers alone. Release
+2.1 is the first such fix: STATUS gains bit 1, single seen, and its bits [1:0]
+clear on a write of 1, made on the routed layout of 2.0 from 14 of its spare
+cells, with every cell, place and filler of 2.0 kept and seven masks changed.
 
 <img src="runs/layout.png" alt="Routed layout of Achinsk-OQ" width="200">
 
-The picture is the routed layout of release 2.0 (run S14, commit
-ac51922), with the spare-cell islands framed in white: the front-buffer
-column east of the keep-out on the west edge, and the two pointer macros
-beside the east channel. `make layout-picture` renders it.
+The picture is the routed layout of release 2.1 (run X1), with the
+spare-cell islands framed in white, the 14 spares that the change uses dotted
+red and the 33 nets that it routed in yellow, in the island of the ring
+node's buffer-domain registers near the top. `make eco-picture` renders it.
 
-**Status: release 2.0, signed off.** `make signoff` at commit a682117, from
-a clean checkout into an empty build folder (synthesis, the flow with its
-spare stage, GDS and views, the own checks, sign-off), ended SIGNOFF PASS with
-30 checks passed, the lock, rebuilt and record checks among them, and all 12
-of the project's own checks passing (run S15). It rebuilt the routed layout of
-the recording run S14 byte for byte. `signoff run signoff/achinsk_oq.toml --release` ended SIGNOFF PASS
-with the release bars, 30 checks passed (run S16). Release 2.0 is commit
-a682117, and CI passes on that commit.
+**Status: release 2.1, recorded, clean-checkout sign-off to follow.** The
+recording sign-off S18 (`make signoff SIGNOFF_ARGS=--record`) built release 2.0
+from `rtl/`, made the change on it and judged the changed layout with
+`signoff/achinsk_oq_eco.toml`. All 12 of the project's own checks passed, and
+29 sign-off checks passed, the frozen check among them with `base_layers` kept
+and every goal met. It ended SIGNOFF FAIL on one item of the exceptions check
+alone, because the crossing constraints were edited while it ran, so the check
+read their reasons at line numbers of the new file (run record S18). The
+figures that S18 wrote are in `runs/signoff.csv`. The clean-checkout `make
+signoff` with `--record` and the release run of 2.1 follow at this commit.
 
-Release 1.2 is commit e0a35f1 (runs S10 to S12), release 1.1 is commit 03cb626
-at 57.06 mW (runs S8 and S9), and release 1.0 is commit 32ba3d5 at 74.38 mW
-(runs S5 and S6). Each rebuilds from its own commit: check the commit out into
-a clean folder, link `build/` to an empty folder, and run `make signoff`. At
-e0a35f1 that builds release 1.1 from its RTL, the ECO of release 1.2 on it,
-and judges the ECO (`make signoff-base` there judges 1.1 alone); at 03cb626 and
-32ba3d5 it builds and judges that release. `signoff/pending` is empty, so no
-sign-off item is open.
+Release 2.0 is commit a682117 (runs S14 to S16), release 1.2 is commit
+e0a35f1 (runs S10 to S12), release 1.1 is commit 03cb626 at 57.06 mW (runs S8
+and S9), and release 1.0 is commit 32ba3d5 at 74.38 mW (runs S5 and S6). Each
+rebuilds from its own commit: check the commit out into a clean folder, link
+`build/` to an empty folder, and run `make signoff`. Here that builds release
+2.0 from its RTL, the change of 2.1 on it, and judges the change, and `make
+signoff-base` judges 2.0 alone. At e0a35f1 `make signoff` builds release 1.1
+and the ECO of 1.2 on it in the same way, and at 03cb626 and 32ba3d5 it builds
+and judges that release. `signoff/pending` is empty, so no sign-off item is
+open.
 
-Closed in 2.0: FREE_MIN in the RTL (byte for byte the patched RTL and bench of
-release 1.2), the spare-cell islands with their plan and review (design review
-P1 to P12), the spare inventory among the views, the coverage check with its
-failing case, a hold fix in the flow for the lane inputs, and the
-steady-window power of the release. What stays open:
+## The change of release 2.1
 
-- The worst setup slack is +41.1 ps, 6.8 ps less than in 1.2, on the 32-bit
+The change is the specification's section STATUS error flags ECO, reviewed as
+T1 to T13 of the design review, and the interface specification's section
+Error flags gives the behaviour.
+
+| Part | File |
+|---|---|
+| RTL change, on a copy of `rtl/` | `eco/status_clear.patch` |
+| Bench change, on a copy of `tb/`, which stays as locked | `eco/status_clear_bench.patch` |
+| Change script, run by `make eco` with `ECO_KEEP_FILL=1` | `eco/status_clear.tcl` |
+| Change list, written by `flow/eco.tcl` (sign-off's rebuilt check holds it) | `eco/status_clear_changes.csv` |
+| Sign-off configuration with its [frozen] table | `signoff/achinsk_oq_eco.toml` |
+| Spare inventory after the change, and that of 2.0 | `doc/achinsk_oq_spares.csv`, `doc/achinsk_oq_spares_base.csv` |
+
+| Figure of the change | Plan | Result | Run |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen, 18 of 18 items) | S18 |
+| Nets rerouted | at most 33 | 33: 19 existing nets that gain or lose a pin, 14 new | S18, X1 |
+| Masks changed | M1 to M4 and V1 to V3 | 7; M5 to M9 and V4 to V9 held by the frozen check | S18 |
+| Spares used, island `buffer_registers_0` | by hand from the islands' kinds | 14: SDFHx1 1, BUFx2 1, NAND2 2, OR2 2, NOR2 4, OAI21 2, INVx1 2 | X1 |
+| Spares left | | 1,006 of 1,020; 46 of 60 in `buffer_registers_0`, which has no NOR2, OR2 or OAI21 left | X1 |
+| Spare coverage on the spares left | at most 60 um | 48.5 um fabric, 55.5 um buffer (41 unused flops), 28.7 um ring | own check, S18 |
+| New wire | about 20 um per path | 371 um on M2 to M4 for the 33 nets | X1 |
+| Scan chain 12 | within two flops of the other buffer chains | 633 flops, inverted, as chains 10, 11, 13 and 14 | own checks, S18 |
+| Slack of the new paths, worst of SS and FF | at least 0 | `read_data[1]` +71.0 setup, +68.9 hold; double seen +411.5, +46.1; single seen +409.3, +61.9; new scan links at least +32.9 hold | X1 (flow's extraction) |
+| Mutants in the new logic | | none in sign-off's draw of 30; an extra draw (seed 3) put one there (`status_write` stuck at 1), which the bench caught | S18, B2 |
+
+Closed in 2.1: STATUS single seen and the write-one-to-clear bits, by a
+metal-only change judged by sign-off's frozen check, with the spare inventory
+marking the used spares, the coverage measured on the spares left, the
+floorplan and scan check taking the used spare flop as a scan flop, and the
+patched bench's failing case on the 2.0 RTL (`make eco-bench-case`). What
+stays open:
+
+- The worst setup slack is +40.8 ps (2.0: +41.1 ps), on the same 32-bit
   enqueue counter of the ring node's buffer-domain registers. The worst hold
-  slack is +6.6 ps (1.2: +3.4 ps), a lane input into its skid input register,
-  after the flow's hold fix of run L2.
-- The routed block has 53,721 cells of logic against the planned 50,000,
-  mostly hold buffers on the short lane-input paths (about 800 more since the
-  fix of run L2) and the 336 clock gates of 1.1. The 1,020 spare cells come on
-  top and are counted apart.
-- The spares are not tested: their flops are outside the scan chains and
-  their gates drive nothing, so a fault in one shows only when a change uses
-  it. No metal-only change has been made yet; the general ECO stages were
-  last run, with the FREE_MIN change, for release 1.2. The buffer domain's
-  coverage (55.5 um) is 4.5 um inside the plan's 60 um.
-- The bench is locked and full (twelve runs), so the three surviving mutants
-  (20, 29 and 103, the same as in 1.1 and 1.2) get no new test; the
-  specification's section Mutants that no test catches explains each.
+  slack is +6.6 ps, as in 2.0, a lane input into its skid input register. In
+  shift the worst setup path is now the reset port's 800 ps budget into
+  `read_data[1]`, +96.2 ps (2.0: +128.7 ps into `cell_slot[1]`), through the
+  change's NAND2 and OAI21 and the added load on the reset inverter.
+- The bench cannot see the cycle in which the buffer domain takes a STATUS
+  write, so the rule that an error in that cycle wins over the clear is
+  judged only within the bench's bound and by the equivalence checks against
+  the patched RTL. Two faulty copies of the RTL in which the clear wins pass
+  the bench.
+- The unused spares are not tested: their flops are outside the scan chains
+  and their gates drive nothing, so a fault in one shows only when a change
+  uses it. The two inverters whose loads the change took stay with open
+  outputs.
+- The bench is locked, so the three surviving mutants of the default draw
+  (20, 29 and 103, the same as in 2.0) get no new test; the specification's
+  section Mutants that no test catches explains each.
 - One check of the whole top of 1.1 against 1.0 stays undecided, and the
   proof of run Q1 does not reach inside the memory wrappers or into the test
   modes. A stopped macro clock keeps the old read data, so no run would show
@@ -76,34 +114,37 @@ steady-window power of the release. What stays open:
 
 ## Targets and results
 
-Release 2.0's figures come from the recording sign-off S14 at commit ac51922
-and from its own checks, which the clean-checkout sign-off S15 at a682117
-repeated on the same layout; release 1.2's (run S11, commit e0a35f1) are given
-in parentheses where they differ.
+Release 2.1's figures come from the recording sign-off S18 of the changed
+layout and from its own checks. Release 2.0's (run S14, commit ac51922) are
+given in parentheses where they differ.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S14 |
-| Worst setup slack, all modes and corners | at least 0 | +41.1 ps (+47.9 ps); shift +128.7 ps (+78.9 ps) | S14 |
-| Worst hold slack, all modes and corners | at least 0 | +6.6 ps (+3.4 ps); shift +9.0 ps (+9.1 ps) | S14 |
-| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S14 |
-| Clock slew at register pins, TT | at most 60 ps | 30.2 ps (32.6 ps) | S14 |
-| Insertion delay, pin through controller, SS | at most 350 ps | 331.3 ps fabric, 318.5 ps buffer (327.5, 307.4 ps) | own clock measurement, S14 |
-| Skew per fast domain, SS | at most 80 ps | 38.4 ps fabric, 18.8 ps buffer (22.7, 28.4 ps) | own clock measurement, S14 |
-| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD | S14 |
-| Power at the workload, SS (release goal) | at most 67 mW | 56.76 mW (56.80 mW); 65.80 mW over the steady window | sign-off goals, S14; P4 |
-| SLVT share | at most 25% of cells | 0% | own script, S14 |
-| Starting utilization | 54% | 53.7% at the floorplan, without spares | own floorplan check, S14 |
-| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S14 |
-| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S14 |
-| Planned size | about 50,000 instances | 53,721 cells of logic after routing, without fill, and 1,020 spare cells apart (54,495 in 1.2) | S14 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% | S14 |
-| Mutants of the RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S14 |
-| DRC, LVS, routing | no marker | passed | S14 |
-| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S14 |
-| Equivalence, layout against the RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S14 |
-| Scan shift, four-state reset, controller simulation, random start | every chain, no unknown control output, pulses, 8 seeds | 16 of 16, 10 of 10, 97 of 97, 8 of 8 | own checks, S14 |
-| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty and the spare inventory passed | own check, S14 |
+| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S18 |
+| Worst setup slack, all modes and corners | at least 0 | +40.8 ps (+41.1 ps); shift +96.2 ps (+128.7 ps) | S18 |
+| Worst hold slack, all modes and corners | at least 0 | +6.6 ps; shift +9.0 ps | S18 |
+| Worst path per clock, setup | at least 0 | fabric_clk +88.2, buffer_clk +40.8, ring_clk +1356.5, scan_clk +4099.9 ps | S18 |
+| Worst path per clock, hold | at least 0 | fabric_clk +6.6, buffer_clk +12.2, ring_clk +16.5, scan_clk +9.0 ps | S18 |
+| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S18 |
+| Clock slew at register pins, TT | at most 60 ps | 30.2 ps | S18 |
+| Insertion delay, pin through controller, SS | at most 350 ps | 331.3 ps fabric, 318.5 ps buffer | own clock measurement, S18 |
+| Skew per fast domain, SS | at most 80 ps | 38.4 ps fabric, 18.7 ps buffer (18.8 ps) | own clock measurement, S18 |
+| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD | S18 |
+| Power at the workload, SS (release goal) | at most 67 mW | 56.76 mW | sign-off goals, S18 |
+| SLVT share | at most 25% of cells | 0% | own script, S18 |
+| Starting utilization | 54% | 53.7% at the floorplan, without spares (the base's floorplan) | own floorplan check, S18 |
+| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S18 |
+| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S18 |
+| Planned size | about 50,000 instances | 53,721 cells of logic after routing, without fill, and 1,020 spare cells apart, 14 of them now used | S18 |
+| Coverage of the patched RTL | 90% of lines and branches | 100% and 100% | S18 |
+| Mutants of the patched RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S18 |
+| DRC, LVS, routing | no marker | passed | S18 |
+| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S18 |
+| Equivalence, layout against the patched RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S18 |
+| Frozen against the routed 2.0 DEF | ports, pins, pin order, outline, placement, base layers, clock tree kept; layers M5 to M9 and V4 to V9 held | 18 of 18 items, goals met | S18 |
+| Scan shift, four-state reset, controller simulation, random start | every chain, no unknown control output, pulses, 8 seeds | 16 of 16, 10 of 10, 97 of 97, 8 of 8 | own checks, S18 |
+| Floorplan and scan, shift cuts, spare coverage | as the specification gives them | 48 of 48, 4 of 4 cuts, 6 of 6 | own checks, S18 |
+| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty and the spare inventory passed | own check, S18 |
 
 The power splits by class in the integration guide (section Power). Figures
 that rest on the macros' typical-only views (paths at an SRAM, the macro power
