@@ -107,7 +107,7 @@ build_case_bench = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 bench-case:
 	@echo "bench-case: a ring node that reloads its held response must fail the buffer_reset run"
 	@mkdir -p $(BENCH_CASE_DIR)
-	@patch -s -o $(BENCH_CASE_DIR)/oq_ring_node.sv rtl/oq_ring_node.sv $(BENCH_CASE_PATCH)
+	@patch -s -o - rtl/oq_ring_node.sv $(BENCH_CASE_PATCH) > $(BENCH_CASE_DIR)/oq_ring_node.sv
 	@$(call build_case_bench,$(BENCH_CASE_DIR),$(BENCH_CASE_RTL) tb/oq_model_pkg.sv tb/oq_tb.sv,bench-case)
 	@$(BENCH_CASE_DIR)/obj/bench +test=buffer_reset +period_ns=1 > $(BENCH_CASE_DIR)/run.log 2>&1; \
 	grep -E "ERROR|BENCH" $(BENCH_CASE_DIR)/run.log | sed "s/^/  case | /"; \

@@ -120,7 +120,7 @@ OCC_CASE_LOG = $(CHECK_BUILD)/occ/synced_scan_gate.log
 occ-sim-case:
 	@echo "occ-sim-case: a controller with a synchronized scan gate must fail in the fast domains alone"
 	@mkdir -p $(OCC_CASE_DIR)
-	@patch -s -o $(OCC_CASE_DIR)/oq_clock_controller.sv rtl/oq_clock_controller.sv tests/cases/occ_synced_scan_gate.patch
+	@patch -s -o - rtl/oq_clock_controller.sv tests/cases/occ_synced_scan_gate.patch > $(OCC_CASE_DIR)/oq_clock_controller.sv
 	@sed 's#^rtl/oq_clock_controller.sv$$#$(OCC_CASE_DIR)/oq_clock_controller.sv#' tb/occ_tb.f > $(OCC_CASE_DIR)/occ_tb.f
 	@$(OCC_SIMULATE) $(OCC_CASE_DIR)/occ_tb.f > $(OCC_CASE_LOG) 2>&1; status=$$?; \
 	grep -E "FAIL|passed" $(OCC_CASE_LOG) | sed "s/^/  case | /"; \
