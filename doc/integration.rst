@@ -425,20 +425,20 @@ to update.
 ======================================  ====================  ===================
 Figure                                  Value                 Run
 ======================================  ====================  ===================
-Insertion delay, pin to registers, SS   331.3 ps fabric,      S18
+Insertion delay, pin to registers, SS   331.3 ps fabric,      S19
                                         318.5 ps buffer
-Skew per fast domain, SS                38.4 ps fabric,       S18
+Skew per fast domain, SS                38.4 ps fabric,       S19
                                         18.7 ps buffer
-Worst clock slew at a register, TT      30.2 ps               S18
-Worst setup slack, all modes, SS        +40.8 ps              S18
-Worst hold slack, all modes, FF         +6.6 ps               S18
-Static IR drop, worst rail              1.52% (of 3%)         S18
-Power at the workload, SS               56.76 mW              S18
+Worst clock slew at a register, TT      30.2 ps               S19
+Worst setup slack, all modes, SS        +40.8 ps              S19
+Worst hold slack, all modes, FF         +6.6 ps               S19
+Static IR drop, worst rail              1.52% (of 3%)         S19
+Power at the workload, SS               56.76 mW              S19
 Power over the steady window, SS        65.80 mW              P4 (release 2.0)
-Cells after routing, without fill       53,721 and 1,020      S18
+Cells after routing, without fill       53,721 and 1,020      S19
                                         spare cells, 14 of
                                         them used
-Spare coverage (fabric, buffer, ring)   48.5, 55.5, 28.7 um   S18
+Spare coverage (fabric, buffer, ring)   48.5, 55.5, 28.7 um   S19
 ======================================  ====================  ===================
 
 The figures are those of release 2.1, whose change kept every cell of 2.0.
@@ -454,7 +454,8 @@ delay is not measured.
 Open items
 ==========
 
-Release 2.1 passed sign-off in its recording run S18. Release 2.0 passed
+Release 2.1 passed sign-off and its release bars at commit 862af18 (runs S19
+and S20). Release 2.0 passed
 sign-off and its release bars at commit a682117 (runs S15 and S16). Release 1.2
 passed sign-off and its release bars at commit e0a35f1 (runs S11 and S12),
 release 1.1 at commit 03cb626 (runs S8 and S9), and release 1.0 at commit

@@ -580,3 +580,23 @@ column.
      - 0 (drc and routing passed)
      - as 2.0; frozen: 0 added, removed, moved or resized, 33 nets rerouted
      - ``s18_recording_run``
+   * - S19
+     - 862af18, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 30 checks passed (lock, rebuilt, frozen among them), and all 12 own checks: release 2.1
+     - +88.2 / +40.8 (sign-off, worst of all modes)
+     - 0
+     - +6.6 (func and capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as 2.0 (the same cells); frozen 0 added, removed, moved or resized, 33 nets rerouted
+     - ``s19_signoff``
+   * - S20
+     - 862af18, ``signoff run signoff/achinsk_oq_eco.toml --release`` beside S19, on the working build
+     - SIGNOFF PASS with the release bars, 31 checks passed (record among them): release 2.1
+     - +88.2 / +40.8 (sign-off, worst of all modes)
+     - 0
+     - +6.6 (func and capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - as S19
+     - ``s19_signoff``

@@ -26,16 +26,19 @@ spare-cell islands framed in white, the 14 spares that the change uses dotted
 red and the 33 nets that it routed in yellow, in the island of the ring
 node's buffer-domain registers near the top. `make eco-picture` renders it.
 
-**Status: release 2.1, recorded, clean-checkout sign-off to follow.** The
-recording sign-off S18 (`make signoff SIGNOFF_ARGS=--record`) built release 2.0
-from `rtl/`, made the change on it and judged the changed layout with
-`signoff/achinsk_oq_eco.toml`. All 12 of the project's own checks passed, and
-29 sign-off checks passed, the frozen check among them with `base_layers` kept
-and every goal met. It ended SIGNOFF FAIL on one item of the exceptions check
-alone, because the crossing constraints were edited while it ran, so the check
-read their reasons at line numbers of the new file (run record S18). The
-figures that S18 wrote are in `runs/signoff.csv`. The clean-checkout `make
-signoff` with `--record` and the release run of 2.1 follow at this commit.
+**Status: release 2.1, signed off.** `make signoff SIGNOFF_ARGS=--record` at
+commit 862af18, from a clean checkout into an empty build folder, built
+release 2.0 from `rtl/`, made the change on it and judged the changed layout
+with `signoff/achinsk_oq_eco.toml`: SIGNOFF PASS with 30 checks passed, the
+frozen check among them with `base_layers` kept and every goal met, and all 12
+of the project's own checks passing (run S19). It rebuilt the routed DEF of
+release 2.0 and the changed layout of run X1 byte for byte, and the figures
+that it recorded left `runs/signoff.csv` unchanged. `signoff run
+signoff/achinsk_oq_eco.toml --release` on the same commit ended SIGNOFF PASS
+with the release bars, 31 checks passed, the record among them (run S20).
+Release 2.1 is commit 862af18, and CI passes on that commit. The first
+recording run, S18, failed one item of the exceptions check because the
+constraints were edited while it ran (run record S18).
 
 Release 2.0 is commit a682117 (runs S14 to S16), release 1.2 is commit
 e0a35f1 (runs S10 to S12), release 1.1 is commit 03cb626 at 57.06 mW (runs S8
@@ -65,16 +68,16 @@ Error flags gives the behaviour.
 
 | Figure of the change | Plan | Result | Run |
 |---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen, 18 of 18 items) | S18 |
-| Nets rerouted | at most 33 | 33: 19 existing nets that gain or lose a pin, 14 new | S18, X1 |
-| Masks changed | M1 to M4 and V1 to V3 | 7; M5 to M9 and V4 to V9 held by the frozen check | S18 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen, 18 of 18 items) | S19 |
+| Nets rerouted | at most 33 | 33: 19 existing nets that gain or lose a pin, 14 new | S19, X1 |
+| Masks changed | M1 to M4 and V1 to V3 | 7; M5 to M9 and V4 to V9 held by the frozen check | S19 |
 | Spares used, island `buffer_registers_0` | by hand from the islands' kinds | 14: SDFHx1 1, BUFx2 1, NAND2 2, OR2 2, NOR2 4, OAI21 2, INVx1 2 | X1 |
 | Spares left | | 1,006 of 1,020; 46 of 60 in `buffer_registers_0`, which has no NOR2, OR2 or OAI21 left | X1 |
-| Spare coverage on the spares left | at most 60 um | 48.5 um fabric, 55.5 um buffer (41 unused flops), 28.7 um ring | own check, S18 |
+| Spare coverage on the spares left | at most 60 um | 48.5 um fabric, 55.5 um buffer (41 unused flops), 28.7 um ring | own check, S19 |
 | New wire | about 20 um per path | 371 um on M2 to M4 for the 33 nets | X1 |
-| Scan chain 12 | within two flops of the other buffer chains | 633 flops, inverted, as chains 10, 11, 13 and 14 | own checks, S18 |
+| Scan chain 12 | within two flops of the other buffer chains | 633 flops, inverted, as chains 10, 11, 13 and 14 | own checks, S19 |
 | Slack of the new paths, worst of SS and FF | at least 0 | `read_data[1]` +71.0 setup, +68.9 hold; double seen +411.5, +46.1; single seen +409.3, +61.9; new scan links at least +32.9 hold | X1 (flow's extraction) |
-| Mutants in the new logic | | none in sign-off's draw of 30; an extra draw (seed 3) put one there (`status_write` stuck at 1), which the bench caught | S18, B2 |
+| Mutants in the new logic | | none in sign-off's draw of 30; an extra draw (seed 3) put one there (`status_write` stuck at 1), which the bench caught | S19, B2 |
 
 Closed in 2.1: STATUS single seen and the write-one-to-clear bits, by a
 metal-only change judged by sign-off's frozen check, with the spare inventory
@@ -114,37 +117,37 @@ stays open:
 
 ## Targets and results
 
-Release 2.1's figures come from the recording sign-off S18 of the changed
-layout and from its own checks. Release 2.0's (run S14, commit ac51922) are
-given in parentheses where they differ.
+Release 2.1's figures come from the clean-checkout sign-off S19 at commit
+862af18, which recorded them, and from its own checks. Release 2.0's (run S14,
+commit ac51922) are given in parentheses where they differ.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S18 |
-| Worst setup slack, all modes and corners | at least 0 | +40.8 ps (+41.1 ps); shift +96.2 ps (+128.7 ps) | S18 |
-| Worst hold slack, all modes and corners | at least 0 | +6.6 ps; shift +9.0 ps | S18 |
-| Worst path per clock, setup | at least 0 | fabric_clk +88.2, buffer_clk +40.8, ring_clk +1356.5, scan_clk +4099.9 ps | S18 |
-| Worst path per clock, hold | at least 0 | fabric_clk +6.6, buffer_clk +12.2, ring_clk +16.5, scan_clk +9.0 ps | S18 |
-| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S18 |
-| Clock slew at register pins, TT | at most 60 ps | 30.2 ps | S18 |
-| Insertion delay, pin through controller, SS | at most 350 ps | 331.3 ps fabric, 318.5 ps buffer | own clock measurement, S18 |
-| Skew per fast domain, SS | at most 80 ps | 38.4 ps fabric, 18.7 ps buffer (18.8 ps) | own clock measurement, S18 |
-| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD | S18 |
-| Power at the workload, SS (release goal) | at most 67 mW | 56.76 mW | sign-off goals, S18 |
-| SLVT share | at most 25% of cells | 0% | own script, S18 |
-| Starting utilization | 54% | 53.7% at the floorplan, without spares (the base's floorplan) | own floorplan check, S18 |
-| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S18 |
-| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S18 |
-| Planned size | about 50,000 instances | 53,721 cells of logic after routing, without fill, and 1,020 spare cells apart, 14 of them now used | S18 |
-| Coverage of the patched RTL | 90% of lines and branches | 100% and 100% | S18 |
-| Mutants of the patched RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S18 |
-| DRC, LVS, routing | no marker | passed | S18 |
-| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S18 |
-| Equivalence, layout against the patched RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S18 |
-| Frozen against the routed 2.0 DEF | ports, pins, pin order, outline, placement, base layers, clock tree kept; layers M5 to M9 and V4 to V9 held | 18 of 18 items, goals met | S18 |
-| Scan shift, four-state reset, controller simulation, random start | every chain, no unknown control output, pulses, 8 seeds | 16 of 16, 10 of 10, 97 of 97, 8 of 8 | own checks, S18 |
-| Floorplan and scan, shift cuts, spare coverage | as the specification gives them | 48 of 48, 4 of 4 cuts, 6 of 6 | own checks, S18 |
-| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty and the spare inventory passed | own check, S18 |
+| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S19 |
+| Worst setup slack, all modes and corners | at least 0 | +40.8 ps (+41.1 ps); shift +96.2 ps (+128.7 ps) | S19 |
+| Worst hold slack, all modes and corners | at least 0 | +6.6 ps; shift +9.0 ps | S19 |
+| Worst path per clock, setup | at least 0 | fabric_clk +88.2, buffer_clk +40.8, ring_clk +1356.5, scan_clk +4099.9 ps | S19 |
+| Worst path per clock, hold | at least 0 | fabric_clk +6.6, buffer_clk +12.2, ring_clk +16.5, scan_clk +9.0 ps | S19 |
+| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S19 |
+| Clock slew at register pins, TT | at most 60 ps | 30.2 ps | S19 |
+| Insertion delay, pin through controller, SS | at most 350 ps | 331.3 ps fabric, 318.5 ps buffer | own clock measurement, S19 |
+| Skew per fast domain, SS | at most 80 ps | 38.4 ps fabric, 18.7 ps buffer (18.8 ps) | own clock measurement, S19 |
+| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD | S19 |
+| Power at the workload, SS (release goal) | at most 67 mW | 56.76 mW | sign-off goals, S19 |
+| SLVT share | at most 25% of cells | 0% | own script, S19 |
+| Starting utilization | 54% | 53.7% at the floorplan, without spares (the base's floorplan) | own floorplan check, S19 |
+| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S19 |
+| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S19 |
+| Planned size | about 50,000 instances | 53,721 cells of logic after routing, without fill, and 1,020 spare cells apart, 14 of them now used | S19 |
+| Coverage of the patched RTL | 90% of lines and branches | 100% and 100% | S19 |
+| Mutants of the patched RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S19 |
+| DRC, LVS, routing | no marker | passed | S19 |
+| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S19 |
+| Equivalence, layout against the patched RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S19 |
+| Frozen against the routed 2.0 DEF | ports, pins, pin order, outline, placement, base layers, clock tree kept; layers M5 to M9 and V4 to V9 held | 18 of 18 items, goals met | S19 |
+| Scan shift, four-state reset, controller simulation, random start | every chain, no unknown control output, pulses, 8 seeds | 16 of 16, 10 of 10, 97 of 97, 8 of 8 | own checks, S19 |
+| Floorplan and scan, shift cuts, spare coverage | as the specification gives them | 48 of 48, 4 of 4 cuts, 6 of 6 | own checks, S19 |
+| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty and the spare inventory passed | own check, S19 |
 
 The power splits by class in the integration guide (section Power). Figures
 that rest on the macros' typical-only views (paths at an SRAM, the macro power
@@ -155,8 +158,12 @@ where each run has its row and, where it decided something, a record.
 
 The plan is the specification's section Spare cells, and its review is P1 to
 P12 of the design review. `flow/spares.tcl` places the islands after global
-placement, and `make views` writes the inventory (`doc/achinsk_oq_spares.csv`
-holds a copy, which sign-off's rebuilt check holds equal to the built one).
+placement, and `make views` writes the inventory, which marks each spare used
+or unused. `doc/achinsk_oq_spares.csv` holds that of the changed layout of 2.1
+and `doc/achinsk_oq_spares_base.csv` that of 2.0, and sign-off's rebuilt check
+holds each equal to the one that its build writes. The table gives release
+2.0's islands, which 2.1 keeps, and the section on the change gives what it
+used.
 
 | Spare figure | Plan | Result | Run |
 |---|---|---|---|
@@ -180,11 +187,14 @@ content of its inputs changes, and each stage saves its database and a DEF.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off, the bench's failing case and its runs from random power-up states, beside the flow through placement, the floorplan, scan, spare-coverage and shift-mode hold cut checks with their failing cases, the equivalence check of the netlist with its spares, the early sign-off of the placed design and the clock controller simulation |
+| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off, the bench's failing case and its runs from random power-up states, the bench, coverage and mutants of the patched sources of 2.1 with the patched bench's failing case, beside the flow through placement, the floorplan, scan, spare-coverage and shift-mode hold cut checks with their failing cases, the equivalence check of the netlist with its spares, the early sign-off of the placed design and the clock controller simulation |
 | `make place`, `make route`, `make finish`, `make views` | The flow stage by stage into `build/achinsk_oq/` (the spare stage follows global placement), the GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, spare inventory) |
-| `make signoff` | The block from the RTL to its GDS and views, the project's own checks on the routed layout, and the whole sign-off run of `signoff/achinsk_oq.toml` with the views' read-back beside it; `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off run |
+| `make signoff` | Release 2.1: release 2.0 from the RTL, the patched sources and their synthesis, the change on the routed base (`make eco`), its GDS, views and picture, the project's own checks on the changed layout, and the whole sign-off run of `signoff/achinsk_oq_eco.toml` with the views' read-back beside it; `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off run |
+| `make signoff-base` | Release 2.0 alone, judged with `signoff/achinsk_oq.toml` in `build/achinsk_oq/` |
 | `make spare-inventory`, `make spare-coverage` | The spare inventory of a stage (`SPARE_STAGE`, by default the routed layout) and the coverage check, with `-case` |
-| `make eco ECO_CHANGE=...` | A change script run on the routed database into `build/achinsk_oq_eco/`, routed and extracted; `ECO_KEEP_FILL=1` for a metal-only change |
+| `make eco ECO_CHANGE=...` | A change script run on the routed database into `build/achinsk_oq_eco/`, routed and extracted; `ECO_KEEP_FILL=1` (the default) for a metal-only change, whose nets are routed between the base's wires and spliced in. By default the change of release 2.1, `eco/status_clear.tcl` |
+| `make eco-sources`, `make eco-synth`, `make eco-views`, `make eco-picture` | The patched copies of `rtl/` and `tb/`, their synthesis, the views and the layout picture of the changed layout |
+| `make eco-bench-case` | The patched bench on the 2.0 RTL, which must fail on its STATUS checks alone |
 | `make equiv-releases` | The proof of the 1.1 RTL against the 1.0 RTL in functional mode (run Q1), with `-case` |
 | `make views-check`, `make occ-record`, `make shift-cuts`, `make random-start` | Single own checks; each has a `-case` target that shows it failing on a bad input from `tests/cases/` |
 | `make power-split`, `make power-steady` | The power of a sign-off run split by class and unit, and the power check over the workload's steady window |
@@ -196,8 +206,9 @@ content of its inputs changes, and each stage saves its database and a DEF.
 | `tb/` | Reference model and top-level bench; clock controller, scan shift and reset benches |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | The layout flow in Tcl, one file per stage, the spare stage and inventory, and the ECO stages |
+| `eco/` | The change of release 2.1: RTL and bench patches, change script and its change list |
 | `scripts/` | The project's own checks and the CI targets |
 | `tools/` | Everything that names the team's tools |
 | `signoff/` | Sign-off configuration, the settings that every layout shares, the specification's locked limits, and the open items in `pending` |
-| `doc/` | Specification, interface, integration guide, design review and the committed spare inventory |
+| `doc/` | Specification, interface, integration guide, design review and the committed spare inventories of 2.1 and 2.0 |
 | `runs/` | Table of runs, a record of each run that decided something, the recorded sign-off figures and the layout picture |
