@@ -232,11 +232,11 @@ cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt
 
 # Sign-off
-# make signoff judges release 2.1: it builds release 2.0 from the RTL with the spare
-# inventory that the change script reads, the patched sources and their synthesis, the
-# metal-only change on the routed base, the change's GDS, views and layout picture, and
-# then judges the change's folder with its own configuration. make signoff-base judges
-# release 2.0 alone in its own folder.
+# make signoff judges release 2.1: it builds release 2.0 from the RTL, the patched
+# sources and their synthesis, the metal-only change on the routed base (with the base's
+# spare inventory, which the change script reads), the change's GDS, views and layout
+# picture, and then judges the change's folder with its own configuration. make
+# signoff-base judges release 2.0 alone in its own folder.
 #
 # In the folder judged, the project's own checks run on the routed layout, and the
 # sign-off command runs in full, with the read-back of the views beside it. Every check
@@ -267,7 +267,6 @@ ECO_SIGNOFF_VARS = CHECK_FLOORPLAN_DEF=$(ECO_START)/2_floorplan.def CHECK_PLACED
   CHECK_CHAIN_DEF=$(ECO_BUILD)/10_final.def RANDOM_START_DESIGN=$(ECO_DESIGN)
 
 signoff: eco-sources eco-synth
-	@$(MAKE) --no-print-directory spare-inventory
 	@$(MAKE) --no-print-directory eco-picture ECO_PICTURE=$(ECO_BUILD)/layout.png
 	@$(MAKE) --no-print-directory signoff-layout BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) $(ECO_HELD) \
 	  SIGNOFF_CHECK_VARS="$(ECO_SIGNOFF_VARS)"

@@ -81,7 +81,12 @@ $(ECO_STAMPS)/%.sha: FORCE
 ifneq ($(RESULTS_DIR),$(ECO_BUILD))
 eco: $(ECO_BUILD)/10_final.odb
 
-$(ECO_STAMPS)/place.sha: | $(ECO_START)/10_final.odb
+$(ECO_STAMPS)/place.sha: | $(ECO_START)/10_final.odb $(ECO_START)/views/$(DESIGN_NAME)_spares.csv
+
+# Write the base's spare inventory, from which the change script takes its spares, when
+# the base's views have not
+$(ECO_START)/views/$(DESIGN_NAME)_spares.csv: $(ECO_START)/10_final.odb
+	@$(MAKE) --no-print-directory spare-inventory BUILD=$(ECO_START)
 $(ECO_STAMPS)/scratch.sha: | $(ECO_BUILD)/11_eco_place.odb
 $(ECO_STAMPS)/splice.sha: | $(ECO_BUILD)/12_eco_scratch.def
 ifeq ($(ECO_KEEP_FILL),1)
