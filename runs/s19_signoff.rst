@@ -52,3 +52,20 @@ judged whole by run S15 at a682117, and at 862af18 only by the parts of CI
 that build and check it (the flow through placement, its early sign-off with
 the crossing constraints, the floorplan, spare and shift-cut checks, and the
 equivalence of the placed netlist).
+
+After the release
+-----------------
+
+A read of the change after S20 found that ``make eco`` (and so ``make
+eco-views``) needed the base's spare inventory but had no rule to write it, so
+it held only where the base's views or ``make signoff``, which wrote it from a
+step of its own, had run first. From a clean clone of 2d196e3, ``make eco
+THREADS=8`` built the base and then stopped in the change stage::
+
+    Error: eco.tcl, 73 couldn't open "build/achinsk_oq/views/achinsk_oq_spares.csv": no such file or directory
+
+Commit a29089a makes the inventory a prerequisite of the change stage. From a
+clean clone of it, ``make eco THREADS=8`` wrote the base's inventory (equal to
+``doc/achinsk_oq_spares_base.csv``) and built the changed layout of S19 byte for
+byte (``40c2135c...7c603b61``). ``make signoff`` is otherwise as at 862af18 and
+was not run whole again.
