@@ -38,7 +38,11 @@ signoff/achinsk_oq_eco.toml --release` on the same commit ended SIGNOFF PASS
 with the release bars, 31 checks passed, the record among them (run S20).
 Release 2.1 is commit 862af18, and CI passes on that commit. The first
 recording run, S18, failed one item of the exceptions check because the
-constraints were edited while it ran (run record S18).
+constraints were edited while it ran (run record S18). After the release,
+commit a29089a added the rule that writes the base's spare inventory for
+`make eco` from a clean checkout, which had stopped without it. From a clean
+clone it builds the changed layout of S19 byte for byte, and `make signoff`
+was not run whole again (run record S19, section After the release).
 
 Release 2.0 is commit a682117 (runs S14 to S16), release 1.2 is commit
 e0a35f1 (runs S10 to S12), release 1.1 is commit 03cb626 at 57.06 mW (runs S8
