@@ -136,6 +136,7 @@ module achinsk_oq #(
   logic [95:0]   queue_length;
   logic [11:0]   free_count;
   logic          double_error_seen;
+  logic          double_seen_clear;
 
   // Clock each domain through its controller
   oq_clock_controller u_fabric_occ (
@@ -384,6 +385,7 @@ module achinsk_oq #(
     .ecc_single_pulse  (ecc_single_pulse),
     .ecc_double_pulse  (ecc_double_pulse),
     .double_error_seen (double_error_seen),
+    .double_seen_clear (double_seen_clear),
     .queue_length      (queue_length)
   );
 
@@ -462,6 +464,7 @@ module achinsk_oq #(
     .free_count            (free_count),
     .double_error_seen     (double_error_seen),
     .stopped_classes       (stopped_classes),
+    .double_seen_clear     (double_seen_clear),
     .fabric_clock          (fabric_clock),
     .fabric_rst            (fabric_reset),
     .lane_beat             (lane_beat)

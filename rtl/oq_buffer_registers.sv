@@ -36,7 +36,8 @@ module oq_buffer_registers (
   input  logic [95:0]  queue_length,
   input  logic [11:0]  free_count,
   input  logic         double_error_seen,
-  input  logic [7:0]   stopped_classes
+  input  logic [7:0]   stopped_classes,
+  output logic         double_seen_clear
 );
 
   localparam logic [15:0] QUANTUM_RESET = 16'd256;
@@ -58,6 +59,8 @@ module oq_buffer_registers (
   logic [31:0] dropped_cells_step;
   logic [11:0] free_min;
   logic        free_min_restart;
+  logic        status_write;
+  logic        single_seen;
   logic [31:0] register_value;
 
   // Synchronize the request toggle
@@ -200,6 +203,20 @@ module oq_buffer_registers (
     end
   end
 
+  // Clear the error flags of STATUS on a write of ones
+  // A corrected error in the cycle of the write sets the flag again, so none goes
+  // unreported.
+  assign status_write = write_access && request_offset == 8'h28;
+  assign double_seen_clear = status_write && request_data[0];
+
+  always_ff @(posedge clock) begin
+    if (rst) begin
+      single_seen <= 1'b0;
+    end else begin
+      single_seen <= (single_seen && !(status_write && request_data[1])) || ecc_single_pulse;
+    end
+  end
+
   // Select the register to read
   always_comb begin
     register_value = '0;
@@ -213,7 +230,7 @@ module oq_buffer_registers (
       8'h25:         register_value = ecc_double;
       8'h26:         register_value = dropped_cells;
       8'h27:         register_value = dropped_releases;
-      8'h28:         register_value = {16'b0, stopped_classes, 7'b0, double_error_seen};
+      8'h28:         register_value = {16'b0, stopped_classes, 6'b0, single_seen, double_error_seen};
       [8'h30:8'h37]: register_value = 32'(queue_length[12*request_offset[2:0] +: 12]);
       8'h38:         register_value = 32'(free_count);
       8'h39:         register_value = 32'(free_min);

@@ -39,6 +39,7 @@ module oq_queue_manager (
   output logic         ecc_single_pulse,
   output logic         ecc_double_pulse,
   output logic         double_error_seen,
+  input  logic         double_seen_clear,
   output logic [95:0]  queue_length
 );
 
@@ -297,7 +298,7 @@ module oq_queue_manager (
     end else begin
       link_single_q <= refill_used && link_single;
       link_double_q <= refill_used && link_double;
-      double_seen_q <= double_seen_q || ecc_double_pulse;
+      double_seen_q <= (double_seen_q && !double_seen_clear) || ecc_double_pulse;
     end
   end
 

@@ -38,6 +38,7 @@ module oq_ring_node #(
   input  logic [11:0]  free_count,
   input  logic         double_error_seen,
   input  logic [7:0]   stopped_classes,
+  output logic         double_seen_clear,
 
   // Fabric domain
   input  logic         fabric_clock,
@@ -226,7 +227,8 @@ module oq_ring_node #(
     .queue_length          (queue_length),
     .free_count            (free_count),
     .double_error_seen     (double_error_seen),
-    .stopped_classes       (stopped_classes)
+    .stopped_classes       (stopped_classes),
+    .double_seen_clear     (double_seen_clear)
   );
 
   // Serve the fabric-domain registers

@@ -43,6 +43,10 @@ package oq_model_pkg;
   localparam int INJECT_ARM = 16;
   localparam logic [31:0] INJECT_READ_MASK = 32'h0001_3FFF;
 
+  // STATUS flags
+  localparam int FLAG_DOUBLE = 0;
+  localparam int FLAG_SINGLE = 1;
+
   // ring packet kinds
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;
@@ -108,7 +112,12 @@ package oq_model_pkg;
   logic [7:0]   class_enable;
   logic [31:0]  error_inject;
   logic [7:0]   stopped_classes;
-  bit           double_error_seen;
+
+  // STATUS flags: the buffer cycles in which each event that sets a flag and its last clear can lie
+  longint       flag_event_early [2][$];
+  longint       flag_event_late [2][$];
+  longint       flag_clear_early [2];
+  longint       flag_clear_late [2];
 
   // expected counters
   longint       enqueued [CLASSES];
@@ -254,6 +263,7 @@ package oq_model_pkg;
     end
     watermark_from_early = 0;
     watermark_from_late = 0;
+    flags_reset(0);
     buffer_domain_clear();
   endfunction
 
@@ -282,7 +292,6 @@ package oq_model_pkg;
     class_enable = 8'hFF;
     error_inject = '0;
     stopped_classes = '0;
-    double_error_seen = 0;
     ecc_single = 0;
     ecc_double = 0;
     dropped_releases = 0;
@@ -601,7 +610,7 @@ package oq_model_pkg;
       error_inject = stored;
   endfunction
 
-  // expected value of a register once the block is quiet
+  // expected value of a register once the block is quiet, STATUS aside
   function automatic logic [31:0] expected_register(logic [7:0] offset);
     if (offset < REG_CLASS_ENABLE)
       return quantum[offset[2:0]];
@@ -621,8 +630,6 @@ package oq_model_pkg;
       return ecc_double;
     if (offset == REG_DROPPED_RELEASES)
       return dropped_releases;
-    if (offset == REG_STATUS)
-      return {16'b0, stopped_classes, 7'b0, double_error_seen};
     if (offset >= REG_QUEUE_LENGTH && offset < REG_QUEUE_LENGTH + 8)
       return class_queue[offset[2:0]].size();
     if (offset == REG_FREE_COUNT)
@@ -639,6 +646,58 @@ package oq_model_pkg;
     free_high[index] = POINTERS - held_count - free_lost_min - int'(released);
     free_low[index] = POINTERS - held_count - free_lost_max - int'(released) - int'(cells_unwritten > 0);
     free_in_reset[index] = in_reset;
+  endfunction
+
+  // a buffer reset clears both flags in the cycle it ends
+  function automatic void flags_reset(longint cycle);
+    for (int flag = 0; flag < 2; flag++) begin
+      flag_event_early[flag].delete();
+      flag_event_late[flag].delete();
+      flag_clear_early[flag] = cycle;
+      flag_clear_late[flag] = cycle;
+    end
+  endfunction
+
+  // an event that sets the flag came in one of the cycles from early to late
+  function automatic void flag_event(int flag, longint early, longint late);
+    flag_event_early[flag].push_back(early);
+    flag_event_late[flag].push_back(late);
+  endfunction
+
+  // A clear is taken between its send and its acknowledge, and not before the last reset ended.
+  // Events that surely came before the earliest take are gone.
+  function automatic void flag_clear(int flag, longint sent, longint acknowledged, longint reset_end);
+    flag_clear_early[flag] = sent > reset_end ? sent : reset_end;
+    flag_clear_late[flag] = acknowledged > reset_end ? acknowledged : reset_end;
+    for (int index = flag_event_late[flag].size() - 1; index >= 0; index--)
+      if (flag_event_late[flag][index] < flag_clear_early[flag]) begin
+        flag_event_early[flag].delete(index);
+        flag_event_late[flag].delete(index);
+      end
+  endfunction
+
+  // a STATUS write clears each flag whose data bit is 1
+  function automatic void status_written(logic [31:0] value, longint sent, longint acknowledged,
+                                         longint reset_end);
+    for (int flag = 0; flag < 2; flag++)
+      if (value[flag])
+        flag_clear(flag, sent, acknowledged, reset_end);
+  endfunction
+
+  // A flag set in cycle t reads 1 from cycle t + 1, and an event in the cycle of the clear's take
+  // keeps it set. For a read taken between sent and answered, returns 1 if an event surely came
+  // at or after the latest take and before the read, 0 if none can lie between the earliest take
+  // and the read, and -1 if either value is allowed.
+  function automatic int flag_expected(int flag, longint sent, longint answered);
+    bit either;
+    either = 0;
+    for (int index = 0; index < flag_event_early[flag].size(); index++) begin
+      if (flag_event_early[flag][index] >= flag_clear_late[flag] && flag_event_late[flag][index] < sent)
+        return 1;
+      if (flag_event_late[flag][index] >= flag_clear_early[flag] && flag_event_early[flag][index] < answered)
+        either = 1;
+    end
+    return either ? -1 : 0;
   endfunction
 
   // the watermark restarts in the cycle a buffer reset ends
