@@ -9,9 +9,24 @@ if {![info exists sdc_mode] || $sdc_mode ni {func shift capture flow}} {
 }
 set functional [expr {$sdc_mode in {func flow}}]
 
+# Speed grade
+# The buffer_clk period in ps is the one figure that differs between the speed grades:
+# 1000 for grade 1000, the default, and 909 for grade 1100. It comes from the variable
+# BUFFER_PERIOD_PS, as a Tcl variable or from the environment.
+if {[info exists BUFFER_PERIOD_PS]} {
+  set buffer_period $BUFFER_PERIOD_PS
+} elseif {[info exists ::env(BUFFER_PERIOD_PS)]} {
+  set buffer_period $::env(BUFFER_PERIOD_PS)
+} else {
+  set buffer_period 1000
+}
+if {![string is double -strict $buffer_period] || $buffer_period <= 0} {
+  error "achinsk_oq.sdc: BUFFER_PERIOD_PS must be a period in ps, not '$buffer_period'"
+}
+
 # Functional clocks
 create_clock -name fabric_clk -period 800 [get_ports fabric_clk]
-create_clock -name buffer_clk -period 1000 [get_ports buffer_clk]
+create_clock -name buffer_clk -period $buffer_period [get_ports buffer_clk]
 set_clock_uncertainty -setup 25 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks buffer_clk]

@@ -7,15 +7,8 @@
 # nothing that a flop captures, and only their hold checks are cut.
 
 # Registers outside the buffer-domain bank that take the held request
-# Double seen is cleared, and single seen (a spare flop of the bank's island) set, by a
-# STATUS write, which the metal-only change of release 2.1 makes. The base has neither
-# path, and an exception that matches no path fails sign-off, so the pins are named only
-# where the spare flop takes the change's next state instead of its holding tie.
-set held_request_pins {}
-set single_seen_data [get_pins -quiet spare_buffer_registers_0_flop_0/D]
-if {[llength $single_seen_data] && [get_full_name [get_nets -of_objects $single_seen_data]] eq "eco_single_next"} {
-  set held_request_pins [get_pins {u_queue_mgr.double_seen_q*/D spare_buffer_registers_0_flop_0/D}]
-}
+# A STATUS write clears double seen, which the queue manager holds.
+set held_request_pins [get_pins u_queue_mgr.double_seen_q*/D]
 
 if {$sdc_mode ne "shift"} {
   # Cell queue, fabric to buffer
@@ -37,12 +30,10 @@ if {$sdc_mode ne "shift"} {
   # Register ring, ring to buffer
   # The request toggle enters its synchronizer, and the held request is taken by the
   # buffer-domain registers once the toggle has passed it.
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks $ring_clock] -to [get_pins u_ring_node.u_buffer_registers.*/D]
+  set_max_delay -ignore_clock_latency $buffer_period -from [get_clocks $ring_clock] -to [get_pins u_ring_node.u_buffer_registers.*/D]
   set_false_path -hold -from [get_clocks $ring_clock] -to [get_pins u_ring_node.u_buffer_registers.*/D]
-  if {[llength $held_request_pins]} {
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks $ring_clock] -to $held_request_pins
-    set_false_path -hold -from [get_clocks $ring_clock] -to $held_request_pins
-  }
+  set_max_delay -ignore_clock_latency $buffer_period -from [get_clocks $ring_clock] -to $held_request_pins
+  set_false_path -hold -from [get_clocks $ring_clock] -to $held_request_pins
 
   # Register ring, ring to fabric
   # The same handshake serves the lane counters in the fabric clock.
@@ -52,7 +43,7 @@ if {$sdc_mode ne "shift"} {
   # Register ring, buffer to ring
   # The acknowledge toggle enters its synchronizer, and the held read data is taken
   # into the response once the acknowledge has passed it.
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
+  set_max_delay -ignore_clock_latency $buffer_period -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
   set_false_path -hold -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
 
   # Register ring, fabric to ring
@@ -72,9 +63,7 @@ if {$sdc_mode ne "shift"} {
   # Register ring, ring to buffer and fabric
   # The request toggles and the held request reach both register banks.
   set_false_path -hold -from [get_cells {u_ring_node.held_* u_ring_node.buffer_request_toggle* u_ring_node.fabric_request_toggle*}] -to [get_pins {u_ring_node.u_buffer_registers.*/D u_ring_node.u_fabric_registers.*/D}]
-  if {[llength $held_request_pins]} {
-    set_false_path -hold -from [get_cells u_ring_node.held_*] -to $held_request_pins
-  }
+  set_false_path -hold -from [get_cells u_ring_node.held_*] -to $held_request_pins
 
   # Cell queue, fabric to buffer
   # The Gray write pointer, the fabric side's front-path state and the queue entries.
