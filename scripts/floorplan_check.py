@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_rule import SPARE_PREFIX, spare_use
+
 # Targets of the specification's floorplan
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
@@ -35,8 +37,6 @@ PIN_RULES = [
 
 REGISTER = re.compile(r"^(DFF|SDF|DH|DL)")
 SCAN_FLOP = re.compile(r"^SDFH")
-SPARE_PREFIX = "spare_"
-HOLDING_TIE = re.compile(r"^spare_\w+_tie_[0-9]+$")
 BUFFER = re.compile(r"^(BUF|CKBUF|HB[0-9])")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -807,13 +807,6 @@ def read_chains(path):
     return chains
 
 
-def spare_flop_used(netlist, name):
-    """A spare flop is used once its D leaves the holding tie or its output drives a load."""
-    driver = netlist.driver.get(netlist.net(name, "D"))
-    tied = driver is not None and HOLDING_TIE.match(driver[0])
-    return not tied or any(netlist.loads.get(netlist.net(name, pin)) for pin in ("Q", "QN"))
-
-
 def check_chains(results, design, macros, chain_path):
     group = "chains"
     netlist = Netlist(design, macros)
@@ -889,7 +882,7 @@ def check_chains(results, design, macros, chain_path):
     # A spare flop that a change used is a scan flop of the logic and must stand in the
     # chain list, which the tracing above then holds to the netlist.
     spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
-    used = {name for name in spares if spare_flop_used(netlist, name)}
+    used = {name for name in spares if spare_use(design, macros, name)[0] == "used"}
     unused = spares - used
     listed = {cell for chain in chains.values() for cell in chain["cells"]}
     loose = []

@@ -8,12 +8,12 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan_check import DOMAINS, HOLDING_TIE, REGISTER, SPARE_PREFIX, Netlist, Results, read_def, read_lef  # noqa: E402
+from floorplan_check import DOMAINS, REGISTER, Netlist, Results, read_def, read_lef  # noqa: E402
+from spare_rule import COLUMNS, SPARE_PREFIX, spare_use  # noqa: E402
 
 # Longest distance from a register to a spare flop of its domain, from the spare-cell plan
 COVERAGE_LIMIT_UM = 60.0
 LOCATION_TOLERANCE_UM = 0.01
-COLUMNS = ["name", "cell", "function", "domain", "island", "x_um", "y_um", "orient", "inputs", "state", "serves"]
 
 
 def read_inventory(path):
@@ -21,33 +21,6 @@ def read_inventory(path):
         lines = [line for line in source if not line.startswith("#")]
     reader = csv.DictReader(lines)
     return reader.fieldnames or [], list(reader)
-
-
-def layout_use(design, macros, netlist, tie_nets, name):
-    """State and served nets of a spare as its connections give them."""
-    master = macros[design.components[name]["master"]]
-    holding = HOLDING_TIE.match(name)
-    driven = []
-    serves = []
-    used = False
-    if REGISTER.match(master.name) and netlist.net(name, "D") not in tie_nets:
-        used = True
-    for pin, info in master.pins.items():
-        net = netlist.net(name, pin)
-        if net is None or info["direction"] != "OUTPUT":
-            continue
-        driven.append(net)
-
-        # a holding tie drives spare inputs by design, so only a load outside the spares counts
-        loads = [load for load, _ in netlist.loads.get(net, []) if load != name and not (holding and load.startswith(SPARE_PREFIX))]
-        loads += [port for port, pin_name in design.nets.get(net, []) if port == "PIN"
-                  and design.pins.get(pin_name, {}).get("direction") == "OUTPUT"]
-        if loads:
-            used = True
-            serves.append(net)
-    if used and REGISTER.match(master.name):
-        serves = driven
-    return ("used", sorted(serves)) if used else ("unused", [])
 
 
 def centre(design, macros, name):
@@ -86,9 +59,6 @@ def main():
         return 1
 
     # The inventory must describe the layout as it stands
-    tie_nets = {netlist.net(name, pin) for name in design.components if HOLDING_TIE.match(name)
-                for pin, info in macros[design.components[name]["master"]].pins.items() if info["direction"] == "OUTPUT"}
-    tie_nets.discard(None)
     stale = []
     for row in inventory:
         entry = design.components.get(row["name"])
@@ -102,7 +72,7 @@ def main():
         if abs(x - float(row["x_um"])) > LOCATION_TOLERANCE_UM or abs(y - float(row["y_um"])) > LOCATION_TOLERANCE_UM:
             stale.append(f"{row['name']} stands at ({x:.3f}, {y:.3f}) um, the inventory gives ({row['x_um']}, {row['y_um']})")
             continue
-        state, serves = layout_use(design, macros, netlist, tie_nets, row["name"])
+        state, serves = spare_use(design, macros, row["name"])
         if (state, serves) != (row["state"], sorted(row["serves"].split())):
             stale.append(f"{row['name']} is {state}{' serving ' + ' '.join(serves) if serves else ''} in the layout, "
                          f"{row['state']}{' serving ' + row['serves'] if row['serves'] else ''} in the inventory")
