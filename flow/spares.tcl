@@ -154,6 +154,164 @@ foreach {island domain patterns parts} $islands {
   }
 }
 
+# Move the anchors of each domain to shorten the longest distance to a spare flop
+# Coverage counts from a register to the nearest spare flop of its domain, whichever
+# island holds it, and centroids leave outlying registers far away (the drain's
+# output registers in the east channel stood 60.4 um from their island). A round of
+# centring gives every register of the domain to its nearest anchor and moves each
+# anchor to the register nearest the middle of its registers' spread along both
+# diagonals, the point that minimises their longest Manhattan distance. Centring
+# alone stops with anchors crowded together, so each step also tries moving every
+# anchor in turn onto the farthest register, centres again, and keeps the best.
+proc longest_distance {members points} {
+  set longest 0
+  set farthest ""
+  foreach register $members {
+    set x [lindex $register 1]
+    set y [lindex $register 2]
+    set nearest 1e30
+    foreach point $points {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $longest} {
+      set longest $nearest
+      set farthest $register
+    }
+  }
+  return [list $longest $farthest]
+}
+
+proc centre_anchors {members points rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Give each register to its nearest anchor
+    set groups [lrepeat [llength $points] {}]
+    foreach register $members {
+      set nearest 1e30
+      set choice 0
+      set number 0
+      foreach point $points {
+        set distance [expr {abs([lindex $register 1] - [lindex $point 0]) + abs([lindex $register 2] - [lindex $point 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set choice $number
+        }
+        incr number
+      }
+      lset groups $choice end+1 $register
+    }
+
+    # Move each anchor to the register nearest its group's middle
+    set moved {}
+    foreach group $groups point $points {
+      if {![llength $group]} {
+        lappend moved $point
+        continue
+      }
+      set sum_low 1e30
+      set sum_high -1e30
+      set difference_low 1e30
+      set difference_high -1e30
+      foreach register $group {
+        set sum [expr {[lindex $register 1] + [lindex $register 2]}]
+        set difference [expr {[lindex $register 1] - [lindex $register 2]}]
+        set sum_low [expr {min($sum_low, $sum)}]
+        set sum_high [expr {max($sum_high, $sum)}]
+        set difference_low [expr {min($difference_low, $difference)}]
+        set difference_high [expr {max($difference_high, $difference)}]
+      }
+      set sum_middle [expr {($sum_low + $sum_high) / 2.0}]
+      set difference_middle [expr {($difference_low + $difference_high) / 2.0}]
+      set centre_x [expr {($sum_middle + $difference_middle) / 2.0}]
+      set centre_y [expr {($sum_middle - $difference_middle) / 2.0}]
+      set nearest 1e30
+      foreach register $group {
+        set distance [expr {abs([lindex $register 1] - $centre_x) + abs([lindex $register 2] - $centre_y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set chosen $register
+        }
+      }
+      lappend moved [lrange $chosen 1 2]
+    }
+    set points $moved
+  }
+  return $points
+}
+
+set coverage_steps 12
+foreach domain [dict keys $registers] {
+  set members [dict get $registers $domain]
+  set indices {}
+  set points {}
+  for {set index 0} {$index < [llength $anchors]} {incr index} {
+    set anchor [lindex $anchors $index]
+    if {[lindex $anchor 1] eq $domain} {
+      lappend indices $index
+      lappend points [lrange $anchor 4 5]
+    }
+  }
+  if {![llength $indices]} {
+    continue
+  }
+  lassign [longest_distance $members $points] start farthest
+  set points [centre_anchors $members $points 3]
+  lassign [longest_distance $members $points] best farthest
+  for {set step 0} {$step < $coverage_steps} {incr step} {
+    set improved 0
+    for {set number 0} {$number < [llength $points]} {incr number} {
+      set trial [centre_anchors $members [lreplace $points $number $number [lrange $farthest 1 2]] 2]
+      lassign [longest_distance $members $trial] longest trial_farthest
+      if {$longest < $best} {
+        set best $longest
+        set best_trial $trial
+        set best_farthest $trial_farthest
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+    set points $best_trial
+    set farthest $best_farthest
+  }
+
+  # Give each island the point nearest its own registers' centroid
+  set pairs {}
+  foreach index $indices {
+    set anchor [lindex $anchors $index]
+    foreach point $points {
+      lappend pairs [list [expr {abs([lindex $anchor 4] - [lindex $point 0]) + abs([lindex $anchor 5] - [lindex $point 1])}] $index $point]
+    }
+  }
+  set given [dict create]
+  set taken {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance index point
+    if {![dict exists $given $index] && $point ni $taken} {
+      dict set given $index $point
+      lappend taken $point
+    }
+  }
+
+  # Anchor each island at the register under its point
+  foreach index $indices {
+    set point [dict get $given $index]
+    set name ""
+    foreach register $members {
+      if {[lindex $register 1] == [lindex $point 0] && [lindex $register 2] == [lindex $point 1]} {
+        set name [lindex $register 0]
+        break
+      }
+    }
+    lset anchors $index [list {*}[lrange [lindex $anchors $index] 0 2] $name {*}$point]
+  }
+  puts [format "spares: %s domain, longest distance to an anchor %.1f um at the centroids, %.1f um after %d steps" \
+    $domain [expr {$start / double($dbu)}] [expr {$best / double($dbu)}] $step]
+}
+
 # Build one island at its anchor
 # The cells are set out in five rows of about 6 um centred on the anchor, inside the
 # core, and the detailed placer legalizes them with the rest. Every input goes to a
