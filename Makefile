@@ -25,13 +25,17 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # Threshold flavors that layout may use
 FLOW_VT ?= LVT RVT
 
+# Speed grade that synthesis and layout close: the buffer_clk period in ps that the
+# constraints read (grade 1100; sign-off judges the one layout at both grades)
+BUFFER_PERIOD_PS ?= 909
+
 # Scan insertion, called from the floorplan and global placement stages
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 SCAN_CHAIN_FILE := $(RESULTS_DIR)/scan_chains.txt
 
 export DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR NETLIST SYNTH_SOURCES
-export SDC_FILE FLOW_VT SCAN_SWAP_TCL SCAN_STITCH_TCL SCAN_CHAIN_FILE
+export SDC_FILE FLOW_VT BUFFER_PERIOD_PS SCAN_SWAP_TCL SCAN_STITCH_TCL SCAN_CHAIN_FILE
 export NUM_CORES := $(THREADS)
 
 include tools/tools.mk
@@ -39,7 +43,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid global spares check repair place cts groute route finish views image cells signoff signoff-base signoff-layout clean_layout FORCE
+.PHONY: all synth floorplan grid global spares check repair place cts groute route finish views image cells grade-designs signoff signoff-layout clean_layout FORCE
 
 all: place
 
@@ -61,7 +65,7 @@ INPUTS_groute := flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/7_ct
 INPUTS_route := flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/8_groute.odb
 INPUTS_finish := flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/9_route.odb
 INPUTS_gds := flow/merge_gds.py $(RESULTS_DIR)/10_final.def
-INPUTS_views := flow/views.tcl flow/spare_inventory.tcl $(VIEW_TIMING_SETTINGS) $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/10_final.odb
+INPUTS_views := flow/views.tcl flow/spare_inventory.tcl scripts/spare_rule.py $(VIEW_TIMING_SETTINGS) $(FLOW_COMMON) $(SDC_FILES) $(RESULTS_DIR)/10_final.odb
 INPUTS_image := flow/image.tcl $(RESULTS_DIR)/6_place.def
 
 # Rewrite a stamp only when the hash of its inputs changes
@@ -70,7 +74,7 @@ $(STAMPS)/%.sha: FORCE
 	@for file in $(INPUTS_$*); do \
 	  if [ -f $$file ]; then sha256sum $$file; else echo "missing $$file"; fi; \
 	done > $@.new
-	@echo "FLOW_VT=$(FLOW_VT)" >> $@.new
+	@echo "FLOW_VT=$(FLOW_VT) BUFFER_PERIOD_PS=$(BUFFER_PERIOD_PS)" >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: inputs of $* changed"; fi
 
 FORCE:
@@ -184,9 +188,17 @@ $(RESULTS_DIR)/$(DESIGN_NAME).gds: $(STAMPS)/gds.sha
 	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
 	  -rd allow_empty="fakeram7_* fakeregfile_*" -rd out_file=$@ 2>&1 | tee $(LOGS)/gds.log
 
-# Hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC per mode
+# Speed grades of the one layout: name, and buffer_clk period in ps
+# Grade 1000 keeps the specification's names, and grade 1100's files carry its name.
+SPEED_GRADES := 1000 1100
+GRADE_PERIOD_PS_1000 := 1000
+GRADE_PERIOD_PS_1100 := 909
+grade_name = $(DESIGN_NAME)$(if $(filter-out 1000,$(1)),_$(1))
+
+# Hand-off views: LEF, Liberty per corner, netlist, SPEF, and SDC per mode and grade
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture
+VIEW_SDC_NAMES := $(foreach grade,$(SPEED_GRADES),$(patsubst $(DESIGN_NAME)_%,%,$(addprefix $(call grade_name,$(grade))_,$(VIEW_MODES))))
 
 $(VIEWS_DIR)/views.txt: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
@@ -194,10 +206,11 @@ $(VIEWS_DIR)/views.txt: $(STAMPS)/views.sha
 	@for corner in $(VIEW_CORNERS); do \
 	  VIEW_KIND=liberty VIEW_NAME=$$corner $(PLACE_ROUTE) flow/views.tcl 2>&1 | tee $(LOGS)/view_liberty_$$corner.log || exit 1; \
 	done
-	@for mode in $(VIEW_MODES); do \
-	  VIEW_KIND=sdc VIEW_NAME=$$mode $(PLACE_ROUTE) flow/views.tcl 2>&1 | tee $(LOGS)/view_sdc_$$mode.log || exit 1; \
-	done
-	SPARE_INVENTORY=$(VIEWS_DIR)/$(DESIGN_NAME)_spares.csv $(PLACE_ROUTE) flow/spare_inventory.tcl 2>&1 | tee $(LOGS)/view_spares.log
+	@$(foreach grade,$(SPEED_GRADES),for mode in $(VIEW_MODES); do \
+	  VIEW_KIND=sdc VIEW_NAME=$$mode VIEW_PREFIX=$(call grade_name,$(grade)) BUFFER_PERIOD_PS=$(GRADE_PERIOD_PS_$(grade)) \
+	    $(PLACE_ROUTE) flow/views.tcl 2>&1 | tee $(LOGS)/view_sdc_$(grade)_$$mode.log || exit 1; \
+	done;)
+	$(call write_spare_inventory,10_final,$(VIEWS_DIR)/$(DESIGN_NAME)_spares.csv,$(LOGS)/view_spares.log)
 	cp $(RESULTS_DIR)/$(DESIGN_NAME).v $(RESULTS_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/
 	cp $(RESULTS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/
 	cd $(VIEWS_DIR) && ls -l $(DESIGN_NAME).* $(DESIGN_NAME)_*.* > views.txt
@@ -232,68 +245,95 @@ cells: $(RESULTS_DIR)/6_place.odb
 	@cat $(REPORTS_DIR)/cells_synth.txt $(REPORTS_DIR)/cells_place.txt | tee $(REPORTS_DIR)/cells.txt
 
 # Sign-off
-# make signoff judges release 2.1: it builds release 2.0 from the RTL, the patched
-# sources and their synthesis, the metal-only change on the routed base (with the base's
-# spare inventory, which the change script reads), the change's GDS, views and layout
-# picture, and then judges the change's folder with its own configuration. make
-# signoff-base judges release 2.0 alone in its own folder.
+# make signoff builds the layout once from the RTL, with its GDS, views and pictures,
+# and judges it at both speed grades side by side with signoff-layout, grade 1000 with
+# signoff/achinsk_oq.toml and grade 1100 with signoff/achinsk_oq_1100.toml, each into
+# its own folder and log, with the cores shared between the two sign-off runs. It
+# fails at the end if either grade failed, and prints both verdicts.
 #
-# In the folder judged, the project's own checks run on the routed layout, and the
-# sign-off command runs in full, with the read-back of the views beside it. Every check
-# runs even when an earlier one fails, and the target fails at the end if any did. The
-# checks hold the built stages as they are (make -o), so that they judge the layout
-# that this target built even if the flow's scripts change meanwhile, and they write
-# their netlist afresh from it. They run in a plain make, not $(MAKE), so that make -n
-# only lists them and does not start them. signoff-layout judges any build folder with
-# the configuration that reads it.
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+# signoff-layout judges the build folder at one grade (SIGNOFF_GRADE). The project's
+# own checks of the routed layout run first, then those that read the grade's buffer_clk
+# period, and then the sign-off command in full, with the read-back of the views and
+# the cases beside it. make signoff runs the layout's own checks and cases with the
+# first grade only. Every check runs even when an earlier one fails. The checks hold
+# the built stages as they are (make -o), so that they judge the layout that this
+# target built even if the flow's scripts change meanwhile, and they write their
+# netlist afresh from it. They run in a plain make, not $(MAKE), so that make -n only
+# lists them and does not start them.
+SIGNOFF_GRADE ?= 1000
+SIGNOFF_PERIOD_PS = $(GRADE_PERIOD_PS_$(SIGNOFF_GRADE))
+SIGNOFF_CONFIG ?= signoff/$(call grade_name,$(SIGNOFF_GRADE)).toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS ?= 9
-SIGNOFF_CHECKS := scan-sim reset-x clock-measure slvt-share check-floorplan shift-cuts occ-sim random-start spare-coverage
+SIGNOFF_GRADE_JOBS ?= 7
+SIGNOFF_CHECKS := scan-sim reset-x slvt-share check-floorplan shift-cuts random-start spare-coverage status-flags status-flags-proof
+SIGNOFF_GRADE_CHECKS := clock-measure occ-sim
 SIGNOFF_BESIDE := views-check views-check-case spare-coverage-case
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
+SIGNOFF_LOG = $(SIGNOFF_CHECK_LOGS)/signoff_$(SIGNOFF_GRADE).log
+SIGNOFF_FAILED := $(SIGNOFF_CHECK_LOGS)/failed_grades.txt
 SIGNOFF_ON_ROUTE := CHECK_STAGE=10_final CHECK_SLVT_DEF=$(RESULTS_DIR)/10_final.def CHECK_ROUTED_DEF=$(RESULTS_DIR)/10_final.def
 SIGNOFF_HELD := $(addprefix -o ,$(addprefix $(RESULTS_DIR)/,10_final.odb 10_final.def 6_place.def 2_floorplan.def))
 SIGNOFF_CHECK_VARS ?=
-# --record or --release, passed to the sign-off run
+# --record or --release, passed to the sign-off run of every grade
 SIGNOFF_ARGS ?=
 
-# The change keeps every cell of its base, so its floorplan and placement are the
-# base's, read from the base's folder. The chains, the bench and all else are the
-# change's own.
-ECO_CONFIG ?= signoff/$(DESIGN_NAME)_eco.toml
-ECO_SIGNOFF_VARS = CHECK_FLOORPLAN_DEF=$(ECO_START)/2_floorplan.def CHECK_PLACED_DEF=$(ECO_START)/6_place.def \
-  CHECK_CHAIN_DEF=$(ECO_BUILD)/10_final.def RANDOM_START_DESIGN=$(ECO_DESIGN)
+# Design description of each grade besides 1000
+# Sign-off runs the bench at the first clock's period_ns, so grade 1100's description
+# is design.json with buffer_clk's target at the grade's period and its period_ns at
+# the even number of ps at or below it, which the bench can time exactly.
+grade-designs:
+	@$(foreach grade,$(filter-out 1000,$(SPEED_GRADES)),mkdir -p build/grade$(grade) && \
+	  python3 scripts/grade_design.py design.json --clock buffer_clk --period-ps $(GRADE_PERIOD_PS_$(grade)) \
+	    > build/grade$(grade)/design.json.$$$$ && mv build/grade$(grade)/design.json.$$$$ build/grade$(grade)/design.json && \
+	  echo "grade-designs: wrote build/grade$(grade)/design.json" || exit 1;)
 
-signoff: eco-sources eco-synth
-	@$(MAKE) --no-print-directory eco-picture ECO_PICTURE=$(ECO_BUILD)/layout.png
-	@$(MAKE) --no-print-directory signoff-layout BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) $(ECO_HELD) \
-	  SIGNOFF_CHECK_VARS="$(ECO_SIGNOFF_VARS)"
+signoff: image
+	@$(MAKE) --no-print-directory layout-picture LAYOUT_PICTURE=$(RESULTS_DIR)/layout.png
+	@mkdir -p $(SIGNOFF_CHECK_LOGS) && rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory grade-designs
+	@pids=""; \
+	$(foreach grade,$(SPEED_GRADES),{ $(MAKE) --no-print-directory signoff-layout SIGNOFF_GRADE=$(grade) \
+	  SIGNOFF_CONFIG=signoff/$(call grade_name,$(grade)).toml SIGNOFF_OUT=build/signoff/$(call grade_name,$(grade)) \
+	  SIGNOFF_JOBS=$(SIGNOFF_GRADE_JOBS) $(if $(filter-out $(firstword $(SPEED_GRADES)),$(grade)),SIGNOFF_CHECKS= SIGNOFF_BESIDE=) \
+	  > $(SIGNOFF_CHECK_LOGS)/grade_$(grade).log 2>&1 || echo $(grade) >> $(SIGNOFF_FAILED); } & pids="$$pids $$!"; \
+	  echo "signoff: grade $(grade) started, log $(SIGNOFF_CHECK_LOGS)/grade_$(grade).log";) \
+	wait $$pids
+	@for grade in $(SPEED_GRADES); do cat $(SIGNOFF_CHECK_LOGS)/grade_$$grade.log; done
+	@for grade in $(SPEED_GRADES); do \
+	  echo "signoff: grade $$grade: $$(grep -h '^SIGNOFF ' $(SIGNOFF_CHECK_LOGS)/signoff_$$grade.log || echo 'no verdict')"; \
+	done; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAILED at grade $$(tr '\n' ' ' < $(SIGNOFF_FAILED))(logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
+	echo "signoff: grades $(SPEED_GRADES) passed, each with its sign-off run and own checks"
 
-signoff-base: image
-	@$(MAKE) --no-print-directory signoff-layout
-
-signoff-layout: views
+signoff-layout: views grade-designs
+	@test -n "$(SIGNOFF_PERIOD_PS)" || { echo "signoff: no speed grade $(SIGNOFF_GRADE), only $(SPEED_GRADES)"; exit 1; }
 	@grep -q '"$(RESULTS_DIR)/10_final.def"' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not read $(RESULTS_DIR)"; exit 1; }
-	@mkdir -p $(SIGNOFF_CHECK_LOGS)
-	@rm -f $(CHECK_BUILD)/10_final.v
+	@grep -q 'BUFFER_PERIOD_PS = "$(SIGNOFF_PERIOD_PS)"' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not time buffer_clk at $(SIGNOFF_PERIOD_PS) ps"; exit 1; }
+	@mkdir -p $(SIGNOFF_CHECK_LOGS) && rm -f $(SIGNOFF_LOG)
+	@$(if $(SIGNOFF_CHECKS),rm -f $(CHECK_BUILD)/10_final.v)
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check on the routed layout of $(RESULTS_DIR)"; \
 	  make --no-print-directory $$check BUILD=$(BUILD) $(SIGNOFF_ON_ROUTE) $(SIGNOFF_CHECK_VARS) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
 	done; \
-	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT), log $(SIGNOFF_CHECK_LOGS)/signoff.log"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_CHECK_LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	for check in $(SIGNOFF_GRADE_CHECKS); do \
+	  echo "signoff: $$check at grade $(SIGNOFF_GRADE), buffer_clk at $(SIGNOFF_PERIOD_PS) ps"; \
+	  make --no-print-directory $$check BUILD=$(BUILD) CHECK_BUFFER_PERIOD_PS=$(SIGNOFF_PERIOD_PS) $(SIGNOFF_ON_ROUTE) $(SIGNOFF_CHECK_VARS) $(SIGNOFF_HELD) \
+	    2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$${check}_$(SIGNOFF_GRADE).log || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: sign-off run of $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT), log $(SIGNOFF_LOG)"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_BESIDE); do \
 	  echo "signoff: $$check beside the sign-off run"; \
 	  make --no-print-directory $$check BUILD=$(BUILD) $(SIGNOFF_ON_ROUTE) $(SIGNOFF_CHECK_VARS) $(SIGNOFF_HELD) 2>&1 | tee $(SIGNOFF_CHECK_LOGS)/$$check.log || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: waiting for the sign-off run"; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
-	cat $(SIGNOFF_CHECK_LOGS)/signoff.log; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed (logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
-	echo "signoff: the sign-off run of $(SIGNOFF_CONFIG) and all $(words $(SIGNOFF_CHECKS) $(SIGNOFF_BESIDE)) own checks passed"
+	cat $(SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "signoff: grade $(SIGNOFF_GRADE) FAILED:$$failed (logs in $(SIGNOFF_CHECK_LOGS))"; exit 1; fi; \
+	echo "signoff: grade $(SIGNOFF_GRADE): the sign-off run of $(SIGNOFF_CONFIG) and all $(words $(SIGNOFF_CHECKS) $(SIGNOFF_GRADE_CHECKS) $(SIGNOFF_BESIDE)) own checks passed"
 
 clean_layout:
 	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(STAMPS) $(REPORTS_DIR) $(LOGS)
@@ -307,4 +347,4 @@ include scripts/handoff.mk
 include scripts/power.mk
 include scripts/eco.mk
 include scripts/spares.mk
-include scripts/eco_bench.mk
+include scripts/status_flags.mk

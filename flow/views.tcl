@@ -29,10 +29,14 @@ switch $view {
   }
   sdc {
     # Write the mode's constraints flat, with the port budgets of the built tree
+    # The caller sets BUFFER_PERIOD_PS to the speed grade's period, and names the file
+    # after the grade.
+    set prefix [expr {[info exists ::env(VIEW_PREFIX)] ? $::env(VIEW_PREFIX) : $design}]
     load_stage 10_final.odb {ss} 0
     read_spef $results_dir/$design.spef
     read_sdc [file dirname $sdc_file]/${design}_$name.sdc
-    write_sdc $views_dir/${design}_$name.sdc
+    write_sdc $views_dir/${prefix}_$name.sdc
+    puts [format "views: buffer_clk period %.0f ps in %s_%s.sdc" [get_property [get_clocks buffer_clk] period] $prefix $name]
   }
   default {
     error "views: no view of kind $view"

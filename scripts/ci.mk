@@ -1,6 +1,7 @@
 # Continuous integration
 
-CI_CONFIG ?= signoff/achinsk_oq.toml
+CI_CONFIG ?= signoff/$(DESIGN_NAME).toml
+CI_CONFIG_1100 ?= signoff/$(DESIGN_NAME)_1100.toml
 CI_OUT ?= build/signoff
 CI_CHECKS := function flow floorplan spares shift-cuts equivalence early controllers
 
@@ -12,18 +13,17 @@ ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
-# Bench, coverage and mutants in sign-off, the bench's failing case, and the bench
-# from a random start with its case and the case's bad inputs, then the bench,
-# coverage and mutants of the change's patched sources and the patched bench's case
-CI_ECO_CONFIG ?= signoff/achinsk_oq_eco.toml
-
+# Bench, coverage and mutants in sign-off at grade 1000, the bench's failing case, the
+# bench from a random start with its case and the case's bad inputs, the STATUS flags'
+# proofs and their cases, the bench with the flag checks on a copy in which the clear
+# wins, and the bench at grade 1100 against its throughput goals
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
 	$(MAKE) --no-print-directory bench-case
 	$(MAKE) --no-print-directory random-start random-start-case random-start-case-bad
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(CI_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function-eco
-	$(MAKE) --no-print-directory eco-bench-case
+	$(MAKE) --no-print-directory status-flags-proof status-flags-proof-case status-flags-case
+	$(MAKE) --no-print-directory grade-designs
+	signoff run $(CI_CONFIG_1100) --only lock,design,bench -j 4 --out $(CI_OUT)/ci-function-1100
 
 # Flow through placement, then the checks that read its result
 ci-layout:
@@ -36,7 +36,7 @@ ci-layout:
 	@$(MAKE) --no-print-directory ci-controllers
 
 ci-flow:
-	@echo "ci: flow through placement"
+	@echo "ci: flow through placement, buffer_clk at $(BUFFER_PERIOD_PS) ps"
 	$(MAKE) --no-print-directory place
 
 ci-floorplan:
@@ -45,7 +45,7 @@ ci-floorplan:
 
 ci-spares:
 	@echo "ci: spare-cell inventory and coverage of the placed design"
-	$(MAKE) --no-print-directory spare-inventory spare-coverage spare-coverage-case SPARE_STAGE=6_place
+	$(MAKE) --no-print-directory spare-inventory spare-coverage spare-coverage-case spare-rule-case SPARE_STAGE=6_place
 
 ci-shift-cuts:
 	@echo "ci: shift-mode hold cuts of the placed design"
@@ -55,10 +55,18 @@ ci-equivalence:
 	@echo "ci: placed netlist against the RTL"
 	$(MAKE) --no-print-directory equiv
 
-ci-early:
-	@echo "ci: constraints and taps of the placed design"
-	signoff run $(CI_CONFIG) --early $(RESULTS_DIR)/6_place.def -j 4 --out $(CI_OUT)/ci-early
+# Both grades' constraints side by side, each run in its own folder
+ci-early: grade-designs
+	@echo "ci: constraints and taps of the placed design at grades 1000 and 1100"
+	@mkdir -p $(CI_OUT)
+	@signoff run $(CI_CONFIG_1100) --early $(RESULTS_DIR)/6_place.def -j 4 --out $(CI_OUT)/ci-early-1100 \
+	  > $(CI_OUT)/ci-early-1100.log 2>&1 & early_1100=$$!; \
+	signoff run $(CI_CONFIG) --early $(RESULTS_DIR)/6_place.def -j 4 --out $(CI_OUT)/ci-early; status=$$?; \
+	wait $$early_1100; status_1100=$$?; \
+	cat $(CI_OUT)/ci-early-1100.log; \
+	if [ $$status -ne 0 ] || [ $$status_1100 -ne 0 ]; then echo "ci: early sign-off failed (grade 1000 exit $$status, grade 1100 exit $$status_1100)"; exit 1; fi
 
 ci-controllers:
-	@echo "ci: clock controller simulation"
-	$(MAKE) --no-print-directory occ-sim
+	@echo "ci: clock controller simulation and its case at each grade's buffer period"
+	$(MAKE) --no-print-directory occ-sim occ-sim-case CHECK_BUFFER_PERIOD_PS=$(GRADE_PERIOD_PS_1000)
+	$(MAKE) --no-print-directory occ-sim occ-sim-case CHECK_BUFFER_PERIOD_PS=$(GRADE_PERIOD_PS_1100)

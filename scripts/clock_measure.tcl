@@ -31,6 +31,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # Measure the nominal tree, without the variation derates of the constraints
 unset_timing_derate
 puts "clock measure: [file tail $::env(CLOCK_DB)] at SS, parasitics $parasitics, no derate"
+foreach {clock controller} $controllers {
+  puts [format "clock measure: %s period %.0f ps in the constraints read" $clock [get_property [get_clocks $clock] period]]
+}
 
 set passed 0
 set failed 0

@@ -7,17 +7,28 @@
 # stays, nothing is repaired, and only the changed nets are routed again, between the
 # base's wires, which stay as they are.
 #
-# Release 2.1 makes the STATUS change of eco/status_clear.patch in this way. Its RTL and
-# bench are patched copies of rtl/ and tb/, and the patched RTL is synthesized as the
-# reference of the equivalence checks.
-ECO_NAME ?= status_clear
+# A change that also edits the RTL or the bench gives its patches as ECO_PATCHES, for
+# patch -p1 on copies of rtl/ and tb/. The patched RTL is synthesized as the reference
+# of the equivalence checks.
+ECO_PATCHES ?=
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SOURCE_STAMPS := $(ECO_DIR)/eco_stamps
-ECO_PATCHES := eco/$(ECO_NAME).patch $(wildcard eco/$(ECO_NAME)_bench.patch)
 ECO_DESIGN := $(ECO_SRC)/design.json
 
 .PHONY: eco-sources eco-synth
+
+# Stop before any stage when a change is asked for without its inputs
+ifneq ($(filter eco eco-views eco-picture,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_CHANGE)),)
+$(error eco: no change script, give it as in make eco ECO_CHANGE=eco/NAME.tcl (and ECO_PATCHES="eco/NAME.patch ..." for its sources))
+endif
+endif
+ifneq ($(filter eco-sources eco-synth,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_PATCHES)),)
+$(error eco: no patches, give them as in make $(firstword $(filter eco-sources eco-synth,$(MAKECMDGOALS))) ECO_PATCHES="eco/NAME.patch eco/NAME_bench.patch")
+endif
+endif
 
 # Patched copies of the RTL and the bench
 INPUTS_eco_sources := $(ECO_PATCHES) design.json scripts/eco_design.py $(RTL_FILES) $(wildcard tb/*.sv tb/*.f)
@@ -50,7 +61,7 @@ eco-synth: eco-sources
 
 ECO_START ?= build/$(DESIGN_NAME)
 ECO_BUILD ?= build/$(DESIGN_NAME)_eco
-ECO_CHANGE ?= eco/$(ECO_NAME).tcl
+ECO_CHANGE ?=
 ECO_KEEP_FILL ?= 1
 ECO_STAMPS := $(ECO_BUILD)/eco_stamps
 ECO_HELD := $(addprefix -o ,$(addprefix $(ECO_BUILD)/,10_final.odb 10_final.def))

@@ -27,9 +27,9 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 # Read each view back in a fresh session of the tool that takes it
 views-check: $(VIEWS_DIR)/views.txt
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@echo "views-check: $(words $(VIEW_MODES)) SDC, the LEF, the GDS and $(words $(VIEW_CORNERS)) Liberty views of $(VIEWS_DIR)"
+	@echo "views-check: $(words $(VIEW_SDC_NAMES)) SDC, the LEF, the GDS and $(words $(VIEW_CORNERS)) Liberty views of $(VIEWS_DIR)"
 	@failed=""; rm -f $(VIEW_RECORD).new; \
-	for part in $(addprefix sdc-,$(VIEW_MODES)) lef gds $(addprefix liberty-,$(VIEW_CORNERS)); do \
+	for part in $(addprefix sdc-,$(VIEW_SDC_NAMES)) lef gds $(addprefix liberty-,$(VIEW_CORNERS)); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory views-check-$$part > $(VIEW_CHECK_DIR)/$$part.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
@@ -41,11 +41,18 @@ views-check: $(VIEWS_DIR)/views.txt
 	if [ -n "$$failed" ]; then echo "views-check: FAILED:$$failed (record in $(VIEW_RECORD))"; exit 1; fi; \
 	echo "views-check: every view read back, record in $(VIEW_RECORD)"
 
-# SDC of one mode, alone on the routed netlist with the slow corner's Liberty
+# SDC of one mode and grade, alone on the routed netlist with the slow corner's Liberty,
+# and its buffer_clk at the grade's period
+view_grade = $(or $(filter $(firstword $(subst _, ,$(1))),$(SPEED_GRADES)),1000)
+view_period_check = grep -qE "^sdc: clock buffer_clk +period +$(2)\.0 " $(1) \
+  || { echo "sdc: FAIL: buffer_clk is not at $(2) ps in $(1)"; exit 1; }; echo "sdc: buffer_clk at $(2) ps"
+
 views-check-sdc-%:
-	VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.sdc VIEW_NETLIST=$(VIEW_NETLIST) \
+	@mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.sdc VIEW_NETLIST=$(VIEW_NETLIST) \
 	  VIEW_LIBERTY="$(call view_libraries,SS)" VIEW_FILES="$(wildcard $(VIEWS_DIR)/$(DESIGN_NAME)*)" \
-	  $(STA) scripts/sdc_readback.tcl
+	  $(STA) scripts/sdc_readback.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/sdc_$*.txt
+	@$(call view_period_check,$(VIEW_CHECK_DIR)/sdc_$*.txt,$(GRADE_PERIOD_PS_$(call view_grade,$*)))
 
 # LEF pins against the floorplan's rules
 views-check-lef:
@@ -90,6 +97,10 @@ views-check-case: $(VIEWS_DIR)/views.txt $(VIEW_CHECK_DIR)/wrapper.v $(VIEW_CHEC
 	@$(expect_failure) "views-check-case sdc, helper procedures" $(CASE_DIR)/sdc_helper.log - \
 	  "FAIL: line 3: defines a procedure" "FAIL: line 6: lane_budget is no command" "FAIL: line 7: at_mean_arrival is no command" \
 	  -- env $(call sdc_case,sdc_helper.sdc)
+	@cp $(VIEW_FUNC_SDC) $(CASE_DIR)/$(DESIGN_NAME)_1100_func.sdc
+	@$(expect_failure) "views-check-case sdc, grade 1000 view in place of grade 1100's" $(CASE_DIR)/sdc_grade.log 1 \
+	  "FAIL: buffer_clk is not at $(GRADE_PERIOD_PS_1100) ps" \
+	  -- make --no-print-directory views-check-sdc-1100_func VIEWS_DIR=$(CASE_DIR) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_CHECK_DIR=$(CASE_DIR)
 	@$(expect_failure) "views-check-case lef, pins moved" $(CASE_DIR)/lef_pin_wrong_side.log 2 \
 	  "FAIL: pm_wr_valid on the west edge .*expected east" "FAIL: scan_en on M4, expected M5/M7 on the north edge" \
 	  -- python3 scripts/lef_pins.py tests/cases/lef_pin_wrong_side.lef --macro $(DESIGN_NAME) --floorplan flow/floorplan.tcl
@@ -115,14 +126,14 @@ views-check-case: $(VIEWS_DIR)/views.txt $(VIEW_CHECK_DIR)/wrapper.v $(VIEW_CHEC
 # Such a gate passes the ring domain's capture pulse on to the fast domains and opens
 # late for shift, so their shift counts and captures must fail, and the ring's not.
 OCC_CASE_DIR = $(CHECK_BUILD)/occ/case
-OCC_CASE_LOG = $(CHECK_BUILD)/occ/synced_scan_gate.log
+OCC_CASE_LOG = $(CHECK_BUILD)/occ/synced_scan_gate_$(CHECK_BUFFER_PERIOD_PS).log
 
 occ-sim-case:
-	@echo "occ-sim-case: a controller with a synchronized scan gate must fail in the fast domains alone"
+	@echo "occ-sim-case: a controller with a synchronized scan gate must fail in the fast domains alone, buffer_clk at $(CHECK_BUFFER_PERIOD_PS) ps"
 	@mkdir -p $(OCC_CASE_DIR)
 	@patch -s -o - rtl/oq_clock_controller.sv tests/cases/occ_synced_scan_gate.patch > $(OCC_CASE_DIR)/oq_clock_controller.sv
 	@sed 's#^rtl/oq_clock_controller.sv$$#$(OCC_CASE_DIR)/oq_clock_controller.sv#' tb/occ_tb.f > $(OCC_CASE_DIR)/occ_tb.f
-	@$(OCC_SIMULATE) $(OCC_CASE_DIR)/occ_tb.f > $(OCC_CASE_LOG) 2>&1; status=$$?; \
+	@$(OCC_SIMULATE) $(OCC_CASE_DIR)/occ_tb.f -GBUFFER_PERIOD_PS=$(CHECK_BUFFER_PERIOD_PS) > $(OCC_CASE_LOG) 2>&1; status=$$?; \
 	grep -E "FAIL|passed" $(OCC_CASE_LOG) | sed "s/^/  case | /"; \
 	if [ $$status -eq 0 ]; then echo "occ-sim-case: the simulation passed a synchronized scan gate"; exit 1; fi; \
 	for domain in fabric buffer; do \
@@ -132,13 +143,17 @@ occ-sim-case:
 	if grep -q "FAIL: .*ring" $(OCC_CASE_LOG); then echo "occ-sim-case: the ring domain failed too"; exit 1; fi; \
 	echo "occ-sim-case: failed as expected, on shift counts and captures of the fast domains"
 
-# Controller record: the bench's measurements, its verdict and the failing case
+# Controller record: the bench's measurements, its verdict and the failing case, at
+# each grade's buffer period
 OCC_RECORD = $(CHECK_BUILD)/occ/record.txt
 
 occ-record:
-	@$(MAKE) --no-print-directory occ-sim > /dev/null
-	@$(MAKE) --no-print-directory occ-sim-case > $(CHECK_BUILD)/occ/case.log
-	@{ grep -E "measure:|passed" $(CHECK_BUILD)/occ/occ.log; \
-	   echo "case tests/cases/occ_synced_scan_gate.patch:"; grep -E "FAIL|passed|occ-sim-case:" $(CHECK_BUILD)/occ/case.log; } > $(OCC_RECORD)
+	@rm -f $(OCC_RECORD)
+	@for period in $(foreach grade,$(SPEED_GRADES),$(GRADE_PERIOD_PS_$(grade))); do \
+	  $(MAKE) --no-print-directory occ-sim CHECK_BUFFER_PERIOD_PS=$$period > /dev/null || exit 1; \
+	  $(MAKE) --no-print-directory occ-sim-case CHECK_BUFFER_PERIOD_PS=$$period > $(CHECK_BUILD)/occ/case_$$period.log || exit 1; \
+	  { echo "buffer_clk at $$period ps:"; grep -E "measure:|passed" $(CHECK_BUILD)/occ/occ_$$period.log; \
+	    echo "case tests/cases/occ_synced_scan_gate.patch:"; grep -E "FAIL|passed|occ-sim-case:" $(CHECK_BUILD)/occ/case_$$period.log; } >> $(OCC_RECORD); \
+	done
 	@cat $(OCC_RECORD)
 	@echo "occ-record: written to $(OCC_RECORD)"

@@ -1,9 +1,4 @@
-# Achinsk-OQ: settings that every layout of the block shares
-
-# release goal: workload power, at SS and the limits' [power] settings
-[[goal]]
-figure = "power_mw"
-max = 67.0
+# Achinsk-OQ: settings that every layout and speed grade of the block share
 
 # own simulation models, written from the macros' Liberty views
 [[macro]]
@@ -13,18 +8,6 @@ model = ["sim/fakeram7_2048x39.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/achinsk_oq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/achinsk_oq_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/achinsk_oq_capture.sdc"]
 
 # drivers and loads of every port, as the plan gives them
 [[timing.port]]

@@ -1,6 +1,9 @@
 // Clock controller testbench
 
-module occ_tb;
+module occ_tb #(
+  // Source period of the buffer domain: 1000 for grade 1000, 909 for grade 1100
+  parameter int BUFFER_PERIOD_PS = 1000
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -15,11 +18,14 @@ module occ_tb;
   localparam int CAPTURE_SLOTS = 8;
 
   // Source clocks of each domain: fabric_clk, buffer_clk and ring_clk
-  localparam int SOURCE_PERIOD_PS [DOMAINS] = '{800, 1000, 4000};
+  // An odd buffer period in ps is high for the shorter half, so that every edge stays
+  // on the 1 ps grid.
+  localparam int BUFFER_HIGH_PS = BUFFER_PERIOD_PS / 2;
+  localparam int SOURCE_PERIOD_PS [DOMAINS] = '{800, BUFFER_PERIOD_PS, 4000};
   localparam int SOURCE_FIRST_RISE_PS [DOMAINS] = '{530, 790, 2070};
 
   // Narrower of the two source phases that feed each domain
-  localparam int MINIMUM_PHASE_PS [DOMAINS] = '{400, 500, 2000};
+  localparam int MINIMUM_PHASE_PS [DOMAINS] = '{400, BUFFER_HIGH_PS, 2000};
 
   localparam string DOMAIN_NAME [DOMAINS] = '{"fabric", "buffer", "ring"};
 
@@ -71,8 +77,13 @@ module occ_tb;
 
   initial begin
     buffer_clk = 1'b0;
-    #0.29;
-    forever #0.5 buffer_clk = !buffer_clk;
+    #(SOURCE_FIRST_RISE_PS[BUFFER] / 1000.0);
+    forever begin
+      buffer_clk = 1'b1;
+      #(BUFFER_HIGH_PS / 1000.0);
+      buffer_clk = 1'b0;
+      #((BUFFER_PERIOD_PS - BUFFER_HIGH_PS) / 1000.0);
+    end
   end
 
   initial begin
@@ -334,6 +345,7 @@ module occ_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
 
+    $display("[%0t] buffer_clk period %0d ps, high %0d ps", $realtime, BUFFER_PERIOD_PS, BUFFER_HIGH_PS);
     #20;
     monitoring = 1'b1;
     change_mode("functional mode");
