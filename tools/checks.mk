@@ -13,6 +13,9 @@ SIMULATE ?= poppy sim
 OCC_SIMULATE = $(SIMULATE) --top occ_tb --timescale 1ns/1ps --seed 1 -f
 CHECK_LAYOUT ?= laypnr -no_init -no_splash -threads 4 -exit
 
+# Buffer_clk period in ps of the speed grade that clock-measure and occ-sim judge
+CHECK_BUFFER_PERIOD_PS ?= $(BUFFER_PERIOD_PS)
+
 check_netlist := $(CHECK_BUILD)/$(CHECK_STAGE).v
 cell_models := $(addprefix $(CHECK_BUILD)/models/cells_,R.v L.v SL.v)
 netlist_models = $(abspath $(cell_models) sim/fakeram7_2048x39.sv sim/fakeregfile_128x64.sv)
@@ -64,16 +67,17 @@ reset-x: $(check_netlist) $(cell_models)
 	set -o pipefail; cd $(CHECK_BUILD)/reset_x && $(SIMULATE) --top reset_x_tb -nospecify \
 	  $(abspath tb/reset_x_tb.sv $(check_netlist)) $(netlist_models) 2>&1 | tee reset_x.log
 
-# Measure insertion delay and skew of the fast clocks
+# Measure insertion delay and skew of the fast clocks against one grade's constraints
 clock-measure: $(CLOCK_DB)
 	@mkdir -p $(CHECK_BUILD)
-	set -o pipefail; CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_LAYOUT) scripts/clock_measure.tcl \
-	  2>&1 | tee $(CHECK_BUILD)/clock_measure.log
+	set -o pipefail; CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) BUFFER_PERIOD_PS=$(CHECK_BUFFER_PERIOD_PS) \
+	  $(CHECK_LAYOUT) scripts/clock_measure.tcl 2>&1 | tee $(CHECK_BUILD)/clock_measure_$(CHECK_BUFFER_PERIOD_PS).log
 
-# Simulate both clock controllers through func, shift and capture
+# Simulate both clock controllers through func, shift and capture at one grade's buffer period
 occ-sim:
 	@mkdir -p $(CHECK_BUILD)/occ
-	set -o pipefail; $(OCC_SIMULATE) tb/occ_tb.f 2>&1 | tee $(CHECK_BUILD)/occ/occ.log
+	set -o pipefail; $(OCC_SIMULATE) tb/occ_tb.f -GBUFFER_PERIOD_PS=$(CHECK_BUFFER_PERIOD_PS) \
+	  2>&1 | tee $(CHECK_BUILD)/occ/occ_$(CHECK_BUFFER_PERIOD_PS).log
 
 # Random two-state start of the design, one seed for the state and the run
 RANDOM_START = --threads 1 --seed $(1) --two-state=random:$(1) --two-state-module $(DESIGN_NAME)
