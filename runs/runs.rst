@@ -600,3 +600,53 @@ column.
      - 0 (drc and routing passed)
      - as S19
      - ``s19_signoff``
+   * - B3
+     - faadfcd (RTL), 014b19a (flag checks)
+     - bench, coverage and mutants in sign-off; the STATUS flag checks in the bench and by proof, with their cases
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 712 of 712 lines, 323 of 323 branches; mutants 28 of 30, 19 of 20
+     - ``b3_status_flags``
+   * - G1
+     - faadfcd, 7b3030a (grade 1100 constraints)
+     - detailed placement at buffer_clk 909 ps
+     - +8.9 / +2.4 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 49,378 cells; die 116.10 x 232.20 um, 53.8%
+     - ``g1_grade_1100``
+   * - G2
+     - as G1
+     - routed and extracted; spare coverage failed (buffer 60.4 um)
+     - +75.2 / +39.9
+     - 0
+     - +9.1
+     - none
+     - 0
+     - not counted
+     - ``g1_grade_1100``
+   * - G3
+     - as G1, islands at each part's centre of coverage
+     - routed and extracted; spare coverage failed (fabric 101.7 um, buffer 77.3 um)
+     - +62.1 / +34.1
+     - 0
+     - +10.3
+     - none
+     - 0
+     - not counted
+     - ``g3_spare_anchors``
+   * - G4
+     - 9febd62 (islands placed for coverage)
+     - routed and extracted, views; spare coverage 39.6 / 36.7 / 15.7 um
+     - +50.0 / +32.1
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 55,231 cells (1,020 spares); 8,028 um2
+     - ``g3_spare_anchors``
