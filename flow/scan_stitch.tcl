@@ -337,10 +337,16 @@ foreach domain $domains {
   }
 }
 set vt [lindex [lsort -stride 2 -index 1 -integer -decreasing $vts] 0]
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_$vt]
-if {$buffer_master eq "NULL"} {
-  error "scan stitch: no LEF master BUFx4f_ASAP7_75t_$vt is loaded"
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_$vt]
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_$vt]
+if {$leaf_master eq "NULL" || $upper_master eq "NULL"} {
+  error "scan stitch: the LEF masters BUFx4f_ASAP7_75t_$vt and BUFx12f_ASAP7_75t_$vt are not both loaded"
 }
+
+# Drive the upper levels harder
+# An upper buffer feeds 32 leaf buffers spread over up to 100 um, and repair leaves the
+# tree alone. With BUFx4f there, the leaf buffers' inputs reached 340 ps of slew at SS,
+# over the kit's 320 ps (run G4).
 set level 0
 set buffer_count 0
 set tree {}
@@ -349,7 +355,7 @@ while {[llength $sinks] > $enable_fanout} {
   set group_index 0
   foreach group [scan::split_groups $sinks $enable_fanout] {
     set name "scan_enable_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $upper_master}] "${name}_buffer"]
     set leaf_net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $leaf_net
     lappend tree $buffer $leaf_net
