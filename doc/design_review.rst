@@ -15,7 +15,10 @@ tried the placement steps on a few rows of the kit. P1 to P12 come from a
 review of the spare cells of release 2.0, by a reviewer who had only the
 requirements of the change and the plan with its new section on spare cells.
 T1 to T13 come from a review of the release 2.1 change, by a reviewer who had
-only the requirements and the plan with its new section on the change.
+only the requirements and the plan with its new section on the change. K1 to
+K12 come from a review of the two speed grades of release 3.0, by a reviewer
+who had only the requirements of the grades and the plan with its new section
+on speed grades.
 
 The last column names the testbench runs by their ``+test`` names, or the
 check that covers the finding.
@@ -574,3 +577,108 @@ check that covers the finding.
        the same cycle, and the change script lifts dont_touch from the spares
        and nets that it rewires only.
      - equiv and rtl, four-state reset simulation
+   * - K1
+     - The list of endpoints within 5% was taken at placement with ideal
+       clocks, so it missed the class counts of the queue manager, which the
+       routed layout has at +32.1 ps, inside 5%, on a path whose latency of one
+       cycle allows no pipeline stage.
+     - high
+     - The plan lists the endpoints of the routed layout too (12, in four
+       kinds), and reads each worst path in full. The class count's path has
+       4.5 ps of wire and 20.6 ps of skew, so its cause is the arithmetic of
+       the one-cycle update, which the flow closes at 909 ps; no change is made
+       to a path that meets with +32.1 ps.
+     - grade 1100 sign-off slack, run G4
+   * - K2
+     - Timing repair is not one of the fixes that the requirements allow, the
+       front drop count spends 139 ps in repeaters at placement, and the SLVT
+       share spent by repair is not given.
+     - medium
+     - The fix is the flow's target period, a setting of synthesis and repair,
+       with no looser constraint or exception. Layout uses LVT and RVT alone,
+       so SLVT stays at 0%. On the routed layout the drop count's wire is under
+       6 ps.
+     - SLVT share own check; sign-off slack at both grades
+   * - K3
+     - The split of the period did not add up: with the OCV column counted, the
+       rows came to 952 to 966 ps against 909 ps.
+     - low
+     - OCV is given as the part of the other columns that the derates take, and
+       the rows without it add up to the period.
+     - the split in section Speed grades, run G4
+   * - K4
+     - The plan said that every crossing of the buffer domain gets 91 ps
+       tighter, which would give the fabric-to-buffer Gray pointers a bound of
+       909 or 1000 ps, longer than the 800 ps fabric period.
+     - medium
+     - Each crossing keeps the period of its faster clock: fabric and buffer
+       crossings stay at 800 ps in both grades, and only the ring and buffer
+       crossings follow BUFFER_PERIOD_PS, as the constraints already had it.
+     - sign-off sdc and crossings checks at both grades
+   * - K5
+     - The buffer controller's scan-enable synchronizer spends 405 ps of 909 ps
+       between its two flops (three repeaters), about 200 ps more than the cell
+       queue's, which costs MTBF.
+     - medium
+     - Its MTBF is computed from the measured settling time (section Speed
+       grades, Synchronizers). The flops are not moved: scan_en is held low in
+       functional operation, so the synchronizer resolves only the tester's
+       change of scan_en before a capture.
+     - MTBF derivation; controller simulation at both grades
+   * - K6
+     - The power and IR estimates came from the 2.0 layout closed at 1.0 ns,
+       and grade 1000's power on the layout closed at 909 ps was not checked
+       against 67 mW.
+     - medium
+     - Sign-off measures power and IR drop on the one layout at both grades,
+       over the whole workload run, against 67 and 73.7 mW.
+     - sign-off goals and IR drop at both grades
+   * - K7
+     - Throughput at 1.1 GHz was shown by arithmetic only, without the credit
+       loop of the lanes or a bench run at 0.909 ns.
+     - medium
+     - Grade 1100's sign-off runs the bench's workload with buffer_clk at 908
+       ps and holds both rates to 281.6 Gb/s. The bench times half periods on a
+       1 ps grid, so 0.909 ns would run at 910 ps.
+     - ``workload`` in grade 1100's sign-off
+   * - K8
+     - The macro read's +54.5 ps at grade 1100 rests on the typical-only view,
+       and no test at 909 ps exercises the macro-to-register paths, so binning
+       cannot screen a slow macro.
+     - medium
+     - Stays open as an estimate. The integration guide asks for a functional
+       pattern through the memories at 909 ps in the binning test.
+     - integration guide, section Open items
+   * - K9
+     - The fall of scan_en before the first capture pulse and the capture
+       pulses' width at 909 ps were not derived through the built trees.
+     - low
+     - The flow bounds test_mode and scan_en by one fabric period (800 ps, less
+       than two buffer periods), and sign-off's pulse-width check covers the
+       clock pins in capture at both grades. The controller simulation runs at
+       each grade's period.
+     - sign-off slack (pulse width) at both grades; controller simulation
+   * - K10
+     - The path from test_mode that missed before repair at placement was left
+       without a cause or a routed figure.
+     - low
+     - It is the flow's own bound on test_mode and scan_en, which the sign-off
+       modes replace by case analysis; it has +109.5 ps on the routed layout.
+     - run G4
+   * - K11
+     - The endpoints within 5% at grade 1100 have 32 to 40 ps, and the plan's
+       own rule asks for an island within 20 um of a path with less than 50 ps,
+       but the islands were placed for the 60 um coverage alone.
+     - low
+     - No limit asks for islands at these endpoints, and a change on a path
+       with less than 50 ps can be an all-layer change, as the rule says. The
+       islands keep the coverage rule.
+     - spare coverage own check
+   * - K12
+     - The port budget table and the drain bus figure (650 - 30 - 30 = 590 ps)
+       were those of grade 1000 alone.
+     - low
+     - The budget table says that it is grade 1000's and gives the drain bus at
+       grade 1100 (499 ps); section Speed grades gives the ports at both
+       grades.
+     - specification, sections Timing budgets and Speed grades

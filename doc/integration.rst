@@ -3,12 +3,13 @@ Achinsk-OQ integration guide
 ============================
 
 Achinsk-OQ is delivered as a hard block, one per 200GbE egress slice. Its die
-is 116.10 x 232.20 um. The fabric lanes enter on the west edge, the packet
+is twice as tall as wide. The fabric lanes enter on the west edge, the packet
 memory, descriptor and release ports leave on the east edge, and the clocks,
-resets, register ring and test pins are on the north edge. This guide tells
-you how to place, clock, constrain, reset, test and power the block. The
-port behaviour is given in the Achinsk-OQ interface specification, and the
-floorplan and budgets in the Achinsk-OQ specification.
+resets, register ring and test pins are on the north edge. One layout is sold
+in two speed grades, which differ only in the period of ``buffer_clk`` (section
+Clocks). This guide tells you how to place, clock, constrain, reset, test and
+power the block. The port behaviour is given in the Achinsk-OQ interface
+specification, and the floorplan and budgets in the Achinsk-OQ specification.
 
 Measured figures change with each layout. They are collected in the table of
 section Measured figures, each with the run it came from, and the other
@@ -18,13 +19,11 @@ sections refer to them there. The table of runs gives each run's commit.
 Hand-off views
 ==============
 
-The views of release 2.1 are those of the changed layout: ``make eco-views``
-builds release 2.0 from a clean checkout, makes the change on it and writes the
-GDS and the other views into ``views/`` of ``build/achinsk_oq_eco``.
-``make finish`` and ``make views`` build those of release 2.0 alone. ``make views-check`` then reads each view back once in a fresh
-session of the tool that takes it, and writes what it read into
-``checks/views/views_check.txt`` in the build folder. ``make spare-coverage``
-reads the spare inventory back against the routed DEF.
+``make views`` builds the block and writes the GDS and the other views into
+``views/`` of ``build/achinsk_oq``. ``make views-check`` then reads each view
+back once in a fresh session of the tool that takes it, and writes what it read
+into ``checks/views/views_check.txt`` in the build folder.
+``make spare-coverage`` reads the spare inventory back against the routed DEF.
 
 ==========  ===================================================================
 View        Contents
@@ -37,12 +36,23 @@ Liberty     Timing model of the block at SS, TT and FF, one file per corner,
             each written in a session with that corner alone
 Netlist     Routed Verilog netlist, scan chains included
 SPEF        Extracted parasitics of the routed block. ASAP7 has one RC set.
-SDC         One flat file per mode: ``func``, ``shift`` and ``capture``
+SDC         One flat file per mode and speed grade (table below)
 Spares      The spare inventory, one line for each spare cell (section Spare
             cells)
 ==========  ===================================================================
 
-The Liberty views and the SDC of each mode keep the clock names of the block
+=======  ===========================  =================================
+Mode     Grade 1000                   Grade 1100
+=======  ===========================  =================================
+func     ``achinsk_oq_func.sdc``      ``achinsk_oq_1100_func.sdc``
+shift    ``achinsk_oq_shift.sdc``     ``achinsk_oq_1100_shift.sdc``
+capture  ``achinsk_oq_capture.sdc``   ``achinsk_oq_1100_capture.sdc``
+=======  ===========================  =================================
+
+Time the block with the SDC views of the grade that you build into the slice.
+The two sets differ in the period of ``buffer_clk`` and in the crossing bounds
+that follow it, and ``make views-check`` confirms each file's ``buffer_clk``
+period. The Liberty views and the SDC views keep the clock names of the block
 (``fabric_clk``, ``buffer_clk``, ``ring_clk`` and ``scan_clk``) in all modes.
 Every SDC view reads alone: it names only objects of the routed netlist,
 sources no other file and uses no procedure that the timer lacks.
@@ -97,17 +107,26 @@ and layers that the floorplan gives its port.
 Clocks
 ======
 
-=================  =========  ===========  ====================================
-Clock              Frequency  Setup /      Source
-                              hold margin
-                              (ps)
-=================  =========  ===========  ====================================
-``fabric_clk``     1.25 GHz   25 / 8       Fabric PLL
-``buffer_clk``     1.0 GHz    30 / 8       Shared-buffer PLL, the clock of the
-                                           packet memory's slot grants
-``ring_clk``       250 MHz    120 / 8      Clock of the register ring
-``scan_clk``       100 MHz    120 / 8      Tester, test modes only
-=================  =========  ===========  ====================================
+=================  ===========  ===========  ==================================
+Clock              Period       Setup /      Source
+                   (ns)         hold margin
+                                (ps)
+=================  ===========  ===========  ==================================
+``fabric_clk``     0.8          25 / 8       Fabric PLL
+``buffer_clk``     1.0 or       30 / 8       Shared-buffer PLL, the clock of
+                   0.909, by                 the packet memory's slot grants
+                   grade
+``ring_clk``       4.0          120 / 8      Clock of the register ring
+``scan_clk``       10           120 / 8      Tester, test modes only
+=================  ===========  ===========  ==================================
+
+The block is sold in two speed grades from one layout. Grade 1000 runs
+``buffer_clk`` at 1.0 ns (1.0 GHz) and grade 1100 at 0.909 ns (1.1 GHz). The
+other clocks, their margins and the port budgets are the same in both. The
+drain and the descriptor output move one cell every two ``buffer_clk`` cycles,
+256 Gb/s at grade 1000 and 281.6 Gb/s at grade 1100. Each grade has its own SDC
+views (section Hand-off views), and the slack of each is in section Measured
+figures.
 
 The three functional clocks need no phase relation to each other. Each fast
 clock reaches its registers through its clock controller, and the block's
@@ -122,12 +141,14 @@ sees the budgets as written.
 Port budgets
 ============
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
-output to see 4 fF. The budgets count from the mean arrival of the port's
-clock at the block's registers, so they hold however your tree is balanced, as
-long as it meets the insertion delay above. The input figures are the time
-you may take after the clock edge, and the output figures the time the block
-takes before its data is valid at the pin.
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output
+to see 4 fF. The budgets count from the mean arrival of the port's clock at the
+block's registers, so they hold however your tree is balanced, as long as it
+meets the insertion delay above. They are the same at both speed grades, so at
+grade 1100 the block keeps 91 ps less of each ``buffer_clk`` period for its own
+paths. The input figures are the time you may take after the clock edge, and
+the output figures the time the block takes before its data is valid at the
+pin.
 
 ==================================  ============  ==========================  ===========
 Ports                               Clock         func and capture,           shift, min
@@ -221,8 +242,8 @@ The ring master must keep at most one request to this node in flight. The
 value is ready at most 10 ``ring_clk`` cycles after the request is taken off
 the ring, and packets for other nodes pass through the node in one cycle.
 
-FREE_MIN at offset 0x39 (since release 1.2) holds the lowest FREE_COUNT since the last
-buffer reset or restart (interface specification, section Free-pointer low
+FREE_MIN at offset 0x39 holds the lowest FREE_COUNT since the last buffer
+reset or restart (interface specification, section Free-pointer low
 watermark). To size the fabric's flow-control thresholds, write any value to
 0x39 to restart it, wait for the acknowledge, run traffic, and read it. A read
 returns the lowest count of the cycles before the read reached the buffer
@@ -230,29 +251,37 @@ domain, and changes nothing. A buffer reset sets it to 2048, and a read in
 flight at a buffer reset may return 0, so discard a 0 read across such a
 reset.
 
+STATUS at offset 0x28 flags errors of the two pointer memories: bit 0 (double
+seen) an uncorrectable error and bit 1 (single seen) a corrected one
+(interface specification, section Error flags). Poll STATUS, and write back
+the bits that you found set, which clears them. An error in the cycle of the
+clear keeps its flag set. An error between your read and the clear is cleared
+with the flag and shows only in ECC_SINGLE or ECC_DOUBLE, so compare those
+counters as well if you must see every error. A clear restarts no stopped
+class, which only a buffer reset does.
+
 
 Spare cells
 ===========
 
-Release 2.0 carries 15 islands of spare cells, so that a later fix can be
-made in the metal layers alone (specification, section Spare cells). Each
-island holds 60 spare cells (6 scan flops and 54 gates, buffers, hold buffers
-and tie cells) and 8 tie cells that hold every spare input low. The unused
+The block carries 15 islands of spare cells, so that a later fix can be made in
+the metal layers alone (specification, section Spare cells). There are 7
+islands in the fabric domain, 7 in the buffer domain and 1 in the ring domain.
+Each island holds 60 spare cells (6 scan flops and 54 gates, buffers, hold
+buffers and tie cells) and 8 tie cells that hold every spare input low, 68 in
+all, so the block has 1,020. In the delivered layout every spare is unused. The
 spares' outputs are open, and the spare flops hang on their domain's clock
-tree, outside the scan chains.
-The islands stand among the registers of the skids, the write arbiter, the
-front-buffer control on both sides, the drain, the queue manager and free
-list, the scheduler and the ring node's registers, and the layout picture in
-the README frames them.
+tree, outside the scan chains. The islands stand among the registers of the
+skids, the write arbiter, the front-buffer control on both sides, the drain,
+the queue manager and free list, the scheduler and the ring node's registers,
+and the layout picture in the README frames them.
 
 ``make views`` writes the spare inventory, ``achinsk_oq_spares.csv``, beside
 the other views: every spare's name, cell, function, clock domain, island,
 centre, the nets at its inputs, its state (used or unused) and, for a used
-spare, the nets that it drives. A copy of the inventory of release 2.1 is kept
-in ``doc/achinsk_oq_spares.csv`` and one of release 2.0 in
-``doc/achinsk_oq_spares_base.csv``, and sign-off's rebuilt check holds each
-copy equal to the inventory that its release build writes. To plan a
-metal-only change:
+spare, the nets that it drives. A copy is kept in
+``doc/achinsk_oq_spares.csv``, and sign-off's rebuilt check holds it equal to
+the inventory that the build writes. To plan a metal-only change:
 
 #. Find the islands of the logic's domain nearest to the logic that the
    change touches, from the ``island`` and ``x_um``/``y_um`` columns.
@@ -261,33 +290,15 @@ metal-only change:
 #. Move each used input from its holding tie net (``spare_*_low_*``) to the
    logic, lift dont_touch only from what you rewire, and put used flops into
    a chain of their domain as the specification describes.
-#. Run the change as a script through the ECO stages with
-   ``ECO_KEEP_FILL=1`` (``make eco ECO_CHANGE=...``), and judge it with a
-   [frozen] table that keeps ``base_layers``.
+#. Run the change as a script through the ECO stages with ``ECO_KEEP_FILL=1``
+   (``make eco ECO_CHANGE=...``), with its RTL and bench patches as
+   ``ECO_PATCHES``, and judge it with a [frozen] table that keeps
+   ``base_layers``.
 
-The spares are not logic: the cell counts of this guide and of the README give
-them apart.
-
-Release 2.1 is the first such change (specification, section STATUS error
-flags ECO). It gives STATUS its single seen bit and makes bits [1:0]
-write-one-to-clear (interface specification, section Error flags). It uses 14
-spares of island ``buffer_registers_0``: 1 SDFHx1, which holds single seen
-and joins chain 12, 1 BUFx2 for that flop's scan enable, 2 NAND2, 2 OR2,
-4 NOR2, 2 OAI21 and 2 INVx1. It moves two pins of the logic and changes no
-cell, place or filler. Seven masks change (M1, V1, M2, V2, M3, V3 and M4), and
-M5 to M9 with V4 to V9 are those of release 2.0. The spares left are these:
-
-========================  ==================  =========================================
-Island                    Spares left         Kinds used up
-========================  ==================  =========================================
-``buffer_registers_0``    46 of 60, 5 flops   NOR2, OR2 and OAI21 (2 NAND2, 3 BUFx2
-                                              and 4 INVx1 are left)
-the other 14 islands      60 of 60 each       none
-========================  ==================  =========================================
-
-A further change near the ring node's buffer-domain registers that needs NOR2,
-OR2 or OAI21 takes them from ``buffer_scheduler_0`` or ``buffer_queue_1``, or
-builds them from the AOI, OAI22 and inverter spares that remain.
+An island holds only a few gates of each kind (four NOR2, two OR2 and two
+OAI21, for example), so a change of more than about 3 flops and 20 gates takes
+the islands of its neighbours as well. The spares are not logic: the cell
+counts of this guide and of the README give them apart.
 
 
 Test
@@ -350,13 +361,10 @@ buffer  10 to 14       633          10 to 14
 ring    15             167          15
 ======  =============  ===========  ==============================
 
-The table gives release 2.1. Its change put the spare flop that holds single
-seen into chain 12 at position 389 of the chain list, so that chain grew from
-632 to 633 flops and now inverts. Release 2.0 had chains 10 to 14 of 632 or 633
-flops, with chains 10, 11, 13 and 14 inverting, and its chains were stitched
-afresh with the FREE_MIN registers in the RTL. The other 89 spare flops are in
-no chain. A tester's pattern file of one release fits no other, so take the
-chain order from the release's own ``scan_chains.txt``.
+The 90 spare flops are in no chain. The chains are stitched afresh in each
+layout, so a tester's pattern file fits only the layout that it was written
+for. Take the chain order from that layout's own ``scan_chains.txt``, which
+also follows a metal-only change that puts a spare flop into a chain.
 
 
 Power
@@ -376,90 +384,51 @@ by the macro's Liberty view, whose clock pins are charged 1.345 pJ for every
 edge that reaches them, and once more by the specification's planning figure
 of 4 mW for each bank and 3 mW for each pointer macro, which the sign-off
 configuration adds to every macro. If your own analysis has real macro
-figures, replace both macro rows of the table with them.
+figures, replace both macro rows of the split with them.
 
-Release 1.1 gates the clock of each macro port in the cycles that do not
-access it, and the clock of each skid's data registers in the cycles that do
-not load them (specification, section Clock gating). The macros' enables,
-and so their gated clocks, follow the traffic, so the saving is largest in
-idle stretches and smaller at full throughput. The steady window is the part
-of the workload run at full throughput, from 694 to 4,799 ns, as the bench
-prints it.
+The block gates the clock of each macro port in the cycles that do not access
+it, and the clock of each skid's data registers in the cycles that do not load
+them (specification, section Clock gating). The macros' enables, and so their
+gated clocks, follow the traffic, so the saving is largest in idle stretches
+and smaller at full throughput. The steady window is the part of the workload
+run at full throughput, as the bench prints it. Sign-off holds the workload
+power to 67 mW at grade 1000 and to 73.7 mW at grade 1100, each at that
+grade's ``buffer_clk``.
 
-=======================================  =========  =========  =========  =========
-Part, mW at SS                           1.1 whole  1.1        2.0 whole  2.0
-                                         run        steady     run        steady
-=======================================  =========  =========  =========  =========
-Banks (4), Liberty view                  16.71      22.40      16.52      22.40
-Banks (4), specification's 4 mW each     16.00      16.00      16.00      16.00
-Pointer macros (2), Liberty view         2.70       3.56       2.68       3.56
-Pointer macros (2), specification's      6.00       6.00       6.00       6.00
-3 mW each
-Flip-flops                               7.57       8.32       7.57       8.35
-Clock gates                              0.53       0.64       0.49       0.58
-Clock tree buffers and clock muxes       3.82       3.95       3.79       3.97
-Hold buffers                             0.44       0.59       0.44       0.60
-Spare cells                              n/a        n/a        0.09       0.09
-Other logic                              3.29       4.34       3.18       4.24
-Total (sign-off ``power_mw``)            57.06      65.80      56.76      65.80
-=======================================  =========  =========  =========  =========
+.. FIGURE: power-split
 
-The columns come from runs S7 and P3 (release 1.1, layout G4) and S14 and P4
-(release 2.0). Release 1.0 took 74.38 mW over the whole run and 76.11 mW over
-the steady window (runs S5 and P2). The 2.0 workload run is 6,626 ns long,
-since the bench reads FREE_MIN, with the same steady window. The spare cells'
-power is almost all in the clock pins of the 90 spare flops.
-
-The split is produced by ``make power-split`` from the sign-off run's
-instance table, and ``make power-steady`` gives the steady-window figure of
-the current build.
+The spare cells' power is almost all in the clock pins of the 90 spare flops.
+The split is produced by ``make power-split`` from the sign-off run's instance
+table, and ``make power-steady`` gives the steady-window figure of the current
+build.
 
 
 Measured figures
 ================
 
 The figures below come from the named runs of the table of runs in
-``runs/``. The final layout will change them, and this table is the one place
-to update.
+``runs/``. The final layout will change them, and this section is the one
+place to update.
 
-======================================  ====================  ===================
-Figure                                  Value                 Run
-======================================  ====================  ===================
-Insertion delay, pin to registers, SS   331.3 ps fabric,      S19
-                                        318.5 ps buffer
-Skew per fast domain, SS                38.4 ps fabric,       S19
-                                        18.7 ps buffer
-Worst clock slew at a register, TT      30.2 ps               S19
-Worst setup slack, all modes, SS        +40.8 ps              S19
-Worst hold slack, all modes, FF         +6.6 ps               S19
-Static IR drop, worst rail              1.52% (of 3%)         S19
-Power at the workload, SS               56.76 mW              S19
-Power over the steady window, SS        65.80 mW              P4 (release 2.0)
-Cells after routing, without fill       53,721 and 1,020      S19
-                                        spare cells, 14 of
-                                        them used
-Spare coverage (fabric, buffer, ring)   48.5, 55.5, 28.7 um   S19
-======================================  ====================  ===================
+.. FIGURE: margins-per-grade
 
-The figures are those of release 2.1, whose change kept every cell of 2.0.
+.. FIGURE: power-per-grade
+
+.. FIGURE: spare-coverage
+
+.. FIGURE: die-utilization
 
 The insertion and skew come from the project's own clock measurement on the
 routed layout, and the clock slew and the slack from the sign-off command's
-timing on it. The power is
-the sign-off command's figure at SS, split in section Power. The drop is the
-sign-off command's static analysis at that power. ``ring_clk``'s insertion
-delay is not measured.
+timing on it, at each grade. The power is the sign-off command's figure at SS,
+split in section Power. The drop is the sign-off command's static analysis at
+that power. ``ring_clk``'s insertion delay is not measured.
 
 
 Open items
 ==========
 
-Release 2.1 passed sign-off and its release bars at commit 862af18 (runs S19
-and S20). Release 2.0 passed
-sign-off and its release bars at commit a682117 (runs S15 and S16). Release 1.2
-passed sign-off and its release bars at commit e0a35f1 (runs S11 and S12),
-release 1.1 at commit 03cb626 (runs S8 and S9), and release 1.0 at commit
-32ba3d5 (runs S5 and S6). The following limits stay with the block.
+The following limits stay with the block.
 
 * Both macro kinds have only an abstract view and a typical-only timing view.
   Every figure that rests on them is an estimate: paths that start or end at
@@ -467,3 +436,8 @@ release 1.1 at commit 03cb626 (runs S8 and S9), and release 1.0 at commit
   in for the missing corners), the insertion and skew of both fast trees,
   which include the banks' clock pins, the macro powers and so the IR drop,
   and the Liberty arcs that pass through a macro.
+* At grade 1100 the worst macro read has +54.5 ps of setup *(estimate)*, which
+  holds only if the link memory reads within 1.35 times its typical time at
+  SS. Scan does not reach through the macros, so bin the block with a
+  functional pattern that writes and reads both pointer macros and the front
+  buffer at 0.909 ns, not with scan patterns alone.

@@ -51,7 +51,8 @@ N is the lane number, 0 to 3.
      - in
      - 1
      - 
-     - 1.0 GHz, from the shared-buffer PLL
+     - 1.0 GHz (grade 1000) or 1.1 GHz (grade 1100), from the shared-buffer
+       PLL
    * - ``ring_clk``
      - in
      - 1
@@ -239,7 +240,7 @@ cycle after a grant.
 Grants may come in either phase of the block's two-cycle rhythm, but there
 must be at least one cycle without a grant between two grants. With grants
 every other cycle and cells available, the block writes one cell every two
-cycles, 256 Gb/s.
+cycles, 256 Gb/s at grade 1000 and 281.6 Gb/s at grade 1100.
 
 After a buffer reset the cells are written at pointers 0, 1, 2 and so on up
 to 2047, in order. Later cells are written at released pointers, in an order
@@ -543,9 +544,6 @@ clears it.
 
 Chip software polls STATUS, and writes back the flags that it found set, so
 that it learns of the next error without comparing the counters.
-
-Release 2.0 reads bit 1 as 0, and ignores writes to STATUS (they are
-acknowledged). Release 2.1 adds single seen and the clear by a write.
 
 Free-pointer low watermark
 --------------------------

@@ -29,19 +29,21 @@ A cell is 64 bytes, or 512 bits. The drain writes one cell every two buffer_clk
 cycles, and the scheduler grants one descriptor every two cycles, so both sides
 of the block run at the same rate.
 
-===================================  ==========================================
-Quantity                             Derivation
-===================================  ==========================================
-Cell slot period                     2 cycles x 1.0 ns = 2 ns
-Drain and dequeue rate               512 bit / 2 ns = 256 Gb/s
-Cell slot rate                       1 / 2 ns = 500 Mcell/s
-200GbE cell rate                     200 Gb/s / 512 bit = 390.625 Mcell/s
-Slot rate over 200GbE cell rate      500 / 390.625 = 1.28
-Fabric write rate (all lanes)        256 bit / 0.8 ns = 320 Gb/s
-===================================  ==========================================
+===================================  ==========================================  ==============================
+Quantity                             Grade 1000                                  Grade 1100
+===================================  ==========================================  ==============================
+Cell slot period                     2 cycles x 1.0 ns = 2 ns                    2 x 0.909 ns = 1.818 ns
+Drain and dequeue rate               512 bit / 2 ns = 256 Gb/s                   281.6 Gb/s
+Cell slot rate                       1 / 2 ns = 500 Mcell/s                      550 Mcell/s
+200GbE cell rate                     200 Gb/s / 512 bit = 390.625 Mcell/s        390.625 Mcell/s
+Slot rate over 200GbE cell rate      500 / 390.625 = 1.28                        1.41
+Fabric write rate (all lanes)        256 bit / 0.8 ns = 320 Gb/s                 320 Gb/s
+===================================  ==========================================  ==============================
 
-The arbiter writes one beat per fabric_clk cycle, which is 1.25 times the drain
-rate. Under a sustained burst the front buffer therefore fills, and the credits
+The block is sold in two speed grades, which differ only in the period of
+buffer_clk (section Speed grades). The arbiter writes one beat per fabric_clk
+cycle, which is 1.25 times the drain rate at grade 1000 and 1.14 times at
+grade 1100. Under a sustained burst the front buffer therefore fills, and the credits
 then pace the lanes to the drain rate. Nothing is lost when it is full.
 
 
@@ -257,6 +259,28 @@ A read takes a snapshot of the value in force there, and a write is
 acknowledged only once the buffer domain has taken it. The packet format,
 timing and register map are in the interface specification.
 
+FREE_MIN (offset 0x39) is a register of the buffer-domain bank. It loads
+FREE_COUNT when a ring write to 0x39 is taken (a restart) or when FREE_COUNT is
+lower than FREE_MIN, and the buffer reset sets it to 2048. It reads the free
+list's count register, not that register's next state, so FREE_MIN follows
+FREE_COUNT one cycle late.
+
+STATUS holds two error flags and the stopped bits of the classes.
+
+=======  ============  ===========================  ==============================
+Bits     Field         Register                     Held in
+=======  ============  ===========================  ==============================
+[0]      double seen   ``double_seen_q``            queue manager
+[1]      single seen   ``single_seen``              ring node's buffer-domain bank
+[15:8]   stopped       stopped bit of each class    queue manager
+=======  ============  ===========================  ==============================
+
+A ring write to offset 0x28 that the buffer domain takes is a STATUS write
+(``status_write``). Data bit 1 clears single seen in the bank. Data bit 0 gives
+``double_seen_clear``, which the ring node and the top pass to the queue
+manager. Section Error outcomes gives how the flags are set, and the rule where
+an error meets a clear.
+
 
 Memories and error correction
 =============================
@@ -337,11 +361,18 @@ c6          38          3, 7, 10, 12, 13, 17, 20, 22, 23, 27, 28, 30, 31
 Error outcomes
 --------------
 
-A single-bit error is corrected, counted in ECC_SINGLE and, from release 2.1
-on, sets STATUS bit 1. A double-bit error is counted in ECC_DOUBLE and sets
-STATUS bit 0. Both bits stay set until a buffer reset or, from release 2.1 on,
-a write of 1 to the bit (interface specification, section Error flags). The
-further effect of a double-bit error depends on the memory:
+A single-bit error is corrected, counted in ECC_SINGLE and sets single seen
+(STATUS bit 1). A double-bit error is counted in ECC_DOUBLE and sets double
+seen (STATUS bit 0). Each flag stays set until a buffer reset or a STATUS write
+with a 1 in its bit. In every cycle each flag loads
+``(flag && !clear) || error``, where ``error`` is the pulse that counts into
+its counter and ``clear`` is 1 in the cycle of a STATUS write with a 1 in the
+flag's bit. An error in the cycle in which the buffer domain takes the clear
+therefore wins, and the flag stays set. An error in an earlier cycle is cleared
+with the flag and shows only in the counter. The buffer reset clears both
+flags.
+
+The further effect of a double-bit error depends on the memory:
 
 * In a free word, the word's two pointers are dropped, and FREE_COUNT falls
   by two. They come back only with a buffer reset.
@@ -382,7 +413,8 @@ Clock              Period   Setup /      Source              Reaches registers
                             (ps)
 =================  =======  ===========  ==================  ======================
 ``fabric_clk``     0.8      25 / 8       fabric PLL          ``u_fabric_occ``
-``buffer_clk``     1.0      30 / 8       shared-buffer PLL   ``u_buffer_occ``
+``buffer_clk``     1.0 or   30 / 8       shared-buffer PLL   ``u_buffer_occ``
+                   0.909
 ``ring_clk``       4.0      120 / 8      register ring       ``u_ring_clock_mux``
 ``scan_clk``       10       120 / 8      tester              all three, in test
                                                              modes
@@ -404,7 +436,9 @@ write of the same word.
 
 Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of
 the faster clock's period and ``set_false_path -hold``, never with clock
-groups.
+groups. The held data of a ring access reach the registers of the buffer-domain
+bank and, through the STATUS clear, double seen in the queue manager. The
+constraints therefore bound the D pins of double seen with those of the bank.
 
 Modes
 -----
@@ -707,270 +741,22 @@ and laid out again from the same floorplan and outline, and release 1.0 stays
 buildable from its own commit.
 
 
-Free-pointer watermark ECO
-==========================
-
-This section describes release 1.2 as it was built at commit e0a35f1, where
-the patches, the ECO configuration and the make targets that it names stand.
-Release 2.0 folds the change into the RTL and the bench (section Spare cells),
-and keeps the ECO stages as general scripts with a change script of their
-own.
-
-Release 1.2 adds one register, FREE_MIN at ring offset 0x39, the lowest
-FREE_COUNT since the last buffer reset or restart. Its behaviour at the ring is
-given in the interface specification (section Free-pointer low watermark). The
-change is made as an ECO on the routed database of release 1.1, so every cell,
-wire and clock branch of 1.1 stays where it is, and the RTL, the bench and the
-flow scripts of 1.1 stay unchanged, so that make still rebuilds release 1.1
-exactly.
-
-The change in the RTL
----------------------
-
-FREE_MIN lives in the buffer-domain registers of the ring node, beside the
-other registers that the ring reads there. It loads FREE_COUNT whenever a ring
-write to 0x39 is taken (a restart) or FREE_COUNT is lower than FREE_MIN, and the
-buffer reset sets it to 2048. The read multiplexer gets one more offset. The
-change is the patch ``eco/free_min.patch``, which make applies to a copy of the
-RTL under ``build/eco``. The bench's change is a second patch there, written
-from the interface specification apart from the RTL change.
-
-FREE_MIN takes its value from the free list's count register
-(``free_count_q``), not from the logic that computes its next value. The
-worst buffer_clk setup path of 1.1 ends at ``free_count_q[11]`` (+45.8 ps,
-run S7), and a tap ahead of that register would lengthen it. Taken after the
-register, FREE_MIN follows FREE_COUNT one cycle late, as the interface
-specification states, and the count's own paths gain only the load of two
-more input pins on each register output.
-
-Why an all-layer ECO
---------------------
-
-The 1.1 layout has no spare cells. Its rows hold the logic, the taps and
-one-site filler cells, so new logic needs new cells, and new cells change the
-base layers. This ECO therefore changes every layer, but it moves no start
-cell. A later change that must keep the base layers (a metal-only ECO) needs
-spare gates and flops placed in a new base: spread through the buffer domain
-after global placement, inputs tied, kept by dont_touch (flops left free, so
-that the tree builder can clock them). Such a change then rewires spares on
-the metal layers alone, and its sign-off keeps ``base_layers`` in its
-[frozen] table.
-
-Start database
---------------
-
-The ECO starts from ``build/achinsk_oq/10_final.odb``, the routed database of
-release 1.1 that make rebuilds from the 1.1 RTL and scripts at the pinned
-thread count of 8, and from its SPEF. The ECO stage reads it and writes
-``build/achinsk_oq_eco``. ``make signoff`` builds 1.1 first, then the ECO, and
-judges the ECO layout against the 1.1 DEF.
-
-The netlist change
-------------------
-
-No tool computes a functional patch here, and synthesis of the patched RTL
-changes the names of gates and nets throughout. The change is therefore
-written by hand, as kit cells in the ECO script. Every object that it
-connects to is found by query, by register name, and the patch is proved by
-sign-off's equivalence checks: ``equiv`` against the synthesis of the patched
-RTL and ``rtl`` against the patched RTL.
-
-==================================  ======================================  =====
-Function                            Cells                                   Count
-==================================  ======================================  =====
-Taps of the 12 count registers      ``BUFx2``, beside each register         12
-FREE_MIN registers                  ``SDFHx1``, scan flops as in 1.1        12
-FREE_MIN outputs, inverted back     ``INVx1``                               12
-FREE_COUNT < FREE_MIN               ``AND2x2`` and ``MAJx2``, a borrow      12
-                                    chain from bit 0 up
-Offset 0x39, access, write          ``XOR2x1``, ``AND4x1``, ``OR4x1``,      6
-                                    ``NAND2x1``, two ``NOR3x1``
-Load and hold selects               ``OR2x2``, ``NOR2x1``                   2
-Next value, reset to 2048           ``AOI221x1`` for bits 0 to 10,          13
-                                    ``AOI22x1`` and ``OR2x2`` for bit 11
-Read path                           ``AO21x1`` ahead of each of the 12      12
-                                    low ``read_data`` bits
-Buffer reset for the new cells      ``BUFx2``                               1
-Scan enable for the new registers   ``BUFx2``                               1
-Total                                                                       83
-==================================  ======================================  =====
-
-The scan flops have only an inverted output, so each register's true value
-comes from an inverter, and the comparator and the multiplexers use whichever
-polarity a register gives. The registers it reads are the 12 count registers, each through a buffer placed
-beside it, so that the count's own paths see one more input pin and a short wire
-instead of two pins across the new logic. The others are
-the request synchronizer, the acknowledge toggle, the held write flag and the
-eight held offset bits. The buffer reset comes from the branch of the reset
-synchronizer's buffer tree nearest the new cells, with the reset's own polarity
-(the tree has inverters), through one new buffer, so that the branch gains one
-pin and not 13. The new gates and nets are named apart from the ring node's
-registers, because the crossing constraints select those registers' D pins by
-name. The FREE_MIN registers take their RTL names, so their D pins are bounded
-like those of the other buffer-domain registers of the ring node, whose held
-request the restart decodes.
-
-Offset 0x39 is unlisted in 1.1, so the old read multiplexer gives 0 there.
-Each of the 12 low bits of ``read_data`` keeps its old next-state logic, and an
-``AO21x1`` adds FREE_MIN's bit when an access to 0x39 is taken outside reset.
-That OR is exact because the old term is 0 in exactly that case. ``read_data``
-loads the selected register on every access, a write included, so a write to
-0x39 also loads FREE_MIN's old value there. A write's response carries the
-request's data, so that value is never seen at the ring, and the patched RTL
-does the same, which the equivalence checks compare. In reset and in a cycle
-without an access the select is 0 and the old term stands. The old
-logic keeps its cells, and its output net drives the ``AO21x1`` instead of the
-register.
-
-Placement
----------
-
-The new cells go into free sites beside the cells that they connect to, and
-no start cell moves:
-
-#. The filler cells are recorded and taken out of the rows, and the global
-   router starts its incremental session (``global_route -start_incremental``)
-   before the first edit, so that it sees every new and changed net.
-#. Each new cell starts at a count register and moves, in 20 rounds, to the
-   centre of the cells on its nets. Nets of more than 16 pins (clock, scan
-   enable, reset, the three selects) do not pull. The taps stay at their count
-   registers, and the read ORs at their ``read_data`` registers.
-#. For every legalization, this one and the one after timing repair, every
-   start cell is set ``LOCKED``, ``detailed_placement`` moves only the new
-   cells, and the start cells then return to ``PLACED``.
-#. After the last legalization, each recorded filler cell that overlaps no new
-   cell is put back under its own name, and ``filler_placement`` (with its own
-   prefix) fills the one-site gaps that the removed two-site fillers leave.
-
-No start cell may be removed or moved. Sign-off's frozen check does not
-count filler cells among the start cells (an ``except`` entry for the removed
-ones matched no change in run W4), so its table lists no exception. The ECO
-script puts back every filler that no new cell overlaps, and the run records
-count those that stay out.
-
-Clock and scan
---------------
-
-Each new register joins the buffer_clk tree at the leaf net that clocks the
-count register of its bit, which lies in the same rows, so that the
-count-to-watermark paths see almost no skew. The tree is not rebuilt, and each
-of those leaves gains one sink for each count register that it clocks. The
-scan-enable leaves near the count registers already drive 31 or 32 scan flops,
-and the floorplan and scan check allows 32. The new registers therefore get a
-scan-enable buffer of their own, fed from the net that feeds the count
-registers' leaf buffer, so that a trunk net gains one pin.
-
-The five buffer-domain chains hold 630 or 631 flops, and the floorplan and scan
-check allows a spread of at most two flops within a domain. The 12 new
-registers are therefore shared out as 3, 3, 2, 2 and 2 over the five chains.
-Each group goes into its chain at the link between two chained flops whose
-detour through the group is shortest, and the chain description
-(``scan_chains.txt``) is written again with the new order, lengths and
-inversion parity.
-
-Timing repair
--------------
-
-Every start cell and start net is set dont_touch. ``repair_design`` and
-``repair_timing`` (setup, then hold) then run at both corners in the flow mode
-and both test modes, on the global routes of the incremental session, so that
-they can only size new cells and buffer new nets. After detailed routing the
-stage extracts and reports every mode, and does not repair again. Sign-off
-judges the extracted layout.
-If a start path fails, which the plan does not expect, the cells on it may be
-swapped to another threshold flavor of the same size, which moves nothing.
-
-The new paths are short against the period. The comparator's borrow chain is
-about 12 gates from a count register to a FREE_MIN register, about 500 ps at
-SS *(estimate)* of the 970 ps that the period less the uncertainty leaves. The
-read path gains one ``AO21x1`` (about 25 ps at SS *(estimate)*) ahead of each of
-the 12 ``read_data`` registers. The tightest old paths into those registers
-come from the reset ports in capture, where the reset bypasses its
-synchronizer and the port's 800 ps bound leaves 93 ps in release 1.1 (the read
-multiplexer's reset term). Each ``AO21x1`` therefore stands beside its
-register, so that the old logic reaches it on the short wire that it had, and
-the long wire is on FREE_MIN's own bit, which has a whole cycle. The count-to-watermark hold paths are one gate
-long between registers on one leaf net, so hold repair may put a few delay
-buffers on them.
-
-Routing and fill
-----------------
-
-The incremental session of the global router routes the new nets and the start
-nets that gained or lost a pin, whose old wires are destroyed first.
-``detailed_route`` then routes them between the existing wires, with the
-filler cells already back in place. A net that detailed routing cannot reach
-(DRT-1231) has its wires destroyed and is routed again. The antenna check
-follows. The stage then extracts both corners, reports timing in every mode,
-and saves the database, its DEF, netlist and SPEF in ``build/achinsk_oq_eco``
-under the final names (``10_final``) that the views, the checks and sign-off
-read. make builds the GDS and every hand-off view from them.
-
-Size and targets
-----------------
-
-The ECO adds 83 cells of logic and up to about 20 cells of repair (delay
-buffers on the count-to-watermark paths and buffers on the three select nets,
-each of which drives 12 pins) *(estimate)*. Where a new cell ends in the middle
-of a two-site filler, the filler is removed and a one-site filler fills the
-rest. A new cell that abuts another cuts no filler at that end, so the new
-fill instances are at most two for each new cell and about one for every two
-*(estimate)*, about 50, which the trial placements bore out (52 in runs W3 and
-W4). Sign-off's frozen check counts neither the removed nor the new filler
-cells, so its ``cells_added`` holds the logic and the repair alone. The block then has about 54,500 cells without fill, and utilization rises
-by less than 0.1%.
-About 60 start nets gain or lose a pin: the 12 old next-state nets of
-``read_data``, the outputs of the 12 count registers, of the 8 offset bits, the
-request synchronizer, the acknowledge toggle and the write flag, one reset
-branch, one scan-enable trunk, the clock leaves of the 12 count registers (up
-to 12), and the five chain links that are opened. Their wires are destroyed and
-routed again, and so are the nets whose wires detailed routing moves aside
-near the new cells, about one for each new cell *(estimate)*.
-
-The ECO's own goals in ``signoff/achinsk_oq_eco.toml`` follow from this
-estimate:
-
-==================  =====  ====================================================
-Frozen figure       Limit  Derivation
-==================  =====  ====================================================
-``cells_added``     110    83 cells of logic and about 20 of repair; sign-off
-                           does not count fill (run W4)
-``cells_moved``     0      no start cell moves
-``cells_resized``   20     none planned, and threshold swaps on a failing start
-                           path as the fallback
-``nets_rerouted``   300    about 60 start nets changed, about 100 new nets, and
-                           about 100 neighbours, with room for half as many
-                           again
-==================  =====  ====================================================
-
-Every target of release 1.1 holds as it stands: all three modes at SS and FF,
-insertion delay at most 350 ps and skew at most 80 ps in each fast domain, IR
-drop at most 3%, SLVT at most 25% of cells, the 26,958 um2 die, 256.0 Gb/s in
-and out at the workload, the power goal of at most 67 mW, DRC, LVS, antennas
-and routing, and every own check of the project. The 12 new registers run on
-the free-running buffer_clk tree, so they add about 0.1 mW *(estimate)* to the
-57.06 mW of release 1.1.
-
-
 Spare cells
 ===========
 
-Release 2.0 is a new base. FREE_MIN, added by the all-layer ECO of release 1.2,
-is part of the RTL, and the layout carries islands of spare cells, so that a
-later fix can be made in the metal layers alone. A spare is a standard cell
-with its inputs tied and its output open. It serves no function until a change
-wires it into the logic, and it is counted apart from the logic in every size
-figure.
+The layout carries islands of spare cells, so that a late fix can be made in
+the metal layers alone. A spare is a standard cell with its inputs tied and its
+output open. It serves no function until a change wires it into the logic, and
+it is counted apart from the logic in every size figure.
 
 Island contents
 ---------------
 
-Every island holds the same cells. The mix follows the only change that this
-block has needed so far, the FREE_MIN ECO of release 1.2 (12 scan flops, count
-taps and buffers, AO and AOI gates, majority and AND gates for the comparison,
-OR, XOR, NAND, NOR and inverters), and what a late fix commonly needs: an
-inverted or gated enable, a held value, a decode of one more offset, a delayed
-input.
+Every island holds the same cells. The mix follows the logic of FREE_MIN when
+it is mapped by hand onto kit cells (12 scan flops, count taps and buffers, AO
+and AOI gates, majority and AND gates for the comparison, OR, XOR, NAND, NOR
+and inverters), and what a late fix commonly needs: an inverted or gated
+enable, a held value, a decode of one more offset, a delayed input.
 
 ===================  ========  ============================================
 Cell                 Count     Use
@@ -999,11 +785,12 @@ inputs within the island. Its area is 7.46 um2, of which the flops take
 repair, but a spare is placed by name and never chosen by repair.
 
 One island takes a change of about 3 flops and 20 gates with its hold mended
-(1.2 needed 19 hold buffers for 12 flops, 1.6 for each flop). A change of the
-size of 1.2 (12 flops, 71 gates, of them 12 majority or AND cells for the
-comparison, 12 AO21 and 11 AOI221) needs the islands of three or four
-neighbours, and more where a kind runs short, since a missing kind costs two
-gates of another. Such a change is better made as an all-layer ECO.
+(FREE_MIN's logic, placed on a routed layout, needed 19 hold buffers for 12
+flops, 1.6 for each flop). A change of FREE_MIN's size (12 flops, 71 gates, of
+them 12 majority or AND cells for the comparison, 12 AO21 and 11 AOI221) needs
+the islands of three or four neighbours, and more where a kind runs short,
+since a missing kind costs two gates of another. Such a change is better made
+in all layers (section An all-layer change).
 
 Islands and where they stand
 ----------------------------
@@ -1044,7 +831,7 @@ run N1).
 
 The coverage figure of a domain is the longest Manhattan distance from any of
 its registers to the nearest spare flop of the same domain. The plan sets it at
-60 um in every domain. Placed by the anchors above on the 2.0 logic without
+60 um in every domain. Placed by the anchors above on the logic without
 spares, the figures are 49.6 um (fabric), 53.7 um (buffer) and 31.7 um (ring)
 *(estimate, run N1 at global placement)*. A connection of that length costs
 time: about 40 ps one way for a BUFx4 at SS, and a gate put into a register's
@@ -1061,10 +848,10 @@ Area and utilization
 
 The spares take 112.0 um2, 1.4% of the routed standard-cell area of the logic
 (7,873 um2 in release 1.1) and 1.9% of the synthesized area. The starting
-utilization of 54% is still measured at the floorplan on the synthesized logic
-without spares (53.8% in release 1.1), and the outline stays at
-116.10 x 232.20 um (26,958 um2). Counted with the spares, the utilization at
-the floorplan would rise by about 0.4 points.
+utilization of 54% is measured at the floorplan on the synthesized logic
+without spares (53.8% in release 1.1), so the spares do not move the outline.
+Counted with the spares, the utilization at the floorplan would rise by about
+0.4 points.
 
 Connections
 -----------
@@ -1095,28 +882,18 @@ Connections
   The gate-level simulation starts the spare flops at random values that reach
   no output. The power figure includes the spares' leakage and the clock power
   of the spare flops, whose data stays constant: about 0.1 mW for 90 flops,
-  from the 1.24 uW of a skid register at 1.25 GHz *(estimate)*. The run
-  records the measured leakage and clock power against release 1.2.
+  from the 1.24 uW of a skid register at 1.25 GHz *(estimate)*.
 
 A metal-only change
 -------------------
 
 A change that keeps the base layers rewires spares on the wiring layers alone.
 Cells, their places and orientations, the taps and the filler cells stay as
-they are. Only signal wires and vias change (M1 to M7 and the vias between),
-so a metal-only change is judged against the routed DEF of its base with this
-[frozen] table:
-
-====================  =========================================================
-Setting               Value
-====================  =========================================================
-``keep``              ports, pins, pin_order, outline, placement, base_layers
-``cells_added``       0
-``cells_removed``     0
-``cells_moved``       0
-``cells_resized``     0
-``nets_rerouted``     set by the change's own estimate
-====================  =========================================================
+they are. Only signal wires and vias change, and the fewer layers a change
+uses, the fewer masks it changes. A change kept to M1 to M4 changes seven masks
+(M1, V1, M2, V2, M3, V3 and M4). To stay within them, it joins only nets that
+lie within those layers, and where the net that it needs reaches M5 or above,
+it rebuilds that term from its inputs instead of branching the net.
 
 Such a change uses spare flops in this way:
 
@@ -1130,9 +907,8 @@ Such a change uses spare flops in this way:
    and put the flop into it: the earlier flop's QN drives the spare's SI, and
    the spare's QN drives the later flop's SI. A domain's chains may differ by
    two flops at most, so a change of more than two flops shares them over the
-   domain's chains, as the 1.2 change did. SDFHx1 inverts, so the chain's
-   parity changes, and the chain list is written again for the scan shift
-   simulation.
+   domain's chains. SDFHx1 inverts, so the chain's parity changes, and the
+   chain list is written again for the scan shift simulation.
 #. Drive the used flops' SE from one of the island's BUFx2, whose input moves
    to the scan-enable net that feeds the nearest leaf buffer. The leaves
    already drive up to 32 scan flops, the limit of the floorplan and scan
@@ -1144,258 +920,109 @@ Such a change uses spare flops in this way:
    spare names. The equivalence checks match registers by their logic, not by
    name.
 
+Sign-off fails an exception that matches no path, and the base has no path
+into an unused spare. A constraint line that names a used spare must therefore
+match only where the change's net reaches the spare's pin, so that the base is
+timed as without it.
+
 A metal-only change cannot add a clock gate (the spare flops run free), add a
 synchronizer (the crossing check holds crossings to the block's own
 synchronizer cells), resize or add a cell to meet timing, change a port, a
 macro pin or a chain end, or use more spares than its islands hold.
 
-The ECO stages of release 1.2 stay, without the FREE_MIN change, for such a
-change: they open the routed base, run a change script, and route, extract and
-save the result. With ``ECO_KEEP_FILL = 1`` they keep every filler and run no
-repair, as a metal-only change requires, and the change script reports the
-nets whose pins it moved, so that only their wires are routed again.
+The ECO stages make such a change with ``ECO_KEEP_FILL = 1``. They open the
+routed base, run the change script, keep every filler and run no repair. The
+change script lists the nets whose pins it moved and the layers that they may
+use. The router moves neighbouring wires when it routes in place, so the
+changed nets are routed in a scratch copy of the layout, in which every other
+net keeps its shapes in the change's window as obstructions, and their wires
+are then spliced into the layout. The scratch routing stops if a changed net
+leaves its window. The last stage extracts the layout and writes the setup and
+hold slack, in every mode and the worst of SS and FF, of every register pin
+that a changed net or a cell with a moved pin reaches (``eco_endpoints.txt``
+among the reports).
+
+Sign-off judges the change against the routed DEF of its base with this
+[frozen] section and goals:
+
+=================  ===========================================================
+Setting            Value
+=================  ===========================================================
+``keep``           ports, pins, pin_order, outline, placement, base_layers,
+                   clock_tree
+``layers``         the metals and vias above the change's top layer, which
+                   must stay as they are
+``cells_added``    0
+``cells_removed``  0
+``cells_moved``    0
+``cells_resized``  0
+``nets_rerouted``  the change's own count: its new nets, and the existing
+                   nets that gain or lose a pin
+=================  ===========================================================
+
+The clock tree keeps its cells, places and sinks, since the spare flops are
+sinks of the tree in the base.
+
+An all-layer change
+-------------------
+
+A change that needs more than the islands hold adds cells to the routed layout.
+It changes the base layers, but it moves no cell of the base. No tool computes
+a functional patch, and synthesis of the changed RTL renames gates and nets
+throughout, so the change is written by hand as kit cells in a change script.
+Every object that it joins is found by query, by register name. New gates and
+nets are named apart from the registers that the constraints select by name.
+
+The ECO stages make such a change with ``ECO_KEEP_FILL = 0``:
+
+#. The filler cells are recorded and taken out of the rows, and the global
+   router starts an incremental session before the first edit, so that it sees
+   every new and changed net.
+#. The change script adds and connects its cells, and the new cells are
+   legalized while every base cell is locked.
+#. Every base cell and net is set dont_touch, and repair (design, setup, then
+   hold) runs at both corners in the flow's mode and both test modes, so that
+   it can only size new cells and buffer new nets.
+#. Each recorded filler that no new cell overlaps is put back under its own
+   name, and filler placement fills the gaps that are left.
+#. The changed nets are routed between the existing wires. The stage extracts
+   both corners, reports every mode and saves the result under the final names
+   that the views, the checks and sign-off read.
+
+If a base path fails, its cells may be swapped to another threshold flavor of
+the same size, which moves nothing. Sign-off judges the change with a [frozen]
+section that keeps ports, pins, pin order, outline and placement, with
+``cells_moved`` at 0 and the other figures at the change's own estimate. Its
+frozen check counts no filler cells.
+
+A change of either kind that alters the function gives its RTL and bench
+changes as patches (``ECO_PATCHES``) on copies of ``rtl/`` and ``tb/``, which
+stay as they are. ``make eco-sources`` and ``make eco-synth`` write the patched
+copies and their synthesis. The change's sign-off configuration reads both, so
+that the bench runs on the patched sources and the equivalence checks prove
+the layout against the patched RTL.
 
 Flow and hand-off
 -----------------
 
 The spare stage runs after global placement (``flow/spares.tcl``) and writes
 ``4_spares``, from which port buffering and repair go on. It reports each
-island's place and cells. After routing, make writes the spare inventory
-(every spare's name, cell, function, domain, island, location and the nets at
-its inputs) among the hand-off views. The integration guide says how a change
-uses it, and the layout picture frames the islands.
+island's place and cells. After routing, make writes the spare inventory among
+the hand-off views. It lists every spare's name, cell, function, domain,
+island, location and the nets at its inputs, its state, and for a used spare
+the net that it drives. The router lists each spare's connections, and one rule
+decides from them which spares are used, so that the inventory and the checks
+agree. A spare is used when an input other than its clock is driven by the
+logic or a port, or when its output has a load. In a new base every spare is
+unused.
 
-STATUS error flags ECO
-======================
+``make eco ECO_CHANGE=...`` runs a change script on the routed base in
+``build/achinsk_oq`` and writes the changed layout into
+``build/achinsk_oq_eco``. ``make eco-views`` and ``make eco-picture`` write its
+views and its picture, in which the used spares and the changed nets are
+marked. The integration guide says how a change uses the inventory, and the
+layout picture frames the islands.
 
-Release 2.1 adds one function to the routed layout of release 2.0 by a
-metal-only change. STATUS gains bit [1], single seen, which every corrected
-single-bit error sets, and bits [1:0] become write-one-to-clear (interface
-specification, section Error flags). Chip software then learns of a corrected
-error without comparing ECC_SINGLE, and can clear double seen without a buffer
-reset. Every cell of release 2.0 keeps its place and orientation, the filler
-cells stay, and the change rewires spare cells of one island and two existing
-pins in the lower metal layers.
-
-The change in the RTL
----------------------
-
-The change is ``eco/status_clear.patch`` on the RTL of release 2.0. In the
-buffer-domain registers a STATUS write (``write_access`` at offset 0x28)
-gives ``double_seen_clear`` from data bit 0, which the ring node and the top
-pass to the queue manager, and a new register ``single_seen`` is set by
-``ecc_single_pulse`` and cleared by the same write with data bit 1. Both flags
-take ``(flag && !clear) || event``, so the event wins where the two meet, and
-both are reset by the buffer reset. The read multiplexer returns
-``{16'b0, stopped, 6'b0, single_seen, double_seen}`` at 0x28. The bench change
-is ``eco/status_clear_bench.patch`` on a copy of the bench, so that the bench
-of release 2.0 stays as it is.
-
-Synthesis of the patched RTL (``make eco-synth``) maps each flag's next state
-onto one OA331 cell with a shared OR3 for the write decode, and adds one
-register. The islands hold no OA331 or OR3, so the change is mapped by hand
-onto the kinds that they hold.
-
-The logic on spare cells
-------------------------
-
-The change joins these existing nets of release 2.0, each found from the
-named registers around it:
-
-================================  ============================================
-Net                               Found as
-================================  ============================================
-not access                        output of the AO32 that compares the
-                                  acknowledge toggle with the synchronized
-                                  request
-offset[7:4] = 2, offset[3:0] = 8  the two inputs of the NAND that selects
-                                  double seen in the read multiplexer
-held write, held data 0 and 1     QN of the held request registers
-double seen (inverted)            QN of ``u_queue_mgr.double_seen_q``
-corrected error                   the NAND of the QN of
-                                  ``u_queue_mgr.link_single_q`` and of
-                                  ``u_free_list.single_pulse_q``
-not reset                         the inverter on the buffer reset's OR gate
-                                  with the fewest loads
-read select of bit 1              input of the inverter that drives
-                                  ``read_data[1]``'s D
-================================  ============================================
-
-The select net of offset 0x28 itself reaches M5, so the change rebuilds the
-select from its two inputs instead of branching it.
-
-================================  ===========  ===================================
-Spare and function                Kind         Inputs
-================================  ===========  ===================================
-select of offset 0x28, low        NAND2        offset[7:4] = 2, offset[3:0] = 8
-access to STATUS, low             OR2          not access, select low
-write to STATUS, low              OR2          access low, QN of held write
-clear double seen                 NOR2         write low, QN of held data 0
-clear single seen                 NOR2         write low, QN of held data 1
-keep double seen                  NOR2         QN of double seen, clear
-keep single seen                  NOR2         QN of single seen, clear
-single seen next, low             OAI21        keep, corrected error; not reset
-single seen next                  INVx1        the above
-single seen                       SDFHx1       D from the above
-single seen, true                 INVx1        QN of single seen
-single seen out of reset, low     NAND2        not reset, single seen
-read data bit 1 next              OAI21        access low, the above; read select
-scan enable of single seen        BUFx2        the scan-enable leaf net
-================================  ===========  ===================================
-
-Two existing pins move. A2 of the OA21 that gives double seen's next state
-moves from the inverter of its QN to the keep term, so the next state becomes
-``(error | seen & !clear) & !reset``. D of ``read_data[1]`` moves from the
-inverter of the multiplexer's AND to the new OAI21, whose output is
-``!select | (access & offset 0x28 & !reset & single_seen)``. At offset 0x28
-the old multiplexer gives bit 1 as 0, so the OR adds exactly the new term, and
-the reset and the held value of a cycle without access keep their old paths.
-The two inverters whose outputs lose their loads stay in place with open
-outputs.
-
-That is 14 spare cells of one island: 1 SDFHx1, 1 BUFx2, 2 NAND2, 2 OR2,
-4 NOR2, 2 OAI21 and 2 INVx1. Four NOR2 and two OR2 and OAI21 are all that an
-island holds of these kinds, so a change of this kind uses one island's stock
-in full.
-
-Island and timing
------------------
-
-The change script sums, for each buffer-domain island, the Manhattan distance
-from the island's centre to the ten cells whose pins the change joins, and
-takes the nearest. ``buffer_registers_0`` is 164.7 um in sum, against 409.9 um
-for ``buffer_scheduler_0`` and 443.7 um for ``buffer_queue_1``, and lies within
-about 15 um of every joined cell but the corrected-error NAND (23 um) and the
-held data registers (25 um). Every new path then has about 20 um of wire. The
-longest in gates runs from the offset to D of single seen through seven gates
-(six to D of double seen), and read data bit 1 is three gates from the offset.
-
-A trial of the change script on a copy of the 2.0 layout (run X0), made while
-the splice method was tried out and before this plan was written, gave the
-slacks below, and run X1 with the final change script gave the same figures to
-the tenth of a picosecond. They are extracted slacks, timed with the
-constraints below, in ps and the worst of SS and FF. The flow's own mode stands
-for func, whose constraints it shares.
-
-=================================  ======  ======  =======  =======  ======  ======
-Endpoint                           func    func    capture  capture  shift   shift
-                                   setup   hold    setup    hold     setup   hold
-=================================  ======  ======  =======  =======  ======  ======
-D of ``read_data[1]``              +71.0   +68.9   +83.0    +68.9    +83.0   +68.9
-D of double seen                   +411.5  +46.1   +411.5   +46.1    +464.6  +46.1
-D of single seen                   +409.3  +61.9   +409.3   +61.9    +584.7  +61.9
-SI of single seen                  +776.8  +36.0   +776.8   +36.0    +9686.8 +36.0
-SI of the flop after single seen   +786.1  +32.9   +786.1   +32.9    +9696.1 +32.9
-=================================  ======  ======  =======  =======  ======  ======
-
-SE of single seen has +360.9 ps of setup in func and no timed path in the test
-modes, which hold the scan enable constant. ``flow/eco_route.tcl`` writes these
-figures for every register pin that a changed net or a cell with a moved pin
-reaches (``eco_endpoints.txt`` among the reports).
-
-The ring-domain held data reach double seen and single seen only through the
-crossing of the held request, so both D pins join the crossing constraints of
-the buffer-domain registers (a 1,000 ps bound without clock latency and no hold
-check, and the hold cut in shift). The constraint names the spare flop, since it
-keeps its spare name. In release 2.0 neither pin has a path from the ring domain,
-and sign-off fails an exception that matches no path, so the lines name the pins
-only where D of the spare flop is the change's net ``eco_single_next`` instead of
-its holding tie. The base is timed as without them.
-
-Read data bit 1 has the least margin, and its path from the synchronized request
-through the XNOR, OR2 and OAI21 is shorter than the multiplexer's. Every hold
-slack is above 30 ps, so no hold buffer is planned. If a path misses after the
-change, the fallback is another mapping within the island (an AOI or AO term
-for two cells), then the hold buffers of the island in series on a short path,
-The other islands lie too far for the margin of read data bit 1, so a path
-that still misses is a finding for a change in all layers. A cell is never
-added or resized.
-
-The new flop in the scan chains
--------------------------------
-
-Single seen is the island's first SDFHx1. Its clock pin hangs on a leaf of the
-buffer clock tree already. The change opens the shortest buffer-domain chain
-(chain 12, 632 flops) at the direct link nearest to the island whose nets lie
-within the change's layers: the earlier flop's QN drives the new flop's SI, and
-the new flop's QN drives the later flop's SI. Chain 12 then holds 633 flops, as
-do chains 10, 11, 13 and 14, and it inverts, since SDFHx1 drives QN only. The
-change script writes the chain list again, which the scan shift simulation
-reads. SE comes from the island's BUFx2, whose input joins the scan-enable leaf
-of the later flop of the link. That leaf lies within M4 and keeps its 32 scan
-flops, whereas the nets that feed the leaf buffers reach M5 and M6. A hold miss
-on D or SI would be mended with the island's HB1xp67 and HB2xp67 cells alone.
-
-Masks
------
-
-Every net that the change joins was chosen to lie within M1 to M4 in release
-2.0, and the router keeps the changed nets to M2 to M4. The change therefore
-touches seven masks: M1 (the enclosures of new V1 cuts on cell pins), V1, M2,
-V2, M3, V3 and M4. M5 to M9 and V4 to V9 stay as they are, and sign-off's frozen
-check holds them with the layers of the base. The changed nets are routed in a
-scratch copy of the layout in which every other net is special and keeps its
-shapes in the change's window as obstructions, so that the router moves no
-other wire. Their wires are then spliced into the layout.
-
-Frozen figures
---------------
-
-Sign-off judges the change against the routed DEF of release 2.0 with this
-[frozen] table (``signoff/achinsk_oq_eco.toml``):
-
-=================  ===========================================================
-Setting            Value
-=================  ===========================================================
-``start``          the routed DEF of release 2.0, built from ``rtl/``
-``keep``           ports, pins, pin_order, outline, placement, base_layers,
-                   clock_tree
-``layers``         V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9: the
-                   layers that must stay as they are
-``cells_added``    0
-``cells_removed``  0
-``cells_moved``    0
-``cells_resized``  0
-``nets_rerouted``  33 at most: the 14 new nets, and 19 existing nets that gain
-                   or lose a pin (the ten joined nets, the two replaced terms,
-                   the chain link, the scan-enable leaf and five holding tie
-                   nets of the island), as the change script counts them
-=================  ===========================================================
-
-The clock tree keeps its cells, places and sinks, since the spare flops were
-sinks of the tree from release 2.0 on.
-
-Spares after the change
------------------------
-
-The spare inventory of 2.1 marks each used spare with the net that it drives,
-and the coverage figure is measured again on the spares left. The island keeps
-its five other SDFHx1, so the buffer domain's coverage of 55.5 um stays, and
-the coverage check measured 55.5 um on the 41 unused buffer-domain spare flops
-of the changed layout. ``buffer_registers_0`` keeps 46 of its 60 spares, and
-none of its NOR2, OR2 and OAI21. The other 14 islands are untouched.
-
-What the change cannot do
--------------------------
-
-The change cannot move the flags to another domain, add a clock gate to the new
-flop, or add a synchronizer. It relies on the held request being stable while
-its toggle crosses, as every register of the bank does. A second change of this
-size near the register bank would find the island's NOR2, OR2 and OAI21 used up
-and needs the islands of the scheduler or the queue manager.
-
-Flow
-----
-
-``make eco ECO_CHANGE=eco/status_clear.tcl ECO_KEEP_FILL=1`` runs the change on
-the routed base of ``build/achinsk_oq`` into ``build/achinsk_oq_eco``: the
-change stage (``flow/eco.tcl`` with the change script), the scratch routing
-(``flow/eco_scratch.tcl``), the splice (``scripts/eco_splice.py``) and the
-extraction and reports (``flow/eco_route.tcl``). The change script writes a
-change list of each spare used, pin moved and net made. ``make signoff``
-builds release 2.0 from the RTL, makes the change and judges it with
-``signoff/achinsk_oq_eco.toml``, and ``make signoff-base`` judges release 2.0
-alone.
 
 Verification
 ============
@@ -1406,8 +1033,8 @@ twelve runs, chosen by ``+test`` and ``+seed``, and the design review names the
 runs that cover each of its findings. Sign-off runs them in Verilator, measures
 their coverage of the RTL, and runs them again on mutants of the RTL.
 
-Release 1.2 checks FREE_MIN in the existing runs. The bench bounds FREE_COUNT in
-each buffer cycle from the pointers it holds, allowing for a release that is not
+The bench checks FREE_MIN in the existing runs. It bounds FREE_COUNT in each
+buffer cycle from the pointers it holds, allowing for a release that is not
 counted yet and for a cell that may already hold a pointer in the drain. A ring
 access reaches the buffer domain in a cycle that the bench cannot see, so each
 FREE_MIN read must lie between the lowest bounds over the cycles in which its
@@ -1415,28 +1042,62 @@ restart and the read itself can be taken. FREE_MIN is read after reset, under
 the workload and random traffic, after restarts with any write data, with every
 pointer held, after buffer resets with and without traffic, in the first ring
 cycle after a ring reset, and in capture. In the ``pointers`` run a restart is
-sent while a release in every cycle raises FREE_COUNT and no cell is on its way,
-and the bench confirms from its model that FREE_COUNT moved in every cycle from
-the send to the acknowledge, so the restart is taken in a cycle in which
-FREE_COUNT changes. At commit e0a35f1, ``make eco-bench-case`` ran the
-patched bench on the RTL of release 1.1, where offset 0x39 reads 0, and passed
-only if the ``ring_regs`` run failed on its FREE_MIN checks alone. Since release
-2.0 the bench with FREE_MIN is the bench of the block.
+sent while a release in every cycle raises FREE_COUNT and no cell is on its
+way, and the bench confirms from its model that FREE_COUNT moved in every cycle
+from the send to the acknowledge, so the restart is taken in a cycle in which
+FREE_COUNT changes.
+
+The bench checks the STATUS flags in four runs. ``ecc`` sets each flag by
+errors in both memories, writes STATUS with every combination of bits [1:0],
+with bits [31:2] both set and clear, and checks that a clear leaves the other
+flag and the counters as they are. ``buffer_reset`` checks that both flags are
+0 when a buffer reset ends, also with a clear in flight across it, and
+``ring_reset`` that a ring reset repeats no clear. ``ring_regs`` sends clears
+of single seen while a corrected link error moves from well before the clear
+is sent to after its acknowledge. The bench cannot see the buffer cycle in
+which a clear is taken, so it judges each read by the bounds of its model, and
+the sweep must give reads that must be 0, reads that must be 1 and reads that
+may be either.
+
+An assertion at the flag registers checks every cycle of both flags outside
+reset, in every run. It takes the clear from the request that the buffer domain
+serves in that cycle, and requires that an error sets the flag, that a clear
+without an error clears it, that an error in the cycle of a clear leaves it
+set, and that the flag holds in a cycle with neither. ``make status-flags``
+runs every run of the bench with it, and ``ring_regs`` again at other
+buffer_clk periods, which move the errors of the sweep against the clears.
+``make status-flags-case`` shows it failing on a copy of the RTL in which the
+clear wins.
+
+At the sign-off period of 1.0 ns, and at 0.909 ns, no bench run puts an error
+in the cycle of a clear, for either flag. ``ring_regs`` does so once for single
+seen at 1.005 ns and once at 1.2 ns, and no run at any period does so for
+double seen, whose bench has two double errors far from any clear (run B3).
+The same assertions are therefore also proved by k-induction on the two
+modules that hold the flags (``make status-flags-proof``, a few seconds),
+together with a check that the queue manager's clear is exactly a STATUS write
+of bit 0. The proof covers every cycle of both flags for any inputs of the
+module, but not the wiring between the modules, which the bench covers. Three
+faulty copies fail it, each on its own assertion: single seen or double seen
+cleared in the cycle of an error, and double seen cleared from bit 1
+(``make status-flags-proof-case``). Sign-off's own bench check refuses a bench
+file that binds into the design, so the assertion file stays out of the design
+description and runs from these targets, among the project's own checks.
 
 Mutants that no test catches
 ----------------------------
 
-Three mutants of sign-off's draw survive every run. You should not expect a
-test to catch them, for the reasons below. The numbers are those of sign-off's
-default draw on the RTL of release 1.1, whose new gates moved the draw, and
-mutant 103 was number 104 in the draw of release 1.0. In that draw sign-off
-proved mutants 1 and 30 equivalent, and set mutant 14 aside, because it holds
-the free memory's clock gate open and so changes only the macro's clock while
-the macro is idle (run S7). The ECO of release 1.2 leaves this draw as it was.
-Its patched RTL gives the same mutants under the same numbers, none of them in
-the FREE_MIN logic, and the same three survive. Of the draws with ``--seed 2``
-and ``--seed 3``, only the second places a mutant in the FREE_MIN logic, and
-the FREE_MIN check of the ``drr`` run catches it.
+Three mutants of sign-off's default draw survive every run. You should not
+expect a test to catch them, for the reasons below. The draw has kept its
+numbers since the RTL of release 1.1, whose new gates moved it (mutant 103 was
+number 104 before). In that draw sign-off proved mutants 1 and 30 equivalent,
+and set mutant 14 aside, because it holds the free memory's clock gate open and
+so changes only the macro's clock while the macro is idle (run S7). No mutant
+of the default draw lies in the FREE_MIN or STATUS logic. The extra draw with
+``--seed 3`` placed a mutant in the FREE_MIN logic of the release 1.2 RTL,
+which the FREE_MIN check of the ``drr`` run caught. On the current RTL it
+placed ``status_write`` stuck at 1, which the ``ring_reset`` run caught (run
+B2).
 
 Mutant 20 holds bit 24 of the incremented DEQUEUED value at 0, so a DEQUEUED
 counter would wrap from 0x00FFFFFF to 0 instead of counting on. A ring write
@@ -1510,17 +1171,12 @@ The following limits of the verification are known and stay open.
   falls.
 * The unused spare cells are not tested: their flops are outside the scan
   chains and their gates drive nothing, so a fault in a spare shows only once
-  a change uses it. The 14 spares that the STATUS change uses are tested as
-  logic, by the gate simulation of the bench and, for the flop, by the scan
-  shift of chain 12.
-* The two inverters whose outputs lost their loads in the STATUS change stay
-  in place with open outputs. They are logic of release 2.0, not spares, and no
-  inventory lists them.
-* The bench cannot see the buffer cycle in which a STATUS clear is taken, so
-  it bounds each flag after a clear by the errors of the cycles in which the
-  take can lie, and the rule that an error in the cycle of the clear wins is
-  judged only within that bound and by the equivalence checks against the
-  patched RTL.
+  a change uses it. A used spare is tested as logic, by the gate simulation
+  of the bench and, for a flop, by the scan shift of its chain.
+* The clear sweep races corrected link errors against clears of single seen
+  alone. Double seen is set, kept and cleared by the bench, but no run aims an
+  uncorrectable error at the cycle of a clear, and no run sends a STATUS write
+  that a ring reset loses.
 * The clock controller simulation runs on the RTL with zero-delay cell
   models, so pulse widths through the built clock trees are judged only by
   sign-off's minimum pulse width check.
@@ -1727,6 +1383,9 @@ The setup uncertainty of the clock and the port register's offset from the mean
 come out of the last column. For the drain bus that leaves 650 - 30 - 30 =
 590 ps for the output register's clock to output and the wire to the east pins,
 which is why that register sits in the channel.
+The table is that of grade 1000. At grade 1100 the ``buffer_clk`` rows leave
+91 ps less, and the drain bus then has 559 - 30 - 30 = 499 ps (section Speed
+grades).
 
 Clock tree
 ----------
@@ -1764,6 +1423,264 @@ Each memory read (218 ps after the edge, *estimate*) feeds only a register, or
 the ECC decoder and then a register. All register-to-register paths fit in
 the period less the uncertainty, with scan flops, clock gates and the derates
 in. Slack on paths that start or end at a macro is an estimate.
+
+
+Speed grades
+============
+
+The block is sold in two speed grades from one layout, binned at test. They
+differ only in the period of ``buffer_clk``.
+
+=====  ==========  ==========================  ==========================
+Grade  buffer_clk  Throughput in and out       Power at the workload, SS
+=====  ==========  ==========================  ==========================
+1000   1.000 ns    at least 256.0 Gb/s         at most 67 mW
+1100   0.909 ns    at least 281.6 Gb/s         at most 73.7 mW
+=====  ==========  ==========================  ==========================
+
+Grade 1000 is the grade of the rest of this specification. At grade 1100 a
+cell still enters and leaves every two ``buffer_clk`` cycles, so both rates
+are 512 bit / 1.818 ns = 281.6 Gb/s, and the fabric's 320 Gb/s into the front
+buffer stays above them. The power limit keeps the energy per cell of grade
+1000 (67 mW x 1.1). Everything else holds in both grades unchanged:
+``fabric_clk``, ``ring_clk`` and ``scan_clk``, every uncertainty and port
+budget in ns, the clock tree's insertion and skew limits, clock-pin slew, IR
+drop, the SLVT share, the outline, the three modes at SS and FF, and the two
+latencies of section Buffer side (the pointer update within one cycle, and
+grant to descriptor within four).
+
+One layout for both grades
+--------------------------
+
+Synthesis and layout close grade 1100, and sign-off judges the same routed
+layout twice, once with each grade's constraints. The constraints take the
+``buffer_clk`` period from one variable, ``BUFFER_PERIOD_PS`` (1000 by
+default, 909 for grade 1100), and nothing else in them differs. Every
+``buffer_clk`` setup path then has 91 ps more at grade 1000 than at grade
+1100. Hold checks do not depend on the period, so hold is the same in both
+grades. Each crossing keeps the bound of the faster of its two clocks. The
+crossings between the ring and buffer domains are therefore bounded by the
+``buffer_clk`` period and are 91 ps tighter at grade 1100, while those
+between the fabric and buffer domains keep the fabric period of 800 ps in both
+grades.
+
+Starting point
+--------------
+
+The first placed run at 0.909 ns (run G1), with scan flops, clock gates, the
+derates and the uncertainties in and ideal clocks, left no endpoint failing
+and 25 ``buffer_clk`` endpoints within 5% of the period (45.5 ps), in three
+groups:
+
+================================  =========  =========  ======  ==========================================
+Unit                              Kind       Endpoints  Worst   Worst path
+                                                        (ps)
+================================  =========  =========  ======  ==========================================
+ring node, buffer registers       counter    12         +2.4    front drop count to DROPPED_CELLS bit 31
+scheduler                         scheduler  12         +20.7   add mask to deficit bit 16
+cell queue                        other      1          +44.1   stopped class to the popped cell's slot
+================================  =========  =========  ======  ==========================================
+
+Each worst path was read in full. The counter path starts at the cell
+queue's front drop count, crosses to the register bank through two
+repeaters (139 ps) and ends in the 32-bit adder of DROPPED_CELLS. The scheduler path runs
+from the add mask through the 17-bit deficit adder and its compare. The cell
+queue path runs from a class's stopped flag through the decision to pop the
+cell queue and the 64-entry select of the next cell's slot. No macro access, port path, pointer update, reset
+or crossing stood within 5%. Before timing repair (the spare stage's
+placement), the same analysis found two endpoints failing: the front drop
+count by 35.7 ps, and a path from ``test_mode``, which only the flow's own
+mode times.
+
+Routed endpoints and fixes
+--------------------------
+
+Placement times the clocks as ideal, so its list leaves out what the tree's
+skew takes. The same list on the first routed layout with the islands of
+section Spare cells (run G4, extracted, SS) had 12 endpoints within 5%, and
+none failing:
+
+==============================  ==============  =========  ======  =========================================
+Unit                            Kind            Endpoints  Worst   Worst path
+                                                           (ps)
+==============================  ==============  =========  ======  =========================================
+queue manager                   pointer update  2          +32.1   write phase to a class count, bit 11
+scheduler                       scheduler       3          +34.1   add mask to deficit bit 16
+ring node, buffer registers     counter         6          +35.4   DROPPED_RELEASES bit 3 to bit 31
+cell queue                      counter         1          +39.9   synchronized write pointer to the front
+                                                                   drop count
+==============================  ==============  =========  ======  =========================================
+
+Each worst path was read in full. The class count is the pointer update's
+own arithmetic: the write phase selects the enqueue or dequeue of the cycle,
+and the count of 0 to 2048 takes the sum through a carry chain and a select,
+all within one cycle as section Buffer side requires. The deficit, counter
+and drop-count paths are adders of 17 and 32 bits. On the three worst the
+wire is under 6 ps and the clock tree takes 16 to 21 ps of skew, so neither
+distance nor the tree is the cause.
+
+None needed a change of the RTL, the floorplan or the pins. The chosen fix is
+the flow's target: synthesis and timing repair work to 909 ps, which is a
+setting of the flow and not a looser constraint, and they spend no SLVT cells
+(layout uses LVT and RVT alone). The pointer update cannot take a pipeline
+stage, because its latency is one cycle. A stage in the 32-bit counters or
+the deficit adders would be allowed by the latencies, but it would add
+registers for margin that no limit asks for.
+
+Two layout changes followed from sign-off and the own checks, not from
+timing. The spare islands were placed again, because the layout at grade
+1100 left the drain's output registers 60.4 um from a spare flop (section
+Spare cells, runs G2 to G4). The upper levels of the scan-enable tree now use
+BUFx12f, because with BUFx4f the leaf buffers' inputs reached 340 ps of slew
+at SS against the kit's 320 ps (run G5). The release layout, G5, has no
+``buffer_clk`` endpoint within 5% of the period at SS: the worst is +46.4 ps.
+Its placement differs from G4's from the scan stitch onwards, and its tree
+and hold repair added 1,093 more buffers (56,324 cells against 55,231); the
+cause of the difference in hold buffers was not traced.
+
+The path from ``test_mode`` that missed before repair at placement is the
+flow's own bound of one fabric period on ``test_mode`` and ``scan_en``
+(section Clocks, modes and resets), which the sign-off modes replace by case
+analysis. It has +109.5 ps on the routed layout of G4.
+
+Split of the period
+-------------------
+
+The worst path of each kind on the release layout splits as follows at SS, in
+the functional mode (run G5, flow analysis, ps). Skew is the capture clock's
+latency less the launch clock's, with the reconvergence credit. Clock to
+output, logic, wire, setup, uncertainty, the negative skew and the slack add
+up to the period. On-chip variation is already inside those parts: it is the
+slack that the derates take, from the same path timed without them, and is
+given apart to show its share.
+
+=================  ======  =====  =====  ====  ======  ======  =====  ======  ========
+Kind               Clock   Logic  Wire   Set-  Un-     Skew    Of     Slack   Slack
+                   to                    up    cer-            which  at      at
+                   output                      tainty          OCV    1100    1000
+=================  ======  =====  =====  ====  ======  ======  =====  ======  ========
+Counter            109.7   690.4  3.9    18.1  30.0    -10.4   42.8   +46.4   +137.4
+Free-list check    111.1   664.1  3.4    34.7  30.0    -10.7   45.6   +55.0   +146.0
+Macro read         239.8   505.2  18.0   40.3  30.0    -11.9   60.2   +63.9   +154.9
+Scheduler          107.0   662.9  3.7    20.2  30.0    -19.5   45.4   +65.7   +156.7
+Pointer update     111.7   656.7  4.4    20.0  30.0    -7.8    41.2   +78.6   +169.6
+Macro write        135.2   571.5  4.6    50.0  30.0    -19.9   46.7   +97.7   +188.7
+Crossing           90.8    688.1  7.9    19.5  0.0     0.0     37.5   +102.5  +193.5
+Reset              91.4    548.6  51.4   29.2  30.0    -17.5   41.5   +140.3  +231.3
+=================  ======  =====  =====  ====  ======  ======  =====  ======  ========
+
+The worst paths are a DEQUEUED counter's increment, the free list's check of
+a word that it read (``raw_q`` to the drop decision), the link memory's read
+into a class's stopped flag, a deficit update from its quantum, a class count
+from a class enable, the free memory's write data, the held ring request into
+the register bank, and the buffer reset's release into the bank's read data.
+Wire is small on every one, including those that cross between the pointer
+macros: the longest is 51.4 ps, on the reset's fanout. The crossing is
+bounded by a maximum delay of one ``buffer_clk`` period that ignores the
+clocks' latency, so it has no uncertainty or skew. The macro read's clock to
+output is the link memory's read, 218 ps typical and 239.8 ps with the 10%
+derate of a typical-only view *(estimate)*, which leaves +63.9 ps at grade
+1100.
+
+Port paths
+----------
+
+The port budgets stay in ns, so the part left inside the block shrinks by
+91 ps at grade 1100. The uncertainty and the port register's offset from the
+mean clock arrival come out of that part.
+
+======================================  ========  =========  =========  ==========  =========
+Interface                               External  Left at    Left at    Path in     Worst
+                                        (ps)      1000 (ps)  1100 (ps)  the block   slack at
+                                                                        (ps)        1100 (ps)
+======================================  ========  =========  =========  ==========  =========
+``dq_ready`` in                         450       550        459        269.3       +88.5
+Slot grant in                           450       550        459        152.0       +206.8
+Releases in                             450       550        459        125.3       +243.4
+Drain bus out (``pm_wr_*``)             350       650        559        267.2       +252.6
+Descriptors out                         450       550        459        211.5       +194.3
+======================================  ========  =========  =========  ==========  =========
+
+The path in the block is the logic and wire from the input pin to the
+register, or the clock to output, logic and wire from the register to the
+output pin, on the worst path of each row (G5). The worst input is
+``dq_ready`` into the scheduler's descriptor register. Its 459 ps hold the
+path (263.2 ps of logic and 6.1 ps of wire), 31.6 ps of setup, 30 ps of
+uncertainty, 39.5 ps by which the register's derated clock comes before the
+mean arrival that the budget counts from, and +88.5 ps of slack. The drain
+bus leaves its output register in the channel east of the pointer macros,
+with 92.6 ps of clock to output, 170.5 ps of logic and buffers and 4.1 ps of
+wire. The lane and ring ports are in other clocks and do not change.
+
+Synchronizers
+-------------
+
+A synchronizer's first flop has the period less its clock to output, the
+wire, the second flop's setup and the uncertainty to settle, which is the
+slack of the path between the two flops. Its mean time between failures is
+
+  MTBF = exp(t_r / tau) / (Tw x f_clock x f_data)
+
+with t_r that settling time. The kit gives no settling constant for its
+flops, so they were measured in circuit simulation on the scan flop that
+every synchronizer of the cell queue and the ring node is placed as (run M1).
+The worse data edge gives tau = 21.9 ps and Tw = 3.0 ps at SS (0.63 V,
+100 C), and 13.4 ps and 1.5 ps at TT.
+
+The table gives each synchronizer's shortest settling time on the release
+layout (G5, SS) and its MTBF at SS. A Gray pointer changes once for each cell
+that its side counts, so the write pointer changes at most every two
+``fabric_clk`` cycles and the read pointer every two ``buffer_clk`` cycles.
+The block states, the ring's toggles and ``scan_en`` are taken to change at
+10 MHz at most.
+
+=======================================  ==========  ===========  ===========  ==========  ===========
+Synchronizer                             Clock       Settling at  MTBF at      Settling    MTBF at
+                                                     1100 (ps)    1100, SS     at 1000     1000, SS
+                                                                  (years)      (ps)        (years)
+=======================================  ==========  ===========  ===========  ==========  ===========
+Read pointer, into the fabric domain     fabric_clk  618.9        0.029        618.9       0.032
+Front-path state, into the fabric        fabric_clk  626.6        2.3          626.6       2.3
+Ring request, fabric registers           fabric_clk  630.6        2.7          630.6       2.7
+Write pointer, into the buffer domain    buffer_clk  716.9        2.6          807.9       179
+Front-path state, into the buffer        buffer_clk  711.0        122          802.0       8,550
+Ring request, buffer registers           buffer_clk  733.9        346          824.9       24,300
+Buffer controller's ``scan_en``          buffer_clk  530.2        0.031        621.2       2.2
+Acknowledges and ring reset              ring_clk    3,730.9      over 1e62    3,730.9     over 1e62
+=======================================  ==========  ===========  ===========  ==========  ===========
+
+With the constants at TT, every synchronizer's MTBF exceeds 3e5 years at both
+grades, even with the settling times of SS. At SS and 100 C, however, the
+two-flop synchronizers into the fabric domain fail about every ten days (the
+read pointer) to once in a few years, and do so at both grades, because
+``fabric_clk`` keeps its period. Grade 1100 takes 91 ps of settling from the
+buffer domain's synchronizers, which divides their MTBF by about 70: the
+write pointer's falls from 179 years to 2.6 years. The buffer controller's
+``scan_en`` synchronizer has its two flops apart (three repeaters between
+them), but ``scan_en`` changes only in test, so it can spoil a capture and
+not functional operation. The requirements set no MTBF, and no synchronizer
+was changed. A third flop would add about exp(700 / 21.9), some 1e14, to each
+MTBF at SS, for one more cycle of crossing latency. The reset and
+``scan_en`` synchronizers are other flops (``DFFASRHQNx1``, ``DFFHQNx1``),
+whose constants were not measured, so their rows use the scan flop's
+*(estimate)*.
+
+Capture pulses
+--------------
+
+In capture each controller passes two pulses of its source clock. At grade
+1100 the buffer domain's two capture pulses are 454 ps high and 909 ps apart,
+and no runt pulse enters or leaves shift (controller simulation at each
+grade's periods).
+
+Power and IR drop
+-----------------
+
+Release 2.0 drew 56.76 mW at 1.0 GHz. At 1.1 GHz the buffer domain's clock
+and data power and the buffer-side macro clocks rise by up to 10%, while the
+fabric and ring domains keep their clocks. The plan estimate is therefore at
+most 56.76 x 1.1 = 62.4 mW, under 73.7 mW, and IR drop at most 1.1 times
+release 2.0's 1.52%. Sign-off measures both grades at the workload.
 
 
 Power and IR drop
@@ -1824,8 +1741,8 @@ The runs named in the table are recorded in the runs folder.
 The clock gates of release 1.1 change the counts. Synthesis gives 39,464
 cells (36 clock gates, 30 of them new), the first placement 49,125, and the
 routed block 54,393 (run G4), of which 336 are clock gates after the skid
-gates are copied in layout. The ECO of release 1.2 adds 102 cells (83 of logic and 19
-hold buffers), so the routed block has 54,495 (run W4).
+gates are copied in layout. The ECO of release 1.2 added 102 cells (83 of
+logic and 19 hold buffers), so its routed block had 54,495 (run W4).
 
 Release 2.0 synthesizes FREE_MIN with the rest, and the routed block has
 53,721 cells of logic and 1,020 spare cells apart from them (run L2). Against
