@@ -22,8 +22,8 @@ SYNTH_SOURCES = $(RTL_FILES)
 SDC_FILE := constraints/$(DESIGN_NAME)_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-# Threshold flavors that layout may use
-FLOW_VT ?= LVT RVT
+# Threshold flavors whose libraries layout reads; SLVT is for the clock tree's buffers
+FLOW_VT ?= LVT RVT SLVT
 
 # Speed grade that synthesis and layout close: the buffer_clk period in ps that the
 # constraints read (grade 1100; sign-off judges the one layout at both grades)

@@ -95,6 +95,8 @@ proc add_test_modes {corners} {
 # without a scan twin not at all.
 proc flow_barred_cells {} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */DFFLQ* */DHL* */DLL*}]
+  # SLVT serves the clock tree's buffers alone, which the tree stage swaps in
+  set_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
 }
 
 # Clock net that a controller's output drives

@@ -217,6 +217,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $spare_flops spare flops held"
 
+# Build the tree's buffers in SLVT
+# The LVT tree gave fabric_clk 342.6 and 357.9 ps of insertion on the layouts closed at
+# grade 1100 (runs G4 and G5), against 350 ps. The SLVT twins have the same footprint,
+# so no cell moves, and repair is barred from SLVT elsewhere.
+set slvt_buffers 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL slvt_name]} {
+    continue
+  }
+  set slvt [[ord::get_db] findMaster $slvt_name]
+  if {$slvt eq "NULL"} {
+    error "cts: no LEF master $slvt_name for [$inst getName]"
+  }
+  $inst swapMaster $slvt
+  incr slvt_buffers
+}
+puts "cts: $slvt_buffers clock buffers swapped to SLVT"
+
 # Find each domain's leaf buffers once
 # Only buffers count: a register on a net that a controller's gate drives directly
 # has no leaf buffer, and that gate's input is not a tree net.
