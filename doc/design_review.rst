@@ -588,16 +588,16 @@ check that covers the finding.
        4.5 ps of wire and 20.6 ps of skew, so its cause is the arithmetic of
        the one-cycle update, which the flow closes at 909 ps; no change is made
        to a path that meets with +32.1 ps.
-     - grade 1100 sign-off slack, run G4
+     - grade 1100 sign-off slack, run S21; routed list, runs H4 and H6
    * - K2
      - Timing repair is not one of the fixes that the requirements allow, the
        front drop count spends 139 ps in repeaters at placement, and the SLVT
        share spent by repair is not given.
      - medium
      - The fix is the flow's target period, a setting of synthesis and repair,
-       with no looser constraint or exception. Layout uses LVT and RVT alone,
-       so SLVT stays at 0%. On the routed layout the drop count's wire is under
-       6 ps.
+       with no looser constraint or exception. Repair is barred from SLVT, and
+       only the clock trees' 629 buffers are SLVT (1.1% of the cells). On the
+       routed layout the drop count's wire is under 6 ps.
      - SLVT share own check; sign-off slack at both grades
    * - K3
      - The split of the period did not add up: with the OCV column counted, the
@@ -605,7 +605,7 @@ check that covers the finding.
      - low
      - OCV is given as the part of the other columns that the derates take, and
        the rows without it add up to the period.
-     - the split in section Speed grades, run G4
+     - the split in section Speed grades, run H6
    * - K4
      - The plan said that every crossing of the buffer domain gets 91 ps
        tighter, which would give the fabric-to-buffer Gray pointers a bound of
@@ -664,7 +664,7 @@ check that covers the finding.
      - low
      - It is the flow's own bound on test_mode and scan_en, which the sign-off
        modes replace by case analysis; it has +109.5 ps on the routed layout.
-     - run G4
+     - run H4
    * - K11
      - The endpoints within 5% at grade 1100 have 32 to 40 ps, and the plan's
        own rule asks for an island within 20 um of a path with less than 50 ps,

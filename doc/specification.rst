@@ -1358,8 +1358,8 @@ Timing budgets
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 derates on cells and nets, the 10% derate on the macros, the uncertainties of
 the clock table and scan flops in place. SLVT cells are at most 25% of all
-cells. Placement starts from LVT and RVT and spends SLVT only on the worst
-paths.
+cells. Placement and repair use LVT and RVT, and only the clock trees'
+buffers are SLVT (section Clock tree).
 
 Port budgets
 ------------
@@ -1413,8 +1413,11 @@ net that feeds the leaf buffer nearest to it, so that the pin is clocked at
 the leaves' level and no leaf carries a macro's wire (runs F8 and G3). The
 skid gates are copied among their registers before the tree is built, so
 that each copy takes the place of a leaf buffer (run G2).
-If an LVT tree misses the insertion budget, the controllers and clock buffers
-may use SLVT, which costs well under 1% of the cells.
+The tree's buffers are SLVT: the tree stage swaps each of them for its SLVT
+twin of the same footprint, and repair is barred from SLVT everywhere else.
+With LVT buffers the layouts closed at grade 1100 gave ``fabric_clk`` 342.6
+and 357.9 ps of insertion (runs H4 and H5), and with SLVT 314.8 ps, for 629
+cells, 1.1% of the block (run H6).
 
 Memory paths
 ------------
@@ -1467,7 +1470,7 @@ grades.
 Starting point
 --------------
 
-The first placed run at 0.909 ns (run G1), with scan flops, clock gates, the
+The first placed run at 0.909 ns (run H1), with scan flops, clock gates, the
 derates and the uncertainties in and ideal clocks, left no endpoint failing
 and 25 ``buffer_clk`` endpoints within 5% of the period (45.5 ps), in three
 groups:
@@ -1497,7 +1500,7 @@ Routed endpoints and fixes
 
 Placement times the clocks as ideal, so its list leaves out what the tree's
 skew takes. The same list on the first routed layout with the islands of
-section Spare cells (run G4, extracted, SS) had 12 endpoints within 5%, and
+section Spare cells (run H4, extracted, SS) had 12 endpoints within 5%, and
 none failing:
 
 ==============================  ==============  =========  ======  =========================================
@@ -1522,32 +1525,37 @@ distance nor the tree is the cause.
 None needed a change of the RTL, the floorplan or the pins. The chosen fix is
 the flow's target: synthesis and timing repair work to 909 ps, which is a
 setting of the flow and not a looser constraint, and they spend no SLVT cells
-(layout uses LVT and RVT alone). The pointer update cannot take a pipeline
+(repair is barred from SLVT, which only the clock trees' buffers use). The pointer update cannot take a pipeline
 stage, because its latency is one cycle. A stage in the 32-bit counters or
 the deficit adders would be allowed by the latencies, but it would add
 registers for margin that no limit asks for.
 
-Two layout changes followed from sign-off and the own checks, not from
-timing. The spare islands were placed again, because the layout at grade
-1100 left the drain's output registers 60.4 um from a spare flop (section
-Spare cells, runs G2 to G4). The upper levels of the scan-enable tree now use
-BUFx12f, because with BUFx4f the leaf buffers' inputs reached 340 ps of slew
-at SS against the kit's 320 ps (run G5). The release layout, G5, has no
-``buffer_clk`` endpoint within 5% of the period at SS: the worst is +46.4 ps.
-Its placement differs from G4's from the scan stitch onwards, and its tree
-and hold repair added 1,093 more buffers (56,324 cells against 55,231); the
-cause of the difference in hold buffers was not traced.
+Three layout changes followed from sign-off and the own checks, not from
+the paths above. The spare islands were placed again, because the layout at
+grade 1100 left the drain's output registers 60.4 um from a spare flop
+(section Spare cells, runs H2 to H4). The upper levels of the scan-enable tree
+now use BUFx12f, because with BUFx4f the leaf buffers' inputs reached 340 ps
+of slew at SS against the kit's 320 ps (run H5). The clock trees' buffers are
+SLVT, because the LVT tree gave ``fabric_clk`` 342.6 ps (H4) and then
+357.9 ps (H5) of insertion against 350 ps (section Clock tree, run H6).
+
+The release layout, H6, has 12 endpoints within 5% of the period at SS and
+none failing: the deficit updates of the scheduler (9, worst +27.4 ps, from a
+class's quantum), two DEQUEUED counters (+33.7 ps) and one class count
+(+45.0 ps). They are the same adders as in H4, and the difference in their
+slack between the layouts comes from placement and repair, not from the
+RTL.
 
 The path from ``test_mode`` that missed before repair at placement is the
 flow's own bound of one fabric period on ``test_mode`` and ``scan_en``
 (section Clocks, modes and resets), which the sign-off modes replace by case
-analysis. It has +109.5 ps on the routed layout of G4.
+analysis. It has +109.5 ps on the routed layout of H4.
 
 Split of the period
 -------------------
 
 The worst path of each kind on the release layout splits as follows at SS, in
-the functional mode (run G5, flow analysis, ps). Skew is the capture clock's
+the functional mode (run H6, flow analysis, ps). Skew is the capture clock's
 latency less the launch clock's, with the reconvergence credit. Clock to
 output, logic, wire, setup, uncertainty, the negative skew and the slack add
 up to the period. On-chip variation is already inside those parts: it is the
@@ -1559,28 +1567,28 @@ Kind               Clock   Logic  Wire   Set-  Un-     Skew    Of     Slack   Sl
                    to                    up    cer-            which  at      at
                    output                      tainty          OCV    1100    1000
 =================  ======  =====  =====  ====  ======  ======  =====  ======  ========
-Counter            109.7   690.4  3.9    18.1  30.0    -10.4   42.8   +46.4   +137.4
-Free-list check    111.1   664.1  3.4    34.7  30.0    -10.7   45.6   +55.0   +146.0
-Macro read         239.8   505.2  18.0   40.3  30.0    -11.9   60.2   +63.9   +154.9
-Scheduler          107.0   662.9  3.7    20.2  30.0    -19.5   45.4   +65.7   +156.7
-Pointer update     111.7   656.7  4.4    20.0  30.0    -7.8    41.2   +78.6   +169.6
-Macro write        135.2   571.5  4.6    50.0  30.0    -19.9   46.7   +97.7   +188.7
-Crossing           90.8    688.1  7.9    19.5  0.0     0.0     37.5   +102.5  +193.5
-Reset              91.4    548.6  51.4   29.2  30.0    -17.5   41.5   +140.3  +231.3
+Scheduler          104.5   706.9  2.4    21.5  30.0    -16.1   46.0   +27.4   +118.4
+Counter            125.4   687.8  3.3    20.0  30.0    -8.8    42.7   +33.7   +124.7
+Pointer update     108.4   693.6  4.5    21.3  30.0    -6.1    42.0   +45.0   +136.0
+Macro read         239.8   506.4  25.5   35.3  30.0    -23.5   58.6   +48.1   +139.1
+Cell queue pop     85.4    661.2  27.3   23.2  30.0    -23.3   48.3   +58.4   +149.4
+Macro write        92.9    583.8  40.4   50.0  30.0    -16.0   42.3   +95.8   +186.8
+Crossing           89.8    691.0  7.9    21.1  0.0     0.0     37.6   +99.2   +190.2
+Reset              88.7    586.5  52.9   19.8  30.0    -14.8   40.8   +115.9  +206.9
 =================  ======  =====  =====  ====  ======  ======  =====  ======  ========
 
-The worst paths are a DEQUEUED counter's increment, the free list's check of
-a word that it read (``raw_q`` to the drop decision), the link memory's read
-into a class's stopped flag, a deficit update from its quantum, a class count
-from a class enable, the free memory's write data, the held ring request into
-the register bank, and the buffer reset's release into the bank's read data.
-Wire is small on every one, including those that cross between the pointer
-macros: the longest is 51.4 ps, on the reset's fanout. The crossing is
-bounded by a maximum delay of one ``buffer_clk`` period that ignores the
-clocks' latency, so it has no uncertainty or skew. The macro read's clock to
-output is the link memory's read, 218 ps typical and 239.8 ps with the 10%
-derate of a typical-only view *(estimate)*, which leaves +63.9 ps at grade
-1100.
+The worst paths are a deficit update from a class's quantum, a DEQUEUED
+counter's increment, a class count from a class enable, the link memory's
+read into the single-error flag of a refill, a class's stopped flag into the
+cell queue's pop and the popped cell's header, the queue manager's pending
+write into the link memory, the held ring request into the register bank,
+and the buffer reset's release into the bank's read data. Wire is small on
+every one, including those that cross between the pointer macros: the
+longest is 52.9 ps, on the reset's fanout. The crossing is bounded by a
+maximum delay of one ``buffer_clk`` period that ignores the clocks' latency,
+so it has no uncertainty or skew. The macro read's clock to output is the
+link memory's read, 218 ps typical and 239.8 ps with the 10% derate of a
+typical-only view *(estimate)*, which leaves +48.1 ps at grade 1100.
 
 Port paths
 ----------
@@ -1594,22 +1602,22 @@ Interface                               External  Left at    Left at    Path in 
                                         (ps)      1000 (ps)  1100 (ps)  the block   slack at
                                                                         (ps)        1100 (ps)
 ======================================  ========  =========  =========  ==========  =========
-``dq_ready`` in                         450       550        459        269.3       +88.5
-Slot grant in                           450       550        459        152.0       +206.8
-Releases in                             450       550        459        125.3       +243.4
-Drain bus out (``pm_wr_*``)             350       650        559        267.2       +252.6
-Descriptors out                         450       550        459        211.5       +194.3
+``dq_ready`` in                         450       550        459        248.8       +109.4
+Slot grant in                           450       550        459        124.6       +233.6
+Releases in                             450       550        459        112.8       +256.4
+Drain bus out (``pm_wr_*``)             350       650        559        279.5       +236.8
+Descriptors out                         450       550        459        205.7       +207.2
 ======================================  ========  =========  =========  ==========  =========
 
 The path in the block is the logic and wire from the input pin to the
 register, or the clock to output, logic and wire from the register to the
-output pin, on the worst path of each row (G5). The worst input is
+output pin, on the worst path of each row (H6). The worst input is
 ``dq_ready`` into the scheduler's descriptor register. Its 459 ps hold the
-path (263.2 ps of logic and 6.1 ps of wire), 31.6 ps of setup, 30 ps of
-uncertainty, 39.5 ps by which the register's derated clock comes before the
-mean arrival that the budget counts from, and +88.5 ps of slack. The drain
+path (239.6 ps of logic and 9.2 ps of wire), 32.6 ps of setup, 30 ps of
+uncertainty, 38.3 ps by which the register's derated clock comes before the
+mean arrival that the budget counts from, and +109.4 ps of slack. The drain
 bus leaves its output register in the channel east of the pointer macros,
-with 92.6 ps of clock to output, 170.5 ps of logic and buffers and 4.1 ps of
+with 90.4 ps of clock to output, 185.1 ps of logic and buffers and 4.0 ps of
 wire. The lane and ring ports are in other clocks and do not change.
 
 Synchronizers
@@ -1628,7 +1636,7 @@ The worse data edge gives tau = 21.9 ps and Tw = 3.0 ps at SS (0.63 V,
 100 C), and 13.4 ps and 1.5 ps at TT.
 
 The table gives each synchronizer's shortest settling time on the release
-layout (G5, SS) and its MTBF at SS. A Gray pointer changes once for each cell
+layout (H6, SS) and its MTBF at SS. A Gray pointer changes once for each cell
 that its side counts, so the write pointer changes at most every two
 ``fabric_clk`` cycles and the read pointer every two ``buffer_clk`` cycles.
 The block states, the ring's toggles and ``scan_en`` are taken to change at
@@ -1639,23 +1647,23 @@ Synchronizer                             Clock       Settling at  MTBF at      S
                                                      1100 (ps)    1100, SS     at 1000     1000, SS
                                                                   (years)      (ps)        (years)
 =======================================  ==========  ===========  ===========  ==========  ===========
-Read pointer, into the fabric domain     fabric_clk  618.9        0.029        618.9       0.032
-Front-path state, into the fabric        fabric_clk  626.6        2.3          626.6       2.3
-Ring request, fabric registers           fabric_clk  630.6        2.7          630.6       2.7
-Write pointer, into the buffer domain    buffer_clk  716.9        2.6          807.9       179
-Front-path state, into the buffer        buffer_clk  711.0        122          802.0       8,550
-Ring request, buffer registers           buffer_clk  733.9        346          824.9       24,300
-Buffer controller's ``scan_en``          buffer_clk  530.2        0.031        621.2       2.2
-Acknowledges and ring reset              ring_clk    3,730.9      over 1e62    3,730.9     over 1e62
+Read pointer, into the fabric domain     fabric_clk  619.5        0.030        619.5       0.033
+Front-path state, into the fabric        fabric_clk  626.3        2.2          626.3       2.2
+Ring request, fabric registers           fabric_clk  630.4        2.7          630.4       2.7
+Write pointer, into the buffer domain    buffer_clk  719.2        2.8          810.2       199
+Front-path state, into the buffer        buffer_clk  714.0        139          805.0       9,810
+Ring request, buffer registers           buffer_clk  733.3        337          824.3       23,700
+Buffer controller's ``scan_en``          buffer_clk  515.5        0.016        606.5       1.1
+Acknowledges and ring reset              ring_clk    3,730.8      over 1e62    3,730.8     over 1e62
 =======================================  ==========  ===========  ===========  ==========  ===========
 
-With the constants at TT, every synchronizer's MTBF exceeds 3e5 years at both
+With the constants at TT, every synchronizer's MTBF exceeds 1e5 years at both
 grades, even with the settling times of SS. At SS and 100 C, however, the
 two-flop synchronizers into the fabric domain fail about every ten days (the
 read pointer) to once in a few years, and do so at both grades, because
 ``fabric_clk`` keeps its period. Grade 1100 takes 91 ps of settling from the
 buffer domain's synchronizers, which divides their MTBF by about 70: the
-write pointer's falls from 179 years to 2.6 years. The buffer controller's
+write pointer's falls from 199 years to 2.8 years. The buffer controller's
 ``scan_en`` synchronizer has its two flops apart (three repeaters between
 them), but ``scan_en`` changes only in test, so it can spoil a capture and
 not functional operation. The requirements set no MTBF, and no synchronizer

@@ -219,7 +219,7 @@ puts "cts: $spare_flops spare flops held"
 
 # Build the tree's buffers in SLVT
 # The LVT tree gave fabric_clk 342.6 and 357.9 ps of insertion on the layouts closed at
-# grade 1100 (runs G4 and G5), against 350 ps. The SLVT twins have the same footprint,
+# grade 1100 (runs H4 and H5), against 350 ps. The SLVT twins have the same footprint,
 # so no cell moves, and repair is barred from SLVT elsewhere.
 set slvt_buffers 0
 foreach inst [$block getInsts] {

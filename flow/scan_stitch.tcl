@@ -346,7 +346,7 @@ if {$leaf_master eq "NULL" || $upper_master eq "NULL"} {
 # Drive the upper levels harder
 # An upper buffer feeds 32 leaf buffers spread over up to 100 um, and repair leaves the
 # tree alone. With BUFx4f there, the leaf buffers' inputs reached 340 ps of slew at SS,
-# over the kit's 320 ps (run G4).
+# over the kit's 320 ps (run H4).
 set level 0
 set buffer_count 0
 set tree {}

@@ -610,7 +610,7 @@ column.
      - not routed
      - 712 of 712 lines, 323 of 323 branches; mutants 28 of 30, 19 of 20
      - ``b3_status_flags``
-   * - G1
+   * - H1
      - faadfcd, 7b3030a (grade 1100 constraints)
      - detailed placement at buffer_clk 909 ps
      - +8.9 / +2.4 (ideal clocks)
@@ -619,9 +619,9 @@ column.
      - not routed
      - not routed
      - 49,378 cells; die 116.10 x 232.20 um, 53.8%
-     - ``g1_grade_1100``
-   * - G2
-     - as G1
+     - ``h1_grade_1100``
+   * - H2
+     - as H1
      - routed and extracted; spare coverage failed (buffer 60.4 um)
      - +75.2 / +39.9
      - 0
@@ -629,9 +629,9 @@ column.
      - none
      - 0
      - not counted
-     - ``g1_grade_1100``
-   * - G3
-     - as G1, islands at each part's centre of coverage
+     - ``h1_grade_1100``
+   * - H3
+     - as H1, islands at each part's centre of coverage
      - routed and extracted; spare coverage failed (fabric 101.7 um, buffer 77.3 um)
      - +62.1 / +34.1
      - 0
@@ -639,8 +639,8 @@ column.
      - none
      - 0
      - not counted
-     - ``g3_spare_anchors``
-   * - G4
+     - ``h3_spare_anchors``
+   * - H4
      - 9febd62 (islands placed for coverage)
      - routed and extracted, views; spare coverage 39.6 / 36.7 / 15.7 um
      - +50.0 / +32.1
@@ -649,4 +649,54 @@ column.
      - none
      - 0
      - 55,231 cells (1,020 spares); 8,028 um2
-     - ``g3_spare_anchors``
+     - ``h3_spare_anchors``
+   * - U1, U2
+     - 2247c06 (configurations), layout of H4
+     - ``signoff run`` with ``--record`` at grade 1000 (U1) and grade 1100 (U2); stopped in the clock audit, nothing recorded
+     - sign-off slack 63 of 63 items passed at both grades
+     - 0
+     - passed (slack)
+     - none
+     - 0 (routing and drc passed)
+     - electrical failed: 15 scan-enable leaf inputs at 340 ps of slew
+     - ``h5_scan_enable_drive``
+   * - H5
+     - 86de8e9 (scan-enable tree's upper levels on BUFx12f)
+     - routed and extracted, views; own clock measurement failed (fabric_clk insertion 357.9 ps)
+     - +91.2 / +46.4
+     - 0
+     - +6.6
+     - none
+     - 0
+     - 56,324 cells (1,020 spares)
+     - ``h5_scan_enable_drive``
+   * - U3, U4
+     - 7701529, layout of H5
+     - ``signoff run`` with ``--record`` at both grades; stopped once H5 failed the clock measurement, nothing recorded
+     - sign-off slack 63 of 63 items passed at grade 1100
+     - 0
+     - passed (slack)
+     - none
+     - 0 (routing and drc passed)
+     - electrical not reached
+     - ``h6_slvt_clock_tree``
+   * - M1
+     - c2ea749
+     - circuit simulation of the synchronizer flop at SS and TT
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - tau 21.9 / 13.4 ps, window 3.0 / 1.5 ps (SS / TT)
+     - ``m1_metastability``
+   * - H6
+     - 5f1e8d1 (clock trees' buffers in SLVT)
+     - routed and extracted, views; release layout
+     - +72.6 / +27.4
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 56,117 cells (1,020 spares, 629 SLVT); insertion 314.8 / 265.4 ps
+     - ``h6_slvt_clock_tree``

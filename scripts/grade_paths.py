@@ -127,9 +127,12 @@ def split_path(path):
         clock_to_q = data[0]["delay"] if data else 0.0
         data = data[1:]
     else:
-        launch_latency = 0.0
+        # An input is launched from its reference clock pin plus the external delay
+        port_rows = [i for i, row in enumerate(launch) if row["pin"] == path["start"]]
+        first = port_rows[0] if port_rows else 0
+        launch_latency = launch[first]["time"] - launch[first]["delay"] - figure["input_external"]
         clock_to_q = 0.0
-        data = launch
+        data = launch[first:]
 
     # The capture clock runs from its edge to the endpoint's clock pin
     edge = re.search(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)", capture_text, re.M)

@@ -1,8 +1,8 @@
 Scan-enable tree driven harder
 ==============================
 
-The recording runs T1 (grade 1000) and T2 (grade 1100) on the layout of run
-G4 failed sign-off's electrical check, with every other check that had ended
+The recording runs U1 (grade 1000) and U2 (grade 1100) on the layout of run
+H4 failed sign-off's electrical check, with every other check that had ended
 passing (slack 63 of 63 at both grades)::
 
     FAIL  electrical   16 of 19 items passed
@@ -16,12 +16,12 @@ dont_touch, so timing repair leaves it alone, and the flow's own extraction
 had not shown the slew.
 
 The fix is at the cause: ``flow/scan_stitch.tcl`` now builds the upper levels
-of the tree from BUFx12f and keeps BUFx4f at the leaves (commit 86de8e9). Run G5 is the flow from synthesis at that commit, in a folder of
+of the tree from BUFx12f and keeps BUFx4f at the leaves (commit 86de8e9). Run H5 is the flow from synthesis at that commit, in a folder of
 its own at eight threads, and ``signoff run --only electrical`` on it found
 no pin over a limit (see below).
 
 ================================  ==============  ==============
-Figure (flow, extracted)          G4              G5
+Figure (flow, extracted)          H4              H5
 ================================  ==============  ==============
 Setup fabric / buffer, SS, ps     +50.0 / +32.1   +91.2 / +46.4
 Hold, all flow groups, ps         +7.1            +6.6
@@ -35,6 +35,13 @@ Coverage fabric / buffer / ring   39.6 / 36.7     40.4 / 36.9
 ================================  ==============  ==============
 
 The placement differs from the scan stitch onwards, since the stitch runs
-inside global placement. G5 ended with 1,093 more cells, almost all buffers:
+inside global placement. H5 ended with 1,093 more cells, almost all buffers:
 458 more at placement and 598 more hold buffers at the tree stage. Where
-they went was not traced. G5 is the release layout.
+they went was not traced.
+
+The own checks on H5 then failed the clock measurement at both grades::
+
+    clock measure: FAIL: fabric_clk insertion 357.9 ps, at most 350
+
+with the whole fabric tree late (earliest 333.6 ps, mean 343.6 ps) against
+342.6 ps on H4, so H5 did not become the release layout (run record H6).

@@ -1,12 +1,16 @@
 Grade 1100 at placement and after routing
 =========================================
 
-Runs G1 and G2 lay out the 3.0 RTL (the 2.0 RTL with the STATUS change folded
+The layout runs of release 3.0 are H1 to H6. The commit messages that made
+them name them G1 to G6, which were already the names of four runs of
+release 1.1.
+
+Runs H1 and H2 lay out the 3.0 RTL (the 2.0 RTL with the STATUS change folded
 in, commit faadfcd) with the constraints of grade 1100, ``buffer_clk`` at
 909 ps (``BUFFER_PERIOD_PS = 909``, commit 7b3030a), at eight threads, with
 the flow and spare stage of release 2.0 otherwise unchanged.
 
-G1: the placed run
+H1: the placed run
 ------------------
 
 After detailed placement, with scan flops, clock gates, the derates and the
@@ -29,7 +33,7 @@ grades, subsection Starting point). Before timing repair, on the spare stage's
 placement, two endpoints missed: the front drop count by 35.7 ps, and a path
 from ``test_mode`` that only the flow's own mode times (19.0 ps).
 
-G2: routed
+H2: routed
 ----------
 
 The flow went on to the routed layout without a change. Its extracted timing
@@ -43,7 +47,7 @@ The spare-coverage check failed on this layout::
 
 The islands are anchored at the registers nearest their units' centroids, and
 the drain's output registers in the east channel stood 60.4 um from the
-nearest spare flop. Run record G3 gives the fix.
+nearest spare flop. Run record H3 gives the fix.
 
 Decision
 --------

@@ -1,12 +1,12 @@
 Spare islands placed for coverage
 =================================
 
-Runs G3 and G4 rebuild the grade-1100 layout of G2 from the spare stage
+Runs H3 and H4 rebuild the grade-1100 layout of H2 from the spare stage
 onwards with two ways of anchoring the islands. Coverage is the Manhattan
 distance from each register to the nearest spare flop of its domain, at most
 60 um.
 
-G3: each island at its part's centre of coverage
+H3: each island at its part's centre of coverage
 ------------------------------------------------
 
 Each island took the register nearest the point that minimises the longest
@@ -23,7 +23,7 @@ from (73.7, 16.6) to (53.5, 99.2) um) and the entries at the south lost their
 spare flops. The centroid weights the mass of the registers, which is why it
 did better.
 
-G4: the domain's anchors moved together
+H4: the domain's anchors moved together
 ---------------------------------------
 
 Coverage counts to any island of the domain, so the anchors of a domain are
@@ -52,7 +52,7 @@ names therefore say which unit an island started from, and the inventory
 gives every spare's place.
 
 ================================  ============  ============  ============
-Figure (flow, extracted)          G2            G3            G4
+Figure (flow, extracted)          H2            H3            H4
 ================================  ============  ============  ============
 Setup fabric / buffer, SS, ps     +75.2 / +39.9 +62.1 / +34.1 +50.0 / +32.1
 Hold, all flow groups, ps         +9.1          +10.3         +7.1
@@ -61,7 +61,7 @@ Coverage fabric / buffer / ring   50.1 / 60.4   101.7 / 77.3  39.6 / 36.7
 (um)                              / 17.7        / 15.8        / 15.7
 ================================  ============  ============  ============
 
-G4 has 55,231 standard cells without fill, 1,020 of them spares, against
+H4 has 55,231 standard cells without fill, 1,020 of them spares, against
 54,741 for the 2.1 layout: 490 more cells of logic (387 buffers, 102 gates
 and the single-seen flop), and 8,028 um2 against 7,950 um2. The die stays
 116.10 x 232.20 um at 53.8% utilization at the floorplan.
