@@ -1137,6 +1137,12 @@ Known weaknesses
 
 The following limits of the verification are known and stay open.
 
+* The two-flop synchronizers have an MTBF of about 11 days (the read pointer
+  into the fabric domain) to a few years at SS and 100 C, and over 1e5 years
+  at TT, from the flop's settling constants measured in circuit simulation
+  (section Speed grades). No limit sets an MTBF, and no synchronizer was
+  given a third flop.
+
 * The RTL's assertions judge registers that hold power-up values until the
   first reset. From a random two-state start they fired before reset in 39 of
   60 seeds of the workload run (a skid overflow check, two write-arbiter slot checks
@@ -1688,7 +1694,21 @@ Release 2.0 drew 56.76 mW at 1.0 GHz. At 1.1 GHz the buffer domain's clock
 and data power and the buffer-side macro clocks rise by up to 10%, while the
 fabric and ring domains keep their clocks. The plan estimate is therefore at
 most 56.76 x 1.1 = 62.4 mW, under 73.7 mW, and IR drop at most 1.1 times
-release 2.0's 1.52%. Sign-off measures both grades at the workload.
+release 2.0's 1.52%. Sign-off measures both grades at the workload, over the
+whole workload run, on the one layout (run S21):
+
+=====  ================  ============  ===============  ==========================
+Grade  Workload power    Limit         IR drop, VSS     Energy over the workload
+       at SS (mW)        (mW)          and VDD          run
+=====  ================  ============  ===============  ==========================
+1000   58.12             67            1.52%, 1.02%     385.1 nJ in 6,626 ns
+1100   60.58             73.7          1.58%, 1.06%     371.1 nJ in 6,126 ns
+=====  ================  ============  ===============  ==========================
+
+The layout closed at grade 1100 draws 1.36 mW more than release 2.1 at grade
+1000, mostly in the SLVT clock trees (5.47 mW with the clock gates, against
+4.27 mW in release 2.0). Grade 1100's workload runs ``buffer_clk`` at 908 ps, because the
+bench times half periods on a 1 ps grid.
 
 
 Power and IR drop

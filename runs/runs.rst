@@ -700,3 +700,13 @@ column.
      - 0
      - 56,117 cells (1,020 spares, 629 SLVT); insertion 314.8 / 265.4 ps
      - ``h6_slvt_clock_tree``
+   * - S21
+     - 5f1e8d1, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS at both grades, 29 checks each, and every own check at both grades: release 3.0 recorded
+     - +78.9 / +125.1 at grade 1000, +78.9 / +34.1 at grade 1100 (sign-off, worst of all modes)
+     - 0
+     - +9.5 (capture, FF)
+     - none
+     - 0 (drc and routing passed)
+     - 56,117 cells (55,097 of logic, 1,020 spares); 58.12 / 60.58 mW
+     - ``s21_signoff``
