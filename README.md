@@ -6,199 +6,223 @@ front buffer of four 128x64 register files. A drain assembles 512-bit cells and
 writes one every other buffer_clk cycle into the chip's shared packet memory.
 Eight linked-list class queues, kept in a 2048x39 link memory with a 2048x39
 free-cell FIFO beside it, feed a deficit round-robin scheduler that hands
-descriptors to the egress MAC. The block is one flat level, `achinsk_oq`, in
-ASAP7 at 1.0 GHz (buffer_clk) and 1.25 GHz (fabric_clk), with 53,721
-cells of logic, 1,020 spare cells and six SRAM macros on a 116.10 x 232.20 um
-die, in three modes (func, shift, capture) at the slow and fast corners.
-Release 1.1 gates the clocks of the macro ports and of the skids' data
-registers by their load conditions, and release 1.2 added FREE_MIN, a low
-watermark of the free-pointer count at ring offset 0x39. Release 2.0 is a new
-base: FREE_MIN is in the RTL, and 15 islands of spare cells are placed among
-the logic so that a later fix can be made in the metal layers alone. Release
-2.1 is the first such fix: STATUS gains bit 1, single seen, and its bits [1:0]
-clear on a write of 1, made on the routed layout of 2.0 from 14 of its spare
-cells, with every cell, place and filler of 2.0 kept and seven masks changed.
+descriptors to the egress MAC. STATUS reports a double and a corrected (single)
+ECC error, and software clears either flag by writing 1 to it. The block is one
+flat level, `achinsk_oq`, in ASAP7, with 55,097 cells of logic, 1,020 spare
+cells in 15 islands and six SRAM macros on a 116.10 x 232.20 um die, in three
+modes (func, shift, capture) at the slow and fast corners.
+
+One layout is sold in two speed grades, binned at test. They differ only in
+the period of buffer_clk; fabric_clk stays at 1.25 GHz and everything else is
+the specification's.
+
+| Grade | buffer_clk | Throughput in and out | Power at the workload, SS |
+|---|---|---|---|
+| 1000 | 1.0 GHz | at least 256.0 Gb/s | at most 67 mW |
+| 1100 | 1.1 GHz (0.909 ns) | at least 281.6 Gb/s | at most 73.7 mW |
 
 <img src="runs/layout.png" alt="Routed layout of Achinsk-OQ" width="200">
 
-The picture is the routed layout of release 2.1 (run X1), with the
-spare-cell islands framed in white, the 14 spares that the change uses dotted
-red and the 33 nets that it routed in yellow, in the island of the ring
-node's buffer-domain registers near the top. `make eco-picture` renders it.
+The picture is the routed layout of release 3.0 (run H6), with the spare-cell
+islands framed in white. `make layout-picture` renders it.
 
-**Status: release 2.1, signed off.** `make signoff SIGNOFF_ARGS=--record` at
-commit 862af18, from a clean checkout into an empty build folder, built
-release 2.0 from `rtl/`, made the change on it and judged the changed layout
-with `signoff/achinsk_oq_eco.toml`: SIGNOFF PASS with 30 checks passed, the
-frozen check among them with `base_layers` kept and every goal met, and all 12
-of the project's own checks passing (run S19). It rebuilt the routed DEF of
-release 2.0 and the changed layout of run X1 byte for byte, and the figures
-that it recorded left `runs/signoff.csv` unchanged. `signoff run
-signoff/achinsk_oq_eco.toml --release` on the same commit ended SIGNOFF PASS
-with the release bars, 31 checks passed, the record among them (run S20).
-Release 2.1 is commit 862af18, and CI passes on that commit. The first
-recording run, S18, failed one item of the exceptions check because the
-constraints were edited while it ran (run record S18). After the release,
-commit a29089a added the rule that writes the base's spare inventory for
-`make eco` from a clean checkout, which had stopped without it. From a clean
-clone it builds the changed layout of S19 byte for byte, and `make signoff`
-was not run whole again (run record S19, section After the release).
+**Status: release 3.0, recorded at both grades; the release runs did not finish.**
+`make signoff SIGNOFF_ARGS=--record` at commit 5f1e8d1, from a clean checkout
+into an empty build folder, built the block once and judged it at both grades
+side by side: SIGNOFF PASS with 29 checks passed in `signoff/achinsk_oq.toml`
+(grade 1000) and in `signoff/achinsk_oq_1100.toml` (grade 1100), and every
+one of the project's own checks passed, with the clock measurement and the
+controller simulation at each grade's period (run S21). Its figures are
+committed in `runs/signoff.csv` at commit e9f6b0b, the release candidate,
+whose sources differ from 5f1e8d1 only in comments and documents. `signoff run ... --release` on both
+configurations (run S22) started on S21's build at e9f6b0b, passed every
+check that ended (everything but the clock audit, the constraint checks, the
+goals and the record) and was stopped in the clock audit when the working
+session ended, so release 3.0 is recorded and signed off by the recording
+runs, but its release bars are not yet judged. CI passes on e9f6b0b (ci: 8
+passed, 0 failed), and the block rebuilt at e9f6b0b is the layout of S21 byte
+for byte (run H7).
 
-Release 2.0 is commit a682117 (runs S14 to S16), release 1.2 is commit
-e0a35f1 (runs S10 to S12), release 1.1 is commit 03cb626 at 57.06 mW (runs S8
-and S9), and release 1.0 is commit 32ba3d5 at 74.38 mW (runs S5 and S6). Each
-rebuilds from its own commit: check the commit out into a clean folder, link
-`build/` to an empty folder, and run `make signoff`. Here that builds release
-2.0 from its RTL, the change of 2.1 on it, and judges the change, and `make
-signoff-base` judges 2.0 alone. At e0a35f1 `make signoff` builds release 1.1
-and the ECO of 1.2 on it in the same way, and at 03cb626 and 32ba3d5 it builds
-and judges that release. `signoff/pending` is empty, so no sign-off item is
-open.
+Release 3.0 is a new base. The STATUS change of release 2.1 is in the RTL
+(bit 1, single seen, and write-one-to-clear bits [1:0]), with assertions at the
+flag registers that see the cycle of a clear, run with the bench and proved by
+k-induction. No mutant of sign-off's default draw lies in the STATUS logic;
+the draw with seed 3 puts one there (`status_write` stuck at 1), which the
+bench's `ring_reset` run catches (run B3). The layout is closed once at grade
+1100 and judged at both
+grades. No RTL change was needed for grade 1100: the flow's repair closed the
+adders that stood within 5% of the period at placement. Three layout changes
+came from the checks: the spare islands are placed for coverage, the
+scan-enable tree's upper levels are driven harder, and the clock trees'
+buffers are SLVT (specification, section Speed grades; design review K1 to
+K12; runs H1 to H6).
 
-## The change of release 2.1
+What stays open:
 
-The change is the specification's section STATUS error flags ECO, reviewed as
-T1 to T13 of the design review, and the interface specification's section
-Error flags gives the behaviour.
+- The release bars: run S22 did not finish (above).
+- Synchronizer MTBF at SS. From the flop's measured settling constants (run
+  M1), the two-flop synchronizers into the fabric domain have an MTBF of about
+  11 days (the read pointer) to a few years at SS and 100 C, at both grades,
+  and grade 1100 divides the buffer domain's by about 70 (the write pointer's
+  from 199 to 2.8 years). At TT every MTBF exceeds 1e5 years. The requirements
+  set no MTBF and no synchronizer was changed; a third flop would add about
+  1e14 to each at SS for one cycle of crossing latency (specification, section
+  Speed grades).
+- Grade 1100's bench runs with buffer_clk at 908 ps. The locked bench times
+  half periods on a 1 ps grid, so at 0.909 ns it runs at 910 ps and reads
+  281.3 Gb/s; at 908 ps it reads 281.9 Gb/s, 0.1% above the rate at 909 ps
+  (512 bit / 1.818 ns = 281.6 Gb/s), and the power of grade 1100 is that of
+  908 ps.
+- The STATUS flag assertions cannot join sign-off's bench, whose design check
+  refuses a bench file that binds into the design. They run with the bench
+  and are proved by k-induction as the project's own checks. No bench run puts
+  a double error in the cycle of a clear, so double seen's rule is judged by
+  the proof alone, and the proofs do not cover the wiring between the modules.
+- At grade 1100 the worst macro read has +48.1 ps *(estimate, typical-only
+  view)*. Binning must use a functional pattern through the memories at
+  0.909 ns (integration guide, section Open items).
+- The release layout has 886 more cells than the first routed layout at
+  grade 1100 (56,117 in H6 against 55,231 in H4), nearly all buffers and hold
+  buffers, from placement onwards; where they went was not traced.
+- Unused spares are not tested; the three surviving mutants of the default
+  draw (20, 29, 103) get no new test, since the bench is locked; the
+  undecided whole-top check of 1.1 against 1.0, and the estimates that rest on
+  the macros' typical-only views, stand as before (specification, section
+  Known weaknesses).
 
-| Part | File |
-|---|---|
-| RTL change, on a copy of `rtl/` | `eco/status_clear.patch` |
-| Bench change, on a copy of `tb/`, which stays as locked | `eco/status_clear_bench.patch` |
-| Change script, run by `make eco` with `ECO_KEEP_FILL=1` | `eco/status_clear.tcl` |
-| Change list, written by `flow/eco.tcl` (sign-off's rebuilt check holds it) | `eco/status_clear_changes.csv` |
-| Sign-off configuration with its [frozen] table | `signoff/achinsk_oq_eco.toml` |
-| Spare inventory after the change, and that of 2.0 | `doc/achinsk_oq_spares.csv`, `doc/achinsk_oq_spares_base.csv` |
+## Releases
 
-| Figure of the change | Plan | Result | Run |
-|---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen, 18 of 18 items) | S19 |
-| Nets rerouted | at most 33 | 33: 19 existing nets that gain or lose a pin, 14 new | S19, X1 |
-| Masks changed | M1 to M4 and V1 to V3 | 7; M5 to M9 and V4 to V9 held by the frozen check | S19 |
-| Spares used, island `buffer_registers_0` | by hand from the islands' kinds | 14: SDFHx1 1, BUFx2 1, NAND2 2, OR2 2, NOR2 4, OAI21 2, INVx1 2 | X1 |
-| Spares left | | 1,006 of 1,020; 46 of 60 in `buffer_registers_0`, which has no NOR2, OR2 or OAI21 left | X1 |
-| Spare coverage on the spares left | at most 60 um | 48.5 um fabric, 55.5 um buffer (41 unused flops), 28.7 um ring | own check, S19 |
-| New wire | about 20 um per path | 371 um on M2 to M4 for the 33 nets | X1 |
-| Scan chain 12 | within two flops of the other buffer chains | 633 flops, inverted, as chains 10, 11, 13 and 14 | own checks, S19 |
-| Slack of the new paths, worst of SS and FF | at least 0 | `read_data[1]` +71.0 setup, +68.9 hold; double seen +411.5, +46.1; single seen +409.3, +61.9; new scan links at least +32.9 hold | X1 (flow's extraction) |
-| Mutants in the new logic | | none in sign-off's draw of 30; an extra draw (seed 3) put one there (`status_write` stuck at 1), which the bench caught | S19, B2 |
+Release 3.0 is the current one, at commit e9f6b0b (section Status above).
+Each release rebuilds from its own commit: check the commit out into a clean
+folder, link `build/` to an empty folder, and run `make signoff`.
 
-Closed in 2.1: STATUS single seen and the write-one-to-clear bits, by a
-metal-only change judged by sign-off's frozen check, with the spare inventory
-marking the used spares, the coverage measured on the spares left, the
-floorplan and scan check taking the used spare flop as a scan flop, and the
-patched bench's failing case on the 2.0 RTL (`make eco-bench-case`). What
-stays open:
+**Release 1.0, commit 32ba3d5.** The first release: the block as the
+specification describes it, laid out flat in ASAP7 with every flop and macro
+clock pin clocked on every edge. It dissipated 74.38 mW at the workload. At
+its commit `make signoff` builds and judges it (runs S5 and S6).
 
-- The worst setup slack is +40.8 ps (2.0: +41.1 ps), on the same 32-bit
-  enqueue counter of the ring node's buffer-domain registers. The worst hold
-  slack is +6.6 ps, as in 2.0, a lane input into its skid input register. In
-  shift the worst setup path is now the reset port's 800 ps budget into
-  `read_data[1]`, +96.2 ps (2.0: +128.7 ps into `cell_slot[1]`), through the
-  change's NAND2 and OAI21 and the added load on the reset inverter.
-- The bench cannot see the cycle in which the buffer domain takes a STATUS
-  write, so the rule that an error in that cycle wins over the clear is
-  judged only within the bench's bound and by the equivalence checks against
-  the patched RTL. Two faulty copies of the RTL in which the clear wins pass
-  the bench.
-- The unused spares are not tested: their flops are outside the scan chains
-  and their gates drive nothing, so a fault in one shows only when a change
-  uses it. The two inverters whose loads the change took stay with open
-  outputs.
-- The bench is locked, so the three surviving mutants of the default draw
-  (20, 29 and 103, the same as in 2.0) get no new test; the specification's
-  section Mutants that no test catches explains each.
-- One check of the whole top of 1.1 against 1.0 stays undecided, and the
-  proof of run Q1 does not reach inside the memory wrappers or into the test
-  modes. A stopped macro clock keeps the old read data, so no run would show
-  logic that took read data one cycle late (specification, section Known
-  weaknesses, with the other limits of the verification).
-- The bench bounds a FREE_MIN restart or read that meets a change of
-  FREE_COUNT, because the interface does not give the cycle in which a ring
-  access is taken.
-- Every figure that rests on the macros' typical-only views is an estimate
-  (integration guide, section Open items).
+**Release 1.1, commit 03cb626.** A new RTL freeze that gates the clocks of the
+macro ports and of the skids' data registers by their load conditions. It was
+synthesized and laid out again from the floorplan and outline of 1.0, since
+the clock trees are rebuilt through the new gates, and came to 57.06 mW. At
+its commit `make signoff` builds and judges it (runs S8 and S9).
+
+**Release 1.2, commit e0a35f1.** FREE_MIN, a low watermark of the
+free-pointer count at ring offset 0x39, added by an all-layer ECO on the
+routed database of 1.1. The ECO added 102 cells (83 of logic and 19 hold
+buffers) and moved no cell of 1.1. Its RTL and bench changes were patches on
+copies of the 1.1 sources, so `rtl/` and `tb/` stayed those of 1.1. At its
+commit `make signoff` builds 1.1 from the RTL, makes the ECO on it and judges
+the ECO layout against the 1.1 DEF (runs S10 to S12).
+
+**Release 2.0, commit a682117.** A new base. FREE_MIN is in the RTL and the
+bench (byte for byte the patched sources of 1.2), and 15 islands of spare
+cells, 1,020 cells in all, are placed among the logic so that a later fix can
+be made in the metal layers alone. The routed block has 53,721 cells of logic
+beside the spares. At its commit `make signoff` builds and judges it (runs S14
+to S16).
+
+**Release 2.1, commit 862af18.** STATUS gains bit 1, single seen, and its bits
+[1:0] clear on a write of 1. The change was made on the routed layout of 2.0
+as a metal-only ECO from 14 spare cells of one island, with every cell, place
+and filler of 2.0 kept and seven masks changed (M1 to M4 and V1 to V3). Its
+RTL and bench changes were patches on copies of the 2.0 sources. At its commit
+`make signoff` builds 2.0 from the RTL, makes the change on it and judges the
+changed layout, and `make signoff-base` judges 2.0 alone (runs S19 and S20).
+`make eco` alone stops there from a clean checkout for want of the base's
+spare inventory, which commit a29089a adds as a prerequisite of the change
+stage.
+
 
 ## Targets and results
 
-Release 2.1's figures come from the clean-checkout sign-off S19 at commit
-862af18, which recorded them, and from its own checks. Release 2.0's (run S14,
-commit ac51922) are given in parentheses where they differ.
+The figures come from the clean-checkout sign-off S21 at commit 5f1e8d1 and its
+own checks, on the one routed layout, at each grade. Release 2.1's (run S19,
+commit 862af18) follow in parentheses where the figure is comparable.
 
-| Target (specification) | Limit | Result | Run |
-|---|---|---|---|
-| Clocks: fabric_clk, buffer_clk, ring_clk, scan_clk | 0.8, 1.0, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | S19 |
-| Worst setup slack, all modes and corners | at least 0 | +40.8 ps (+41.1 ps); shift +96.2 ps (+128.7 ps) | S19 |
-| Worst hold slack, all modes and corners | at least 0 | +6.6 ps; shift +9.0 ps | S19 |
-| Worst path per clock, setup | at least 0 | fabric_clk +88.2, buffer_clk +40.8, ring_clk +1356.5, scan_clk +4099.9 ps | S19 |
-| Worst path per clock, hold | at least 0 | fabric_clk +6.6, buffer_clk +12.2, ring_clk +16.5, scan_clk +9.0 ps | S19 |
-| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | S19 |
-| Clock slew at register pins, TT | at most 60 ps | 30.2 ps | S19 |
-| Insertion delay, pin through controller, SS | at most 350 ps | 331.3 ps fabric, 318.5 ps buffer | own clock measurement, S19 |
-| Skew per fast domain, SS | at most 80 ps | 38.4 ps fabric, 18.7 ps buffer (18.8 ps) | own clock measurement, S19 |
-| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD | S19 |
-| Power at the workload, SS (release goal) | at most 67 mW | 56.76 mW | sign-off goals, S19 |
-| SLVT share | at most 25% of cells | 0% | own script, S19 |
-| Starting utilization | 54% | 53.7% at the floorplan, without spares (the base's floorplan) | own floorplan check, S19 |
-| Die area | at most 26,960 um2 | 116.10 x 232.20 um = 26,958 um2 | sign-off goals, S19 |
-| Throughput in and out | 256 Gb/s | 256.0 and 256.0 Gb/s | bench workload run in sign-off, S19 |
-| Planned size | about 50,000 instances | 53,721 cells of logic after routing, without fill, and 1,020 spare cells apart, 14 of them now used | S19 |
-| Coverage of the patched RTL | 90% of lines and branches | 100% and 100% | S19 |
-| Mutants of the patched RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | S19 |
-| DRC, LVS, routing | no marker | passed | S19 |
-| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | S19 |
-| Equivalence, layout against the patched RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | S19 |
-| Frozen against the routed 2.0 DEF | ports, pins, pin order, outline, placement, base layers, clock tree kept; layers M5 to M9 and V4 to V9 held | 18 of 18 items, goals met | S19 |
-| Scan shift, four-state reset, controller simulation, random start | every chain, no unknown control output, pulses, 8 seeds | 16 of 16, 10 of 10, 97 of 97, 8 of 8 | own checks, S19 |
-| Floorplan and scan, shift cuts, spare coverage | as the specification gives them | 48 of 48, 4 of 4 cuts, 6 of 6 | own checks, S19 |
-| Hand-off views read back | every view | 3 SDC, LEF, GDS, 3 Liberty and the spare inventory passed | own check, S19 |
+| Target (specification) | Limit | Grade 1000 | Grade 1100 | Run |
+|---|---|---|---|---|
+| buffer_clk; fabric_clk, ring_clk, scan_clk | 1.0 or 0.909 ns; 0.8, 4.0, 10 ns | met in func, shift and capture at SS, TT and FF (sign-off slack, 63 of 63 items) | met likewise, 63 of 63 items | S21 |
+| Worst setup slack, all modes and corners | at least 0 | +78.9 ps, fabric_clk (2.1: +40.8 ps, buffer_clk) | +34.1 ps, buffer_clk | S21 |
+| Worst hold slack, all modes and corners | at least 0 | +9.5 ps (2.1: +6.6 ps) | +9.5 ps | S21 |
+| Worst path per clock, setup | at least 0 | fabric_clk +78.9, buffer_clk +125.1, ring_clk +1231.6, scan_clk +3959.7 ps (2.1: +88.2, +40.8, +1356.5, +4099.9) | fabric_clk +78.9, buffer_clk +34.1, ring_clk +1231.6, scan_clk +3959.7 ps | S21 |
+| Worst path per clock, hold | at least 0 | fabric_clk +12.2, buffer_clk +11.5, ring_clk +15.1, scan_clk +9.5 ps (2.1: +6.6, +12.2, +16.5, +9.0) | the same | S21 |
+| Shift-mode setup, SS | at least 0 | +127.3 ps (2.1: +96.2 ps) | +127.3 ps | S21 |
+| Uncertainty, derates, port budgets, drivers and loads | as locked | sign-off sdc check, 32 of 32 items | 32 of 32 items | S21 |
+| Clock slew at register pins, TT | at most 60 ps | 32.4 ps | 32.4 ps | S21 |
+| Insertion delay, pin through controller, SS | at most 350 ps | 314.8 ps fabric, 265.4 ps buffer (2.1: 331.3, 318.5) | the same | own clock measurement, S21 |
+| Skew per fast domain, SS | at most 80 ps | 23.5 ps fabric, 21.4 ps buffer (2.1: 38.4, 18.7) | the same | own clock measurement, S21 |
+| Static IR drop per rail | at most 3% | 1.52% VSS, 1.02% VDD | 1.58% VSS, 1.06% VDD | S21 |
+| Power at the workload, SS | at most 67 mW; 73.7 mW at grade 1100 | 58.12 mW (2.1: 56.76 mW) | 60.58 mW | sign-off goals, S21 |
+| Throughput in and out | 256.0 Gb/s; 281.6 Gb/s at grade 1100 | 256.0 and 256.0 Gb/s | 281.9 and 281.9 Gb/s, with the bench at 908 ps | bench workload in sign-off, S21 |
+| SLVT share | at most 25% of cells | 1.2%, the 629 clock tree buffers | the same layout | own script, S21 |
+| Die area and utilization at the floorplan | 26,958 um2 (116.10 x 232.20 um), 54% planned | 26,958 um2, 53.8% | the same layout | sign-off goals and own floorplan check, S21 |
+| Planned size | about 50,000 instances | 55,097 cells of logic after routing, without fill (2.1: 53,721), and 1,020 spare cells, all unused | the same layout | S21 |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% | 100% and 100% | S21 |
+| Mutants of the RTL | 85% of all, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | S21 |
+| DRC, LVS, routing | no marker | passed | passed | S21 |
+| Gate simulation, synthesized and routed netlists | every run from four starts | 24 of 24 | 24 of 24 | S21 |
+| Equivalence, layout against the RTL and its synthesis | every register, output and macro input | equiv 6 of 6, rtl 6 of 6 | the same | S21 |
+| Scan shift, four-state reset, random start | every chain, no unknown control output, 8 seeds | 16 of 16, 10 of 10, 8 of 8 | the same layout | own checks, S21 |
+| Controller simulation at the grade's periods | two full-width capture pulses one period apart, no runt | 97 of 97 | 97 of 97, capture pulses 454 ps high | own check, S21 |
+| Floorplan and scan, shift cuts, spare coverage | as the specification gives them | 48 of 48, 4 of 4 cuts, 6 of 6 (40.4, 36.9, 16.9 um) | the same layout | own checks, S21 |
+| STATUS flags in the cycle of a clear | an error in that cycle wins | bench with the flag assertions 14 of 14 runs, proofs 2 of 2 | the same | own checks, S21 |
+| Hand-off views read back | every view | 6 SDC (3 per grade), LEF, GDS, 3 Liberty and the spare inventory passed | the same | own check, S21 |
 
 The power splits by class in the integration guide (section Power). Figures
 that rest on the macros' typical-only views (paths at an SRAM, the macro power
 and the IR drop) are estimates. The run names are those of `runs/runs.rst`,
 where each run has its row and, where it decided something, a record.
 
+What each change of release 3.0 cost, against release 2.1 at grade 1000:
+the STATUS change, now in the RTL, is one flop and its clear logic (2.1 made
+it from 14 spare cells), and is not separable at synthesis from the change of
+period (38,678 cells at synthesis against 38,726 for 2.0). Closing the layout
+at 909 ps, with the spare islands placed for coverage and the scan-enable
+tree's upper levels on BUFx12f, gave 55,097 cells of logic against 53,721
+(+1,376, nearly all buffers and hold buffers), and the SLVT clock trees cost
+1.2 mW at the workload (5.47 mW for the trees and gates against 4.27 mW in
+2.0); the workload power rose from 56.76 to 58.12 mW.
+
 ## Spare cells
 
 The plan is the specification's section Spare cells, and its review is P1 to
 P12 of the design review. `flow/spares.tcl` places the islands after global
-placement, and `make views` writes the inventory, which marks each spare used
-or unused. `doc/achinsk_oq_spares.csv` holds that of the changed layout of 2.1
-and `doc/achinsk_oq_spares_base.csv` that of 2.0, and sign-off's rebuilt check
-holds each equal to the one that its build writes. The table gives release
-2.0's islands, which 2.1 keeps, and the section on the change gives what it
-used.
+placement, and `make views` writes the inventory. `scripts/spare_rule.py`
+holds the one rule that tells a used spare from an unused one, which the
+inventory, the coverage check and the floorplan and scan check read.
+`doc/achinsk_oq_spares.csv` holds the inventory of the 3.0 layout, all 1,020
+spares unused, and sign-off's rebuilt check holds it equal to the one that the
+build writes.
 
 | Spare figure | Plan | Result | Run |
 |---|---|---|---|
-| Islands | 15: 7 fabric, 7 buffer, 1 ring | 15 | S14 |
-| Cells in each island | 60 spares and 8 holding ties | 68 (6 scan flops, 54 gates, buffers, hold buffers and ties) | S14 |
-| Spare cells | 1,020 | 1,020 | S14 |
-| Spare area | about 1 to 2% of the standard-cell area | 112.0 um2, 1.44% of the logic's 7,778 um2 | S14 |
-| Utilization at the floorplan | 54%, without spares | 53.7% without spares, 54.2% with them | S14 |
-| Coverage: longest distance from a register to a spare flop of its domain | at most 60 um | 48.5 um fabric, 55.5 um buffer, 28.7 um ring | own check, S14 |
-| Cost against 1.2 | | cells 54,741 against 54,495; area 7,890 against 7,886 um2; leakage 0.164 against 0.160 mW; clock tree and gates 4.27 against 4.35 mW; the spares 0.093 mW, nearly all in the spare flops' clock pins | S14 |
+| Islands | 15: 7 fabric, 7 buffer, 1 ring | 15 | H6 |
+| Cells in each island | 60 spares and 8 holding ties | 68 (6 scan flops, 54 gates, buffers, hold buffers and ties) | H6 |
+| Spare cells | 1,020 | 1,020, all unused | H6 |
+| Spare area | about 1 to 2% of the standard-cell area | 112.0 um2 | H6 |
+| Coverage: longest distance from a register to a spare flop of its domain | at most 60 um | 40.4 um fabric, 36.9 um buffer, 16.9 um ring | own check, S21 |
 
 ## Using the repository
 
 The block needs the installed tools that `tools/README.rst` lists (synthesis,
 place and route, simulation and equivalence, with their versions), OpenROAD,
-Yosys, Verilator and KLayout, and the machine's `signoff` command, which is
-the project's sign-off: only its SIGNOFF PASS signs the block off. The ASAP7
-kit is read from `$FLOW_HOME/platforms/asap7` at run time. Make `build/` a
-link to a folder outside the checkout. A stage is redone only when the
-content of its inputs changes, and each stage saves its database and a DEF.
+Yosys with SymbiYosys, Verilator and KLayout, and the machine's `signoff`
+command, which is the project's sign-off: only its SIGNOFF PASS signs the
+block off. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` at run
+time. Make `build/` a link to a folder outside the checkout. A stage is redone
+only when the content of its inputs changes, and each stage saves its
+database and a DEF.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off, the bench's failing case and its runs from random power-up states, the bench, coverage and mutants of the patched sources of 2.1 with the patched bench's failing case, beside the flow through placement, the floorplan, scan, spare-coverage and shift-mode hold cut checks with their failing cases, the equivalence check of the netlist with its spares, the early sign-off of the placed design and the clock controller simulation |
-| `make place`, `make route`, `make finish`, `make views` | The flow stage by stage into `build/achinsk_oq/` (the spare stage follows global placement), the GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, spare inventory) |
-| `make signoff` | Release 2.1: release 2.0 from the RTL, the patched sources and their synthesis, the change on the routed base (`make eco`), its GDS, views and picture, the project's own checks on the changed layout, and the whole sign-off run of `signoff/achinsk_oq_eco.toml` with the views' read-back beside it; `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off run |
-| `make signoff-base` | Release 2.0 alone, judged with `signoff/achinsk_oq.toml` in `build/achinsk_oq/` |
-| `make spare-inventory`, `make spare-coverage` | The spare inventory of a stage (`SPARE_STAGE`, by default the routed layout) and the coverage check, with `-case` |
-| `make eco ECO_CHANGE=...` | A change script run on the routed database into `build/achinsk_oq_eco/`, routed and extracted; `ECO_KEEP_FILL=1` (the default) for a metal-only change, whose nets are routed between the base's wires and spliced in. By default the change of release 2.1, `eco/status_clear.tcl` |
-| `make eco-sources`, `make eco-synth`, `make eco-views`, `make eco-picture` | The patched copies of `rtl/` and `tb/`, their synthesis, the views and the layout picture of the changed layout |
-| `make eco-bench-case` | The patched bench on the 2.0 RTL, which must fail on its STATUS checks alone |
+| `make ci` | The test command, run by `.ci/run`: bench, coverage and mutants in sign-off at grade 1000, the bench's failing case, its runs from random power-up states with their cases, the STATUS flag proofs with their cases and the flag checks' bench case, and grade 1100's bench against its throughput goals, beside the flow through placement at grade 1100, the floorplan, scan, spare and shift-mode hold cut checks with their cases, the equivalence check of the netlist, the early sign-off of the placed design at both grades and the clock controller simulation at both grades |
+| `make place`, `make route`, `make finish`, `make views` | The flow stage by stage into `build/achinsk_oq/`, closed at grade 1100 (`BUFFER_PERIOD_PS=909`), the GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and grade, spare inventory) |
+| `make signoff` | The layout from the RTL, its GDS, views and pictures, then both grades side by side: the project's own checks (with clock measurement and the controller simulation at each grade's period) and the whole sign-off run of `signoff/achinsk_oq.toml` (grade 1000) and `signoff/achinsk_oq_1100.toml` (grade 1100), with the views' read-back beside them; `SIGNOFF_ARGS=--record` or `--release` goes to both sign-off runs |
+| `make signoff-layout SIGNOFF_GRADE=1000` or `1100` | One grade alone on the built layout |
+| `make status-flags`, `make status-flags-proof` | The bench with the STATUS flag assertions bound at the flag registers, and their proof by k-induction, with `-case` targets |
+| `make spare-inventory`, `make spare-coverage`, `make spare-rule-case` | The spare inventory of a stage and the coverage check, with their cases |
+| `make eco ECO_CHANGE=...` | A change script run on the routed database into `build/achinsk_oq_eco/`, routed and extracted; `ECO_KEEP_FILL=1` (the default) for a metal-only change, whose nets are routed between the base's wires and spliced in. There is no default change |
 | `make equiv-releases` | The proof of the 1.1 RTL against the 1.0 RTL in functional mode (run Q1), with `-case` |
 | `make views-check`, `make occ-record`, `make shift-cuts`, `make random-start` | Single own checks; each has a `-case` target that shows it failing on a bad input from `tests/cases/` |
 | `make power-split`, `make power-steady` | The power of a sign-off run split by class and unit, and the power check over the workload's steady window |
@@ -207,12 +231,12 @@ content of its inputs changes, and each stage saves its database and a DEF.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind `oq_*` wrappers |
 | `sim/` | Simulation models of both macro kinds and of the kit cells that the wrappers use |
-| `tb/` | Reference model and top-level bench; clock controller, scan shift and reset benches |
-| `constraints/` | SDC by mode, arranged by clock and interface |
+| `tb/` | Reference model and top-level bench (locked), the STATUS flag checks, and the clock controller, scan shift and reset benches |
+| `formal/` | The STATUS flag proofs |
+| `constraints/` | SDC by mode, arranged by clock and interface; `BUFFER_PERIOD_PS` sets the grade |
 | `flow/` | The layout flow in Tcl, one file per stage, the spare stage and inventory, and the ECO stages |
-| `eco/` | The change of release 2.1: RTL and bench patches, change script and its change list |
-| `scripts/` | The project's own checks and the CI targets |
+| `scripts/` | The project's own checks, the grade path reports and the CI targets |
 | `tools/` | Everything that names the team's tools |
-| `signoff/` | Sign-off configuration, the settings that every layout shares, the specification's locked limits, and the open items in `pending` |
-| `doc/` | Specification, interface, integration guide, design review and the committed spare inventories of 2.1 and 2.0 |
+| `signoff/` | Sign-off configuration of each grade, the settings that both share, the specification's locked limits, and the open items in `pending` |
+| `doc/` | Specification, interface, integration guide, design review and the committed spare inventory |
 | `runs/` | Table of runs, a record of each run that decided something, the recorded sign-off figures and the layout picture |
