@@ -710,3 +710,13 @@ column.
      - 0 (drc and routing passed)
      - 56,117 cells (55,097 of logic, 1,020 spares); 58.12 / 60.58 mW
      - ``s21_signoff``
+   * - H7
+     - e9f6b0b, the flow in a folder of its own
+     - routed, views: the routed DEF of S21 byte for byte (SHA-256 48aa9380...f5b19)
+     - as S21
+     - 0
+     - as S21
+     - none
+     - 0
+     - as S21
+     - ``s21_signoff``

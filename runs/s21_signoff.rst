@@ -93,3 +93,13 @@ setup  ring_clk    +1231.6     func, SS      ring_in_addr[9]                    
 setup  scan_clk    +3959.7     shift, SS     ring_in_addr[9]                                           u_ring_node.state[0]$_DFFE_PP_
 =====  ==========  ==========  ============  ========================================================  ========================================================
 
+
+The release candidate
+---------------------
+
+Commit e9f6b0b adds S21's figures to ``runs/signoff.csv``; its sources differ
+from 5f1e8d1 in the comments of two flow scripts and in a report script. Run
+H7, the flow at e9f6b0b in a folder of its own at eight threads, wrote the
+routed DEF of S21 byte for byte (``48aa9380...f5b19``). CI (``.ci/run`` on a
+clean clone of e9f6b0b with an empty HOME) ended ``ci: 8 passed, 0 failed``
+in 19 minutes, beside run S22.
