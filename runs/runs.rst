@@ -720,3 +720,13 @@ column.
      - 0
      - as S21
      - ``s21_signoff``
+   * - S22
+     - e9f6b0b, ``signoff run ... --release`` on both configurations, on S21's build
+     - stopped in the capture-mode clock audit after 93 minutes; every check that ended passed at both grades (24 checks each); clocks, sdc, constrained, exceptions, goals and record not judged
+     - as S21
+     - 0
+     - as S21
+     - none
+     - 0 (drc and routing passed)
+     - as S21
+     - ``s21_signoff``

@@ -103,3 +103,16 @@ H7, the flow at e9f6b0b in a folder of its own at eight threads, wrote the
 routed DEF of S21 byte for byte (``48aa9380...f5b19``). CI (``.ci/run`` on a
 clean clone of e9f6b0b with an empty HOME) ended ``ci: 8 passed, 0 failed``
 in 19 minutes, beside run S22.
+
+The release runs
+----------------
+
+Run S22 is ``signoff run signoff/achinsk_oq.toml --release -j 6`` and the
+same for ``signoff/achinsk_oq_1100.toml``, side by side at e9f6b0b on S21's
+build. Every check that ended passed at both grades: rebuilt, lock, size,
+design, structure, placement, lvs, equiv, grid, crossings, rtl, parasitics,
+electrical, corners, slack, macros, coverage, bench, routing, power, ir, drc,
+gatesim and mutants. Both runs were stopped after 93 minutes in the clock
+audit of capture mode at SS, so clocks, sdc, constrained, exceptions, goals
+and record were not judged with the release bars, and no release verdict
+exists.
