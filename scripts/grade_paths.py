@@ -129,7 +129,9 @@ def split_path(path):
     else:
         # An input is launched from its reference clock pin plus the external delay
         port_rows = [i for i, row in enumerate(launch) if row["pin"] == path["start"]]
-        first = port_rows[0] if port_rows else 0
+        if not port_rows:
+            fail(f"no row of the input port {path['start']} in its path")
+        first = port_rows[0]
         launch_latency = launch[first]["time"] - launch[first]["delay"] - figure["input_external"]
         clock_to_q = 0.0
         data = launch[first:]

@@ -34,7 +34,8 @@ side by side: SIGNOFF PASS with 29 checks passed in `signoff/achinsk_oq.toml`
 one of the project's own checks passed, with the clock measurement and the
 controller simulation at each grade's period (run S21). Its figures are
 committed in `runs/signoff.csv` at commit e9f6b0b, the release candidate,
-whose sources differ from 5f1e8d1 only in comments and documents. `signoff run ... --release` on both
+whose sources differ from 5f1e8d1 in the comments of two flow scripts, in
+the grade path report script, and in records and documents. `signoff run ... --release` on both
 configurations (run S22) started on S21's build at e9f6b0b, passed every
 check that ended (everything but the clock audit, the constraint checks, the
 goals and the record) and was stopped in the clock audit when the working
