@@ -642,7 +642,7 @@ check that covers the finding.
        1 ps grid, so 0.909 ns would run at 910 ps.
      - ``workload`` in grade 1100's sign-off
    * - K8
-     - The macro read's +54.5 ps at grade 1100 rests on the typical-only view,
+     - The macro read's +48.1 ps at grade 1100 rests on the typical-only view,
        and no test at 909 ps exercises the macro-to-register paths, so binning
        cannot screen a slow macro.
      - medium

@@ -481,8 +481,8 @@ The following limits stay with the block.
   in for the missing corners), the insertion and skew of both fast trees,
   which include the banks' clock pins, the macro powers and so the IR drop,
   and the Liberty arcs that pass through a macro.
-* At grade 1100 the worst macro read has +54.5 ps of setup *(estimate)*, which
-  holds only if the link memory reads within 1.35 times its typical time at
+* At grade 1100 the worst macro read has +48.1 ps of setup *(estimate)*, which
+  holds only if the link memory reads within 1.32 times its typical time at
   SS. Scan does not reach through the macros, so bin the block with a
   functional pattern that writes and reads both pointer macros and the front
   buffer at 0.909 ns, not with scan patterns alone.

@@ -226,6 +226,9 @@ the cells of different lanes interleave in an order that is not specified.
 When the front buffer is full, first beats wait in their skids and the credits
 stop. No beat is lost.
 
+One lane alone can fill the drain at SKID_DEPTH 4 or more. Below that, its
+rate is not specified.
+
 
 Packet memory
 =============
@@ -257,7 +260,8 @@ Each cell written to packet memory is offered once as a descriptor, with
 ``dq_ptr`` equal to the ``pm_wr_addr`` of its write and ``dq_hdr`` equal to
 its header. A descriptor is transferred in a cycle in which ``dq_valid`` and
 ``dq_ready`` are both 1. Once ``dq_valid`` is 1 it stays 1, with ``dq_ptr``
-and ``dq_hdr`` unchanged, until the transfer.
+and ``dq_hdr`` unchanged, until the transfer. A second descriptor waiting in
+the output is on ``dq_*`` in the cycle after the first transfers.
 
 Within a class, descriptors leave in the order of the cells' packet-memory
 writes. Which class goes next follows the DRR rules of the Achinsk-OQ
@@ -328,7 +332,8 @@ specification (section Resets) lists what each clears inside the block.
   The lost finished cells are counted in DROPPED_CELLS, which counts at most
   the cells whose both beats were accepted and that did not reach packet
   memory. A cell in the drain's output register and all queued cells are
-  delivered normally.
+  delivered normally. A cell that the drain has popped is delivered normally
+  too, so up to two finished cells in the drain survive a fabric reset.
 * ``buffer_rst_n`` alone loses all queued cells, the descriptors not yet
   transferred and the cells in the front buffer, and frees all 2048
   pointers. The settings return to their reset values and the buffer-domain
@@ -660,7 +665,9 @@ in which its class is granted.
      - Unused. Nothing is written.
    * - ``dq_ready`` low while a class is eligible
      - Grants stop when the two-entry descriptor output is full, and the
-       deficits stay as they are. Nothing is lost.
+       deficits stay as they are. Nothing is lost. Room is judged at the
+       start of the write cycle, so a write cycle that starts with two
+       descriptors waiting makes no grant, even if one transfers in it.
    * - Ring write to a setting and the logic that uses it
      - The value takes effect in the buffer cycle after the domain takes it.
        Which grant or quantum addition first uses it is free.

@@ -194,7 +194,9 @@ below are exact.
 #. A class is eligible when it is active, holds at least one enqueued cell,
    and its deficit is at least the byte count of its head cell.
 #. Grants are made only in write cycles, at most one per write cycle, and only
-   while the descriptor output has room.
+   while the descriptor output has room. Room is judged at the start of the
+   cycle, so a write cycle that starts with two descriptors waiting makes no
+   grant, even if one transfers in it.
 #. The grant goes to the first eligible class at or after the round-robin
    pointer, in the order pointer, pointer + 1, up to pointer + 7, modulo 8.
    The pointer is then set to the granted class, and that class's deficit is
@@ -206,7 +208,9 @@ below are exact.
    the next write cycle starts with, so a cell whose enqueue completes in that
    write cycle is not counted.
 #. The deficit of a class that holds no cell is zero. It is cleared when the
-   class's last cell is granted and stays zero until a cell is enqueued.
+   class's last cell is granted and stays zero until a cell is enqueued. A
+   cell whose enqueue completes in the cycle of the grant counts, so the
+   deficit is then kept.
 #. An inactive class is never granted, gets no quantum and keeps its deficit.
 #. The grant registers the descriptor ``{pointer, header}``, and ``dq_valid``
    rises in the next cycle. The output holds a two-entry skid so that
@@ -377,7 +381,9 @@ The further effect of a double-bit error depends on the memory:
 * In a free word, the word's two pointers are dropped, and FREE_COUNT falls
   by two. They come back only with a buffer reset.
 * In a link word, the class whose refill read the word is stopped, because its
-  list can no longer be trusted. STATUS bit 8 + class is set. A stopped class
+  list can no longer be trusted. STATUS bit 8 + class is set. The class stops
+  at the end of the cycle in which the word arrives, so a grant of its head
+  cell in that cycle still goes out. A stopped class
   is never granted again until a buffer reset and is treated as disabled for
   eligibility and quanta. The drain discards its new cells before a pointer is
   attached and counts them in DROPPED_CELLS, so a stopped class cannot take
@@ -511,9 +517,15 @@ cleared only while the other side is known to be stopped:
 
 When the buffer side enters BLOCK it counts the finished cells it could see,
 an abandoned head cell included, into DROPPED_CELLS, unless the buffer domain
-itself is in reset. Cells finished in the last few buffer_clk cycles before the
-block can be lost uncounted, but the counter never counts more cells than were
-lost.
+itself is in reset. The count is taken at the buffer side's edge 2 from the
+write pointer that its synchronizer captured at the buffer edge before the
+reset's fall. Cells pushed from one crossing delay (0.8 ns) before that edge
+until the fabric side stops pushing at its edge 2 are not in it. That window
+is shorter than 4 ns (one buffer period, 0.8 ns and two fabric periods), so it
+holds at most five fabric edges, and the arbiter finishes at most four cells
+in five cycles, because each cell takes two grants and at most four cells are
+open. At most four finished cells are therefore lost uncounted at a fabric
+reset, at both grades. The counter never counts more cells than were lost.
 
 A reset of one domain alone has the following effect:
 
@@ -529,8 +541,9 @@ A reset of one domain alone has the following effect:
        path. Finished cells not yet drained are dropped and counted. The block
        then returns SKID_DEPTH credits on each lane, and the sender starts
        from none.
-     - Cells in the drain's output register and all queued cells, buffer
-       settings and counters.
+     - Cells that the drain has popped (up to two, one in assembly and one in
+       its output register) and all queued cells, buffer settings and
+       counters.
    * - ``buffer_rst_n``
      - Drain, class queues, free list (all 2048 pointers free), scheduler,
        descriptor output, settings (back to their reset values), buffer
