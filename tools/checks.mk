@@ -20,7 +20,7 @@ check_netlist := $(CHECK_BUILD)/$(CHECK_STAGE).v
 cell_models := $(addprefix $(CHECK_BUILD)/models/cells_,R.v L.v SL.v)
 netlist_models = $(abspath $(cell_models) sim/fakeram7_2048x39.sv sim/fakeregfile_128x64.sv)
 
-.PHONY: scan-sim scan-sim-cut reset-x clock-measure occ-sim
+.PHONY: scan-sim scan-sim-cut reset-x clock-measure clock-measure-case occ-sim
 
 # Cell models of the kit, one copy for each threshold flavor
 # Only the RVT models ship, so the other flavors take renamed copies without the
@@ -72,6 +72,27 @@ clock-measure: $(CLOCK_DB)
 	@mkdir -p $(CHECK_BUILD)
 	set -o pipefail; CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) BUFFER_PERIOD_PS=$(CHECK_BUFFER_PERIOD_PS) \
 	  $(CHECK_LAYOUT) scripts/clock_measure.tcl 2>&1 | tee $(CHECK_BUILD)/clock_measure_$(CHECK_BUFFER_PERIOD_PS).log
+
+# Show that the measurement fails when the constraints derate the clock paths further
+# The nominal tree meets both limits, so each failure shows that the derate of the
+# constraints reached the arrival that it belongs to. A late derate of 1.20 must break
+# fabric_clk's insertion and both skews, but not buffer_clk's insertion. An early
+# derate of 0.80 must break both skews and neither insertion.
+CLOCK_CASE_DIR = $(CHECK_BUILD)/clock_case
+clock_case = env CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) BUFFER_PERIOD_PS=$(CHECK_BUFFER_PERIOD_PS) \
+  CLOCK_SDC=tests/cases/$(1) $(CHECK_LAYOUT) scripts/clock_measure.tcl
+
+clock-measure-case: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_CASE_DIR)
+	@scripts/expect_failure.sh "clock-measure-case late derate 1.20, buffer_clk at $(CHECK_BUFFER_PERIOD_PS) ps" \
+	  $(CLOCK_CASE_DIR)/late_derate_$(CHECK_BUFFER_PERIOD_PS).log 3 \
+	  "FAIL: fabric_clk insertion" "FAIL: fabric_clk skew" "FAIL: buffer_clk skew" "pass: buffer_clk insertion" \
+	  -- $(call clock_case,clock_late_derate.sdc)
+	@scripts/expect_failure.sh "clock-measure-case early derate 0.80, buffer_clk at $(CHECK_BUFFER_PERIOD_PS) ps" \
+	  $(CLOCK_CASE_DIR)/early_derate_$(CHECK_BUFFER_PERIOD_PS).log 2 \
+	  "FAIL: fabric_clk skew" "FAIL: buffer_clk skew" "pass: fabric_clk insertion" "pass: buffer_clk insertion" \
+	  -- $(call clock_case,clock_early_derate.sdc)
+	@echo "clock-measure-case: both derated trees failed as expected, on the items that each derate reaches"
 
 # Simulate both clock controllers through func, shift and capture at one grade's buffer period
 occ-sim:
