@@ -730,3 +730,13 @@ column.
      - 0 (drc and routing passed)
      - as S21
      - ``s21_signoff``
+   * - S23
+     - 73ccd4e, clean checkout, ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS with the release bars at both grades, 30 checks each, and every own check; the routed DEF of S21 byte for byte; release 3.0 signed off
+     - as S21
+     - 0
+     - as S21
+     - none
+     - 0 (drc and routing passed)
+     - as S21
+     - ``s21_signoff``

@@ -114,5 +114,21 @@ design, structure, placement, lvs, equiv, grid, crossings, rtl, parasitics,
 electrical, corners, slack, macros, coverage, bench, routing, power, ir, drc,
 gatesim and mutants. Both runs were stopped after 93 minutes in the clock
 audit of capture mode at SS, so clocks, sdc, constrained, exceptions, goals
-and record were not judged with the release bars, and no release verdict
-exists.
+and record were not judged with the release bars, and S22 gave no verdict.
+
+Run S23 is ``make signoff SIGNOFF_ARGS=--release`` at commit 73ccd4e, from a
+clean clone into an empty build folder, at ``-j 7`` a grade. Its sources
+differ from e9f6b0b only in the grade path report script, records and
+documents, and the flow wrote the routed DEF of S21 again byte for byte
+(``48aa9380...f5b19``). Both grades passed the release bars, with the record
+check comparing the figures against ``runs/signoff.csv``, and every own check
+passed (14 at grade 1000, the clock measurement and the controller simulation
+at grade 1100). The whole run took 38 minutes, the capture-mode clock audit
+23 minutes of it::
+
+    signoff: grade 1000: SIGNOFF PASS achinsk_oq: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: grade 1100: SIGNOFF PASS achinsk_oq_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: grades 1000 1100 passed, each with its sign-off run and own checks
+
+Its figures equal S21's: setup +78.9 and +34.1 ps, hold +9.5 ps, 58.117 and
+60.577 mW, 256.0 and 281.9 Gb/s.

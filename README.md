@@ -26,23 +26,16 @@ the specification's.
 The picture is the routed layout of release 3.0 (run H6), with the spare-cell
 islands framed in white. `make layout-picture` renders it.
 
-**Status: release 3.0, recorded at both grades; the release runs did not finish.**
-`make signoff SIGNOFF_ARGS=--record` at commit 5f1e8d1, from a clean checkout
+**Status: release 3.0, signed off at both grades with the release bars.**
+`make signoff SIGNOFF_ARGS=--release` at commit 73ccd4e, from a clean checkout
 into an empty build folder, built the block once and judged it at both grades
-side by side: SIGNOFF PASS with 29 checks passed in `signoff/achinsk_oq.toml`
-(grade 1000) and in `signoff/achinsk_oq_1100.toml` (grade 1100), and every
-one of the project's own checks passed, with the clock measurement and the
-controller simulation at each grade's period (run S21). Its figures are
-committed in `runs/signoff.csv` at commit e9f6b0b, the release candidate,
-whose sources differ from 5f1e8d1 in the comments of two flow scripts, in
-the grade path report script, and in records and documents. `signoff run ... --release` on both
-configurations (run S22) started on S21's build at e9f6b0b, passed every
-check that ended (everything but the clock audit, the constraint checks, the
-goals and the record) and was stopped in the clock audit when the working
-session ended, so release 3.0 is recorded and signed off by the recording
-runs, but its release bars are not yet judged. CI passes on e9f6b0b (ci: 8
-passed, 0 failed), and the block rebuilt at e9f6b0b is the layout of S21 byte
-for byte (run H7).
+side by side: SIGNOFF PASS with 30 checks passed in `signoff/achinsk_oq.toml`
+(grade 1000) and in `signoff/achinsk_oq_1100.toml` (grade 1100), the record
+check comparing every figure with `runs/signoff.csv`, and every one of the
+project's own checks passed, with the clock measurement and the controller
+simulation at each grade's period (run S23). The routed DEF is that of the
+recording run S21 at commit 5f1e8d1 byte for byte, whose figures
+`runs/signoff.csv` holds (commit e9f6b0b).
 
 Release 3.0 is a new base. The STATUS change of release 2.1 is in the RTL
 (bit 1, single seen, and write-one-to-clear bits [1:0]), with assertions at the
@@ -60,7 +53,6 @@ K12; runs H1 to H6).
 
 What stays open:
 
-- The release bars: run S22 did not finish (above).
 - Synchronizer MTBF at SS. From the flop's measured settling constants (run
   M1), the two-flop synchronizers into the fabric domain have an MTBF of about
   11 days (the read pointer) to a few years at SS and 100 C, at both grades,
