@@ -41,15 +41,15 @@ if {$sdc_mode ne "shift"} {
   set_false_path -hold -from [get_clocks $ring_clock] -to [get_pins u_ring_node.u_fabric_registers.*/D]
 
   # Register ring, buffer to ring
-  # The acknowledge toggle enters its synchronizer, and the held read data is taken
-  # into the response once the acknowledge has passed it.
-  set_max_delay -ignore_clock_latency $buffer_period -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
-  set_false_path -hold -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
+  # The acknowledge toggle and the domain's reset enter their synchronizers, and the
+  # held read data is taken into the response once the acknowledge has passed it.
+  set_max_delay -ignore_clock_latency $buffer_period -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.u_buffer_reset_sync.first_stage*/D u_ring_node.response_data*/D}]
+  set_false_path -hold -from [get_clocks buffer_clk] -to [get_pins {u_ring_node.u_buffer_acknowledge_sync.first_stage*/D u_ring_node.u_buffer_reset_sync.first_stage*/D u_ring_node.response_data*/D}]
 
   # Register ring, fabric to ring
   # The same for the lane counters.
-  set_max_delay -ignore_clock_latency 800 -from [get_clocks fabric_clk] -to [get_pins {u_ring_node.u_fabric_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
-  set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_ring_node.u_fabric_acknowledge_sync.first_stage*/D u_ring_node.response_data*/D}]
+  set_max_delay -ignore_clock_latency 800 -from [get_clocks fabric_clk] -to [get_pins {u_ring_node.u_fabric_acknowledge_sync.first_stage*/D u_ring_node.u_fabric_reset_sync.first_stage*/D u_ring_node.response_data*/D}]
+  set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_ring_node.u_fabric_acknowledge_sync.first_stage*/D u_ring_node.u_fabric_reset_sync.first_stage*/D u_ring_node.response_data*/D}]
 } else {
   # Crossings in shift
   # Every flop that ends a crossing is a scan flop in a chain, and in shift it takes

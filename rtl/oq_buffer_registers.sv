@@ -79,12 +79,15 @@ module oq_buffer_registers (
   assign write_access = access && request_write;
 
   // Answer each request once
-  // In reset the acknowledge follows the request, so a request that meets a buffer
-  // reset completes without a write and reads 0.
+  // A request that meets a buffer reset completes without a write and reads 0. The read
+  // data changes only together with the acknowledge, because the ring node samples it
+  // through a crossing that has no hold check.
   always_ff @(posedge clock) begin
     if (rst) begin
-      acknowledge_toggle <= request_synced;
-      read_data <= '0;
+      if (access) begin
+        acknowledge_toggle <= request_synced;
+        read_data <= '0;
+      end
     end else if (access) begin
       acknowledge_toggle <= request_synced;
       read_data <= register_value;

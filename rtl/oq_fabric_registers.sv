@@ -35,8 +35,10 @@ module oq_fabric_registers (
   // Answer each request once
   always_ff @(posedge clock) begin
     if (rst) begin
-      acknowledge_toggle <= request_synced;
-      read_data <= '0;
+      if (access) begin
+        acknowledge_toggle <= request_synced;
+        read_data <= '0;
+      end
     end else if (access) begin
       acknowledge_toggle <= request_synced;
       read_data <= lane_beats[request_lane];

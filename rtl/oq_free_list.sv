@@ -302,21 +302,10 @@ module oq_free_list (
 
   assign free_count = free_count_q;
 
-  // Inject errors into the next free memory write. The register bank drops the arm at the end
-  // of the taken pulse, which is a write cycle, so the next free memory write sees the arm low.
-  logic taken_q;
-
+  // Inject errors into the next free memory write. The register bank sees the pulse in the
+  // cycle of the injection, so a write to ERROR_INJECT in that same cycle wins and keeps its arm.
   assign inject_free = inject_arm && inject_target && write_pair;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taken_q <= 1'b0;
-    end else begin
-      taken_q <= inject_free;
-    end
-  end
-
-  assign free_inject_taken = taken_q;
+  assign free_inject_taken = inject_free;
 
   // Note the first reset
   // The checks below wait for it, because a random power-up state can break them before

@@ -269,21 +269,10 @@ module oq_queue_manager (
     end
   end
 
-  // Inject errors into the next link write. The register bank drops the arm at the end of the
-  // taken pulse, which is a read cycle, so the next link write sees the arm low.
-  logic link_taken_q;
-
+  // Inject errors into the next link write. The register bank sees the pulse in the cycle of
+  // the injection, so a write to ERROR_INJECT in that same cycle wins and keeps its arm.
   assign inject_link = inject_arm && !inject_target && link_write_now;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      link_taken_q <= 1'b0;
-    end else begin
-      link_taken_q <= inject_link;
-    end
-  end
-
-  assign inject_taken = link_taken_q || free_inject_taken;
+  assign inject_taken = inject_link || free_inject_taken;
 
   // merge the error events of both memories
   logic link_single_q;
@@ -357,6 +346,6 @@ module oq_queue_manager (
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(enqueue_valid && pending_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(link_single_q && free_ecc_single));
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(link_double_q && free_ecc_double));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(link_taken_q && free_inject_taken));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) !(inject_link && free_inject_taken));
 
 endmodule

@@ -63,6 +63,9 @@ module oq_ring_node #(
   logic        send;
   logic        handshake_idle;
   logic        pending_fabric;
+  logic        buffer_reset_synced;
+  logic        fabric_reset_synced;
+  logic        target_in_reset;
   logic [15:0] pending_addr;
   logic        pending_write;
   logic [31:0] pending_data;
@@ -107,8 +110,31 @@ module oq_ring_node #(
     .q     (fabric_acknowledge_synced)
   );
 
+  // Bring the target domains' resets into the ring domain
+  oq_sync #(
+    .WIDTH (1)
+  ) u_buffer_reset_sync (
+    .clock (ring_clock),
+    .reset (1'b0),
+    .d     (buffer_rst),
+    .q     (buffer_reset_synced)
+  );
+
+  oq_sync #(
+    .WIDTH (1)
+  ) u_fabric_reset_sync (
+    .clock (ring_clock),
+    .reset (1'b0),
+    .d     (fabric_rst),
+    .q     (fabric_reset_synced)
+  );
+
+  // Launch a request only while its target domain is out of reset
+  // A domain in reset accepts no transfer, so a request taken off the ring then waits
+  // in PENDING until the domain leaves reset, and the access is made once after that.
+  assign target_in_reset = pending_fabric ? fabric_reset_synced : buffer_reset_synced;
   assign handshake_idle = buffer_acknowledge_synced == buffer_request_toggle && fabric_acknowledge_synced == fabric_request_toggle;
-  assign launch = state == PENDING && handshake_idle;
+  assign launch = state == PENDING && handshake_idle && !target_in_reset;
   assign done = state == WAITING && handshake_idle;
 
   // Step the request through the node

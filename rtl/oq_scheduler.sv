@@ -66,7 +66,10 @@ module oq_scheduler (
   logic [7:0] pick_from;
   logic       room;
 
-  assign candidates = write_cycle && room ? eligible_q & class_enable : 8'd0;
+  // Grant from the set registered in the read cycle alone. Masking it again with the write
+  // cycle's CLASS_ENABLE would mix two masks when a write lands in between, so a grant and
+  // the quanta it rests on follow the mask of the read cycle.
+  assign candidates = write_cycle && room ? eligible_q : 8'd0;
   assign upper = candidates & at_or_after_q;
   assign pick_from = (upper != 8'd0) ? upper : candidates;
 
@@ -224,7 +227,7 @@ module oq_scheduler (
 
   // check the protocol
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant & ~class_nonempty) == 8'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant & ~active) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) (grant & ~$past(active)) == 8'd0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_applied)) dq_valid && !dq_ready |=> $stable({dq_ptr, dq_hdr}));
 
   // The register bank stores a quantum below 64 as 64, so one addition always covers a head.

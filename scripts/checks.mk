@@ -91,10 +91,10 @@ CHECK_SLVT_DEF ?= $(CHECK_PLACED_DEF)
 slvt-share: $(CHECK_SLVT_DEF)
 	python3 scripts/slvt_share.py $(CHECK_SLVT_DEF)
 
-# Show that the bench fails on a ring node that reloads its held read response, and
-# only on the read that waited across a buffer reset
+# Show that the bench fails on a ring node that clears its held read response in a buffer
+# reset, and only on the read that waited across that reset
 BENCH_CASE_DIR ?= build/bench_case
-BENCH_CASE_PATCH := tests/cases/oq_ring_node_response_reload.patch
+BENCH_CASE_PATCH := tests/cases/oq_ring_node_response_cleared.patch
 BENCH_CASE_RTL := $(patsubst rtl/oq_ring_node.sv,$(BENCH_CASE_DIR)/oq_ring_node.sv,$(RTL_FILES))
 
 # Build the top-level bench in the simulator into folder $(1) from the RTL and bench
@@ -105,7 +105,7 @@ build_case_bench = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 .PHONY: bench-case
 bench-case:
-	@echo "bench-case: a ring node that reloads its held response must fail the buffer_reset run"
+	@echo "bench-case: a ring node that clears its held response in a buffer reset must fail the buffer_reset run"
 	@mkdir -p $(BENCH_CASE_DIR)
 	@patch -s -o - rtl/oq_ring_node.sv $(BENCH_CASE_PATCH) > $(BENCH_CASE_DIR)/oq_ring_node.sv
 	@$(call build_case_bench,$(BENCH_CASE_DIR),$(BENCH_CASE_RTL) tb/oq_model_pkg.sv tb/oq_tb.sv,bench-case)

@@ -98,6 +98,12 @@ reason = "front-path block states and the ring's request and acknowledge toggles
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_buffer_reset_sync.released", "u_fabric_reset_sync.released"]
+to = ["u_ring_node.u_buffer_reset_sync.first_stage", "u_ring_node.u_fabric_reset_sync.first_stage"]
+reason = "the buffer and fabric domains' synchronized resets, each into a two-flop synchronizer in the ring domain, which holds a ring request until its target domain is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cell_queue.write_gray", "u_cell_queue.read_gray"]
 gated_by = ["u_cell_queue.fabric_clearing", "u_cell_queue.buffer_clearing"]
 reason = "Gray pointers of the cell queue; each synchronizer is cleared while its side clears the front path"
