@@ -126,6 +126,13 @@ changed layout, and `make signoff-base` judges 2.0 alone (runs S19 and S20).
 spare inventory, which commit a29089a adds as a prerequisite of the change
 stage.
 
+The change files of both ECOs stay in `eco/` for reference, outside the build
+and CI: `free_min.patch` and `free_min_bench.patch` run at commit e0a35f1
+(release 1.2), and the `status_clear` script, patches and change list at
+commit 862af18 (release 2.1), each with that commit's `make eco` stages and
+its `signoff/achinsk_oq_eco.toml`. The current RTL already holds both
+changes, so they apply to no later layout.
+
 
 ## Targets and results
 
