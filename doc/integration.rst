@@ -239,8 +239,16 @@ node address is fixed in the netlist, so the delivered views answer to
 ``8'h10``, and any other value needs a separate build with the parameter set.
 
 The ring master must keep at most one request to this node in flight. The
-value is ready at most 10 ``ring_clk`` cycles after the request is taken off
-the ring, and packets for other nodes pass through the node in one cycle.
+response is sent no later than the first free ring slot from 11 ``ring_clk``
+cycles after the request, and packets for other nodes pass through the node
+in one cycle. A request for a domain that is held in reset (QUANTUM,
+CLASS_ENABLE and the other buffer-domain registers while ``buffer_rst_n`` is
+low, LANE_BEATS while ``fabric_rst_n`` is low) waits in the node, with no
+response, until that domain has left reset, and is then made once. Its
+response comes within 14 ``ring_clk`` cycles after the reset port rises, or
+at the first free slot after that (interface specification, section Packet
+timing). Time your ring master's response timeout accordingly, or sequence
+the resets so that no request is sent during them.
 
 FREE_MIN at offset 0x39 holds the lowest FREE_COUNT since the last buffer
 reset or restart (interface specification, section Free-pointer low

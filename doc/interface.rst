@@ -379,9 +379,18 @@ Packet timing
    after the value is ready in which ``ring_out`` is free, which is a cycle
    t + 1 whose ``ring_in`` packet in cycle t was empty or taken off. A
    passing packet is not delayed or dropped.
-#. The value is ready at most 10 ``ring_clk`` cycles after the take-off.
-   Each access crosses into the domain of its register and back, so even a
-   read takes a few ring cycles.
+#. The response is sent no later than the first cycle from t + 11 on in
+   which ``ring_out`` is free, where t is the cycle of the request on
+   ``ring_in``. Each access crosses into the domain of its register and back,
+   so even a read takes a few ring cycles.
+#. A request whose target domain is in reset is held in the node until that
+   domain has left reset, and the access is then made once. Its response is
+   sent no later than the first cycle from r + 14 on in which ``ring_out`` is
+   free, where r is the first ``ring_clk`` cycle that begins after the
+   domain's reset port rises. A request taken off in the first three
+   ``ring_clk`` cycles after the reset port falls may instead be made before
+   the node sees the reset, and then meets it as a request in flight
+   (section Where requests meet).
 
 The ring master must keep at most one request to this node in flight, from
 sending it until it receives the response. It may send packets for other
@@ -670,7 +679,9 @@ in which its class is granted.
        descriptors waiting makes no grant, even if one transfers in it.
    * - Ring write to a setting and the logic that uses it
      - The value takes effect in the buffer cycle after the domain takes it.
-       Which grant or quantum addition first uses it is free.
+       Which grant or quantum addition first uses it is free. Each grant, and
+       the quantum addition that it rests on, follows either the old
+       CLASS_ENABLE or the new one, never a mix of the two.
    * - Counter read and a counter event in the same cycle
      - The value read may or may not include that event (free). A read after
        traffic has stopped returns the exact count.
@@ -708,12 +719,18 @@ in which its class is granted.
      - Passed on unchanged, not taken off and not answered.
    * - Ring request in flight when its target domain is reset alone
      - A response is always sent. Whether the access takes effect is free,
-       and it is not made twice. A request sent after that reset ends is
-       carried out normally, and the reset does not repeat an earlier request.
+       and it is not made twice. A read that the reset meets returns either
+       0 or the register's value, never a mix of the two. A request sent
+       after that reset ends is carried out normally, and the reset does not
+       repeat an earlier request.
+   * - Ring request sent while its target domain is held in reset
+     - The node takes it off the ring and holds it, with no response, until
+       the domain has left reset. The access is then made once, so a write
+       takes effect and a read returns the register's value after the reset.
+       The response follows packet timing rule 6.
    * - Ring read whose value is ready when its target domain is reset alone
      - The response carries that value, even if it waits for a free ring slot
-       across the reset. The value is ready at most 10 ring_clk cycles after
-       the request is taken off the ring.
+       across the reset.
    * - Ring request in flight at a ring reset
      - Lost, with no response. A write may or may not have taken effect
        (free). The reset can cause a read in the target domain, which changes

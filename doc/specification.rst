@@ -192,7 +192,10 @@ below are exact.
    set by a double-bit error in its link word and cleared only by a buffer
    reset. A class is active when it is enabled and not stopped.
 #. A class is eligible when it is active, holds at least one enqueued cell,
-   and its deficit is at least the byte count of its head cell.
+   and its deficit is at least the byte count of its head cell. Eligibility
+   for a write cycle's grant is taken in the read cycle before it, so each
+   grant, and the quantum addition that it rests on, follows the
+   CLASS_ENABLE of that one read cycle.
 #. Grants are made only in write cycles, at most one per write cycle, and only
    while the descriptor output has room. Room is judged at the start of the
    cycle, so a write cycle that starts with two descriptors waiting makes no
@@ -260,8 +263,13 @@ ring, and answers in the first empty slot once the value is ready. The settings
 domain, and the counters in the domain whose events they count. A ring access
 crosses into that domain by a request and acknowledge handshake over held data.
 A read takes a snapshot of the value in force there, and a write is
-acknowledged only once the buffer domain has taken it. The packet format,
-timing and register map are in the interface specification.
+acknowledged only once the buffer domain has taken it. Each bank changes its
+held read data only together with its acknowledge, so the node never samples
+data that is changing. The node brings both target domains' resets into the
+ring clock through two-flop synchronizers and launches a request only while
+its target domain is out of reset. A request taken off while that domain is in
+reset therefore waits in the node and is made once after the reset. The packet
+format, timing and register map are in the interface specification.
 
 FREE_MIN (offset 0x39) is a register of the buffer-domain bank. It loads
 FREE_COUNT when a ring write to 0x39 is taken (a restart) or when FREE_COUNT is
@@ -434,7 +442,9 @@ four kinds:
 * a Gray pointer of the cell queue, from fabric to buffer and back,
 * data held under a synchronized request and acknowledge handshake (ring
   accesses to the buffer and fabric domains),
-* a reset, through the domain's ``oq_reset_sync``.
+* a reset, through the domain's ``oq_reset_sync``, and the buffer and fabric
+  domains' synchronized resets into the ring node, each through an
+  ``oq_sync``.
 
 The front buffer's data cross inside the macros. A cell is read only after its
 Gray write pointer has passed the synchronizer, so the read cannot meet the
@@ -1100,7 +1110,7 @@ description and runs from these targets, among the project's own checks.
 Mutants that no test catches
 ----------------------------
 
-Three mutants of sign-off's default draw survive every run. You should not
+Four mutants of sign-off's default draw survive every run. You should not
 expect a test to catch them, for the reasons below. The draw has kept its
 numbers since the RTL of release 1.1, whose new gates moved it (mutant 103 was
 number 104 before). In that draw sign-off proved mutants 1 and 30 equivalent,
@@ -1144,6 +1154,16 @@ drained sooner. The sequence above asks for at least four cycles in CLEAR,
 which the mutant keeps, and the interface specification sets no delay through
 the front path. No check at the ports can therefore tell the mutant from the
 design.
+
+Mutant 105 holds ``state == WAITING`` at 1 in the ring node's ``done``, so the
+node reloads its held response in every cycle in which no handshake is in
+flight, and not only once at the end of a handshake. Each register bank
+changes its read data only together with its acknowledge, and the node's
+request and its data change only at a take-off, so each reload takes the value
+that the response already holds. No port can then tell the mutant from the
+design. This rests on reading the RTL, and sign-off did not prove the mutant
+equivalent. The bench case (``make bench-case``) checks that the
+``buffer_reset`` run catches a node that clears its held read response.
 
 Known weaknesses
 ----------------
