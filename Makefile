@@ -267,7 +267,7 @@ SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS ?= 9
 SIGNOFF_GRADE_JOBS ?= 7
-SIGNOFF_CHECKS := scan-sim reset-x slvt-share check-floorplan shift-cuts random-start spare-coverage status-flags status-flags-proof
+SIGNOFF_CHECKS := scan-sim reset-x slvt-share check-floorplan shift-cuts random-start spare-coverage status-flags status-flags-proof rules-bench
 SIGNOFF_GRADE_CHECKS := clock-measure clock-measure-case occ-sim
 SIGNOFF_BESIDE := views-check views-check-case spare-coverage-case
 SIGNOFF_CHECK_LOGS := $(RESULTS_DIR)/checks/signoff
@@ -348,3 +348,4 @@ include scripts/power.mk
 include scripts/eco.mk
 include scripts/spares.mk
 include scripts/status_flags.mk
+include scripts/rules_bench.mk

@@ -16,12 +16,14 @@ ci:
 # Bench, coverage and mutants in sign-off at grade 1000, the bench's failing case, the
 # bench from a random start with its case and the case's bad inputs, the STATUS flags'
 # proofs and their cases, the bench with the flag checks on a copy in which the clear
-# wins, and the bench at grade 1100 against its throughput goals
+# wins, the rule tests with their cases, and the bench at grade 1100 against its
+# throughput goals
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci-function
 	$(MAKE) --no-print-directory bench-case
 	$(MAKE) --no-print-directory random-start random-start-case random-start-case-bad
 	$(MAKE) --no-print-directory status-flags-proof status-flags-proof-case status-flags-case
+	$(MAKE) --no-print-directory rules-bench rules-bench-case
 	$(MAKE) --no-print-directory grade-designs
 	signoff run $(CI_CONFIG_1100) --only lock,design,bench -j 4 --out $(CI_OUT)/ci-function-1100
 
