@@ -588,7 +588,7 @@ check that covers the finding.
        4.5 ps of wire and 20.6 ps of skew, so its cause is the arithmetic of
        the one-cycle update, which the flow closes at 909 ps; no change is made
        to a path that meets with +32.1 ps.
-     - grade 1100 sign-off slack, run S21; routed list, runs H4 and H6
+     - grade 1100 sign-off slack, run S24; routed list, runs H4 and J1
    * - K2
      - Timing repair is not one of the fixes that the requirements allow, the
        front drop count spends 139 ps in repeaters at placement, and the SLVT
@@ -596,7 +596,7 @@ check that covers the finding.
      - medium
      - The fix is the flow's target period, a setting of synthesis and repair,
        with no looser constraint or exception. Repair is barred from SLVT, and
-       only the clock trees' 629 buffers are SLVT (1.1% of the cells). On the
+       only the clock trees' 533 buffers are SLVT (1.1% of the cells). On the
        routed layout the drop count's wire is under 6 ps.
      - SLVT share own check; sign-off slack at both grades
    * - K3
@@ -605,7 +605,7 @@ check that covers the finding.
      - low
      - OCV is given as the part of the other columns that the derates take, and
        the rows without it add up to the period.
-     - the split in section Speed grades, run H6
+     - the split in section Speed grades, run J1
    * - K4
      - The plan said that every crossing of the buffer domain gets 91 ps
        tighter, which would give the fabric-to-buffer Gray pointers a bound of
@@ -642,7 +642,7 @@ check that covers the finding.
        1 ps grid, so 0.909 ns would run at 910 ps.
      - ``workload`` in grade 1100's sign-off
    * - K8
-     - The macro read's +48.1 ps at grade 1100 rests on the typical-only view,
+     - The macro read's +72.5 ps at grade 1100 rests on the typical-only view,
        and no test at 909 ps exercises the macro-to-register paths, so binning
        cannot screen a slow macro.
      - medium

@@ -553,14 +553,16 @@ A reset of one domain alone has the following effect:
        from none.
      - Cells that the drain has popped (up to two, one in assembly and one in
        its output register) and all queued cells, buffer settings and
-       counters.
+       counters, and a LANE_BEATS request that the ring node holds until the
+       reset ends.
    * - ``buffer_rst_n``
      - Drain, class queues, free list (all 2048 pointers free), scheduler,
        descriptor output, settings (back to their reset values), buffer
        counters and STATUS, and the front-buffer path. All slots are freed,
        and a lane in mid-cell drops that cell's remaining beat, whose credit
        is still returned.
-     - Skid contents and their credits, LANE_BEATS counters.
+     - Skid contents and their credits, LANE_BEATS counters, and a ring
+       request for the domain that the node holds until the reset ends.
    * - ``ring_rst_n``
      - Ring node, its pass-through register and any request in flight.
      - Settings, counters and traffic. A ring read returns the settings in
@@ -1170,11 +1172,12 @@ Known weaknesses
 
 The following limits of the verification are known and stay open.
 
-* The two-flop synchronizers have an MTBF of about 11 days (the read pointer
+* The two-flop synchronizers have an MTBF of about 9 days (the read pointer
   into the fabric domain) to a few years at SS and 100 C, and over 1e5 years
-  at TT, from the flop's settling constants measured in circuit simulation
-  (section Speed grades). No limit sets an MTBF, and no synchronizer was
-  given a third flop.
+  at TT but for the buffer controller's ``scan_en`` synchronizer at grade 1100
+  (about 5e4 years), from the flop's settling constants measured in circuit
+  simulation (section Speed grades). No limit sets an MTBF, and no
+  synchronizer was given a third flop.
 
 * The RTL's assertions judge registers that hold power-up values until the
   first reset. From a random two-state start they fired before reset in 39 of
@@ -1455,8 +1458,10 @@ that each copy takes the place of a leaf buffer (run G2).
 The tree's buffers are SLVT: the tree stage swaps each of them for its SLVT
 twin of the same footprint, and repair is barred from SLVT everywhere else.
 With LVT buffers the layouts closed at grade 1100 gave ``fabric_clk`` 342.6
-and 357.9 ps of insertion (runs H4 and H5), and with SLVT 314.8 ps, for 629
-cells, 1.1% of the block (run H6).
+and 357.9 ps of insertion (runs H4 and H5, without derates). With SLVT the
+release layout gives 323.2 ps with the derates of the constraints (307.8 ps
+nominal), for 533 cells, 1.1% of the placed cells (run J1, clock measurement
+of S24).
 
 Memory paths
 ------------
@@ -1578,12 +1583,10 @@ of slew at SS against the kit's 320 ps (run H5). The clock trees' buffers are
 SLVT, because the LVT tree gave ``fabric_clk`` 342.6 ps (H4) and then
 357.9 ps (H5) of insertion against 350 ps (section Clock tree, run H6).
 
-The release layout, H6, has 12 endpoints within 5% of the period at SS and
-none failing: the deficit updates of the scheduler (9, worst +27.4 ps, from a
-class's quantum), two DEQUEUED counters (+33.7 ps) and one class count
-(+45.0 ps). They are the same adders as in H4, and the difference in their
-slack between the layouts comes from placement and repair, not from the
-RTL.
+The release layout, J1, has no endpoint within 5% of the period at SS and
+none failing. Its closest are the deficit updates of the scheduler (worst at
++48.5 ps, from the class's own deficit), the DEQUEUED counters (+50.3 ps) and
+the class counts (+63.8 ps). They are the same adders as in H4.
 
 The path from ``test_mode`` that missed before repair at placement is the
 flow's own bound of one fabric period on ``test_mode`` and ``scan_en``
@@ -1594,7 +1597,7 @@ Split of the period
 -------------------
 
 The worst path of each kind on the release layout splits as follows at SS, in
-the functional mode (run H6, flow analysis, ps). Skew is the capture clock's
+the functional mode (run J1, flow analysis, ps). Skew is the capture clock's
 latency less the launch clock's, with the reconvergence credit. Clock to
 output, logic, wire, setup, uncertainty, the negative skew and the slack add
 up to the period. On-chip variation is already inside those parts: it is the
@@ -1606,28 +1609,29 @@ Kind               Clock   Logic  Wire   Set-  Un-     Skew    Of     Slack   Sl
                    to                    up    cer-            which  at      at
                    output                      tainty          OCV    1100    1000
 =================  ======  =====  =====  ====  ======  ======  =====  ======  ========
-Scheduler          104.5   706.9  2.4    21.5  30.0    -16.1   46.0   +27.4   +118.4
-Counter            125.4   687.8  3.3    20.0  30.0    -8.8    42.7   +33.7   +124.7
-Pointer update     108.4   693.6  4.5    21.3  30.0    -6.1    42.0   +45.0   +136.0
-Macro read         239.8   506.4  25.5   35.3  30.0    -23.5   58.6   +48.1   +139.1
-Cell queue pop     85.4    661.2  27.3   23.2  30.0    -23.3   48.3   +58.4   +149.4
-Macro write        92.9    583.8  40.4   50.0  30.0    -16.0   42.3   +95.8   +186.8
-Crossing           89.8    691.0  7.9    21.1  0.0     0.0     37.6   +99.2   +190.2
-Reset              88.7    586.5  52.9   19.8  30.0    -14.8   40.8   +115.9  +206.9
+Scheduler          115.8   659.5  3.7    35.0  30.0    -16.2   47.8   +48.5   +139.5
+Counter            111.2   671.6  3.7    19.0  30.0    -23.6   44.6   +50.3   +141.3
+Pointer update     78.6    694.1  5.2    20.9  30.0    -16.3   47.7   +63.8   +154.8
+Macro read         239.8   476.8  29.8   33.3  30.0    -26.7   57.5   +72.5   +163.5
+Cell queue pop     89.5    644.4  25.2   25.0  30.0    -18.7   46.9   +76.2   +167.2
+Macro write        105.7   614.8  14.8   50.0  30.0    -4.7    46.4   +89.2   +180.2
+Crossing           115.2   666.9  10.7   23.6  0.0     0.0     37.8   +92.3   +183.3
+Reset              82.1    615.0  15.8   21.2  30.0    -6.1    37.4   +138.9  +229.9
 =================  ======  =====  =====  ====  ======  ======  =====  ======  ========
 
-The worst paths are a deficit update from a class's quantum, a DEQUEUED
-counter's increment, a class count from a class enable, the link memory's
-read into the single-error flag of a refill, a class's stopped flag into the
-cell queue's pop and the popped cell's header, the queue manager's pending
-write into the link memory, the held ring request into the register bank,
-and the buffer reset's release into the bank's read data. Wire is small on
-every one, including those that cross between the pointer macros: the
-longest is 52.9 ps, on the reset's fanout. The crossing is bounded by a
-maximum delay of one ``buffer_clk`` period that ignores the clocks' latency,
-so it has no uncertainty or skew. The macro read's clock to output is the
+The worst paths are a deficit update from the class's own deficit, a
+DEQUEUED counter's increment, a class count from the scheduler's registered
+eligibility, the link memory's read into the second header of a refill, a
+class's stopped flag into the cell queue's pop and the popped cell's header,
+the drain's output pointer through the encoder into the link memory, the
+held ring request into the register bank, and the buffer reset's release
+into the bank's read data. Wire is small on every one, including those that
+cross between the pointer macros: the longest is 29.8 ps, on the macro read.
+The crossing is bounded by a maximum delay of one ``buffer_clk`` period that
+ignores the clocks' latency, so it has no uncertainty or skew. The macro
+read's clock to output is the
 link memory's read, 218 ps typical and 239.8 ps with the 10% derate of a
-typical-only view *(estimate)*, which leaves +48.1 ps at grade 1100.
+typical-only view *(estimate)*, which leaves +72.5 ps at grade 1100.
 
 Port paths
 ----------
@@ -1641,22 +1645,22 @@ Interface                               External  Left at    Left at    Path in 
                                         (ps)      1000 (ps)  1100 (ps)  the block   slack at
                                                                         (ps)        1100 (ps)
 ======================================  ========  =========  =========  ==========  =========
-``dq_ready`` in                         450       550        459        248.8       +109.4
-Slot grant in                           450       550        459        124.6       +233.6
-Releases in                             450       550        459        112.8       +256.4
-Drain bus out (``pm_wr_*``)             350       650        559        279.5       +236.8
-Descriptors out                         450       550        459        205.7       +207.2
+``dq_ready`` in                         450       550        459        265.4       +109.4
+Slot grant in                           450       550        459        123.5       +237.7
+Releases in                             450       550        459        117.8       +243.0
+Drain bus out (``pm_wr_*``)             350       650        559        253.6       +265.0
+Descriptors out                         450       550        459        184.6       +234.9
 ======================================  ========  =========  =========  ==========  =========
 
 The path in the block is the logic and wire from the input pin to the
 register, or the clock to output, logic and wire from the register to the
-output pin, on the worst path of each row (H6). The worst input is
+output pin, on the worst path of each row (J1). The worst input is
 ``dq_ready`` into the scheduler's descriptor register. Its 459 ps hold the
-path (239.6 ps of logic and 9.2 ps of wire), 32.6 ps of setup, 30 ps of
-uncertainty, 38.3 ps by which the register's derated clock comes before the
+path (263.8 ps of logic and 1.6 ps of wire), 19.1 ps of setup, 30 ps of
+uncertainty, 35.2 ps by which the register's derated clock comes before the
 mean arrival that the budget counts from, and +109.4 ps of slack. The drain
 bus leaves its output register in the channel east of the pointer macros,
-with 90.4 ps of clock to output, 185.1 ps of logic and buffers and 4.0 ps of
+with 133.1 ps of clock to output, 116.8 ps of logic and buffers and 3.7 ps of
 wire. The lane and ring ports are in other clocks and do not change.
 
 Synchronizers
@@ -1675,7 +1679,7 @@ The worse data edge gives tau = 21.9 ps and Tw = 3.0 ps at SS (0.63 V,
 100 C), and 13.4 ps and 1.5 ps at TT.
 
 The table gives each synchronizer's shortest settling time on the release
-layout (H6, SS) and its MTBF at SS. A Gray pointer changes once for each cell
+layout (J1, SS) and its MTBF at SS. A Gray pointer changes once for each cell
 that its side counts, so the write pointer changes at most every two
 ``fabric_clk`` cycles and the read pointer every two ``buffer_clk`` cycles.
 The block states, the ring's toggles and ``scan_en`` are taken to change at
@@ -1686,31 +1690,32 @@ Synchronizer                             Clock       Settling at  MTBF at      S
                                                      1100 (ps)    1100, SS     at 1000     1000, SS
                                                                   (years)      (ps)        (years)
 =======================================  ==========  ===========  ===========  ==========  ===========
-Read pointer, into the fabric domain     fabric_clk  619.5        0.030        619.5       0.033
-Front-path state, into the fabric        fabric_clk  626.3        2.2          626.3       2.2
-Ring request, fabric registers           fabric_clk  630.4        2.7          630.4       2.7
-Write pointer, into the buffer domain    buffer_clk  719.2        2.8          810.2       199
-Front-path state, into the buffer        buffer_clk  714.0        139          805.0       9,810
-Ring request, buffer registers           buffer_clk  733.3        337          824.3       23,700
-Buffer controller's ``scan_en``          buffer_clk  515.5        0.016        606.5       1.1
-Acknowledges and ring reset              ring_clk    3,730.8      over 1e62    3,730.8     over 1e62
+Read pointer, into the fabric domain     fabric_clk  615.0        0.024        615.0       0.027
+Front-path state, into the fabric        fabric_clk  631.8        2.9          631.8       2.9
+Ring request, fabric registers           fabric_clk  628.8        2.5          628.8       2.5
+Write pointer, into the buffer domain    buffer_clk  723.9        3.5          814.9       244
+Front-path state, into the buffer        buffer_clk  732.0        315          823.0       22,100
+Ring request, buffer registers           buffer_clk  734.3        350          825.3       24,600
+Buffer controller's ``scan_en``          buffer_clk  505.8        0.010        596.8       0.72
+Acknowledges and resets into the ring    ring_clk    3,734.7      over 1e62    3,734.7     over 1e62
 =======================================  ==========  ===========  ===========  ==========  ===========
 
 With the constants at TT, every synchronizer's MTBF exceeds 1e5 years at both
-grades, even with the settling times of SS. At SS and 100 C, however, the
-two-flop synchronizers into the fabric domain fail about every ten days (the
-read pointer) to once in a few years, and do so at both grades, because
-``fabric_clk`` keeps its period. Grade 1100 takes 91 ps of settling from the
-buffer domain's synchronizers, which divides their MTBF by about 70: the
-write pointer's falls from 199 years to 2.8 years. The buffer controller's
-``scan_en`` synchronizer has its two flops apart (three repeaters between
-them), but ``scan_en`` changes only in test, so it can spoil a capture and
-not functional operation. The requirements set no MTBF, and no synchronizer
-was changed. A third flop would add about exp(700 / 21.9), some 1e14, to each
-MTBF at SS, for one more cycle of crossing latency. The reset and
-``scan_en`` synchronizers are other flops (``DFFASRHQNx1``, ``DFFHQNx1``),
-whose constants were not measured, so their rows use the scan flop's
-*(estimate)*.
+grades, even with the settling times of SS, except the buffer controller's
+``scan_en`` synchronizer at grade 1100 (about 5e4 years). At SS and 100 C,
+however, the two-flop synchronizers into the fabric domain fail about every
+nine to ten days (the read pointer) to once in a few years, and do so at both
+grades, because ``fabric_clk`` keeps its period. Grade 1100 takes 91 ps of
+settling from the buffer domain's synchronizers, which divides their MTBF by
+about 70: the write pointer's falls from 244 years to 3.5 years. The buffer
+controller's ``scan_en`` synchronizer has its two flops apart (three repeaters
+between them), but ``scan_en`` changes only in test, so it can spoil a capture
+and not functional operation. The requirements set no MTBF, and no
+synchronizer was changed. A third flop would add about exp(700 / 21.9), some
+1e14, to each MTBF at SS, for one more cycle of crossing latency. The reset and
+``scan_en`` synchronizers are other flops (``DFFASRHQNx1``, ``DFFHQNx1`` and
+``DFFHQNx2``), whose constants were not measured, so their rows use the scan
+flop's *(estimate)*.
 
 Capture pulses
 --------------
@@ -1728,18 +1733,18 @@ and data power and the buffer-side macro clocks rise by up to 10%, while the
 fabric and ring domains keep their clocks. The plan estimate is therefore at
 most 56.76 x 1.1 = 62.4 mW, under 73.7 mW, and IR drop at most 1.1 times
 release 2.0's 1.52%. Sign-off measures both grades at the workload, over the
-whole workload run, on the one layout (run S21):
+whole workload run, on the one layout (run S24):
 
 =====  ================  ============  ===============  ==========================
 Grade  Workload power    Limit         IR drop, VSS     Energy over the workload
        at SS (mW)        (mW)          and VDD          run
 =====  ================  ============  ===============  ==========================
-1000   58.12             67            1.52%, 1.02%     385.1 nJ in 6,626 ns
-1100   60.58             73.7          1.58%, 1.06%     371.1 nJ in 6,126 ns
+1000   57.82             67            1.58%, 1.02%     383.1 nJ in 6,626 ns
+1100   60.27             73.7          1.60%, 1.06%     369.2 nJ in 6,126 ns
 =====  ================  ============  ===============  ==========================
 
-The layout closed at grade 1100 draws 1.36 mW more than release 2.1 at grade
-1000, mostly in the SLVT clock trees (5.47 mW with the clock gates, against
+The layout closed at grade 1100 draws 1.06 mW more than release 2.1 at grade
+1000, mostly in the SLVT clock trees (5.31 mW with the clock gates, against
 4.27 mW in release 2.0). Grade 1100's workload runs ``buffer_clk`` at 908 ps, because the
 bench times half periods on a 1 ps grid.
 

@@ -740,3 +740,23 @@ column.
      - 0 (drc and routing passed)
      - as S21
      - ``s21_signoff``
+   * - J1
+     - a935862 (rules mended: grant mask, injection arm, held read data, requests in reset), clean checkout, within S24
+     - routed and extracted, views; release layout
+     - +53.7 / +48.5 (flow, grade 1100)
+     - 0
+     - +4.8
+     - none short of tracks (350 over the adjusted capacity)
+     - 0
+     - 55,355 cells (1,020 spares, 533 SLVT); derated insertion 323.2 / 290.2 ps
+     - ``j1_ring_and_scheduler_mend``
+   * - S24
+     - a935862, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - every check passed at both grades but rebuilt (the committed spare inventory was the previous layout's), and every own check: J1 recorded
+     - +58.3 at grade 1000, +54.4 at grade 1100 (sign-off, worst of all modes)
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0 (drc and routing passed)
+     - 55,355 cells; 57.82 / 60.27 mW
+     - ``j1_ring_and_scheduler_mend``, ``c2_clock_derates``
