@@ -1433,7 +1433,11 @@ Clock tree
 ----------
 
 Insertion delay is at most 350 ps from the pin, through the controller, and
-skew at most 80 ps in each fast domain, at SS.
+skew at most 80 ps in each fast domain, at SS with OCV. The project's clock
+measurement judges both with the constraints' derates: the latest sink at its
+late arrival, and the skew from the earliest sink's early arrival to it. On
+the release layout this gives 323.2 ps and 69.1 ps for ``fabric_clk`` and
+290.2 ps and 62.6 ps for ``buffer_clk`` at both grades (run S24).
 
 ===========================================  ==========
 Part of the fast-domain clock path           Budget (ps)
