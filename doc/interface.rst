@@ -387,10 +387,10 @@ Packet timing
    domain has left reset, and the access is then made once. Its response is
    sent no later than the first cycle from r + 14 on in which ``ring_out`` is
    free, where r is the first ``ring_clk`` cycle that begins after the
-   domain's reset port rises. A request taken off in the first three
-   ``ring_clk`` cycles after the reset port falls may instead be made before
-   the node sees the reset, and then meets it as a request in flight
-   (section Where requests meet).
+   domain's reset port rises. A request taken off in the ``ring_clk`` cycle
+   in which the reset port falls, or in either of the two cycles after it,
+   may instead be made before the node sees the reset, and then meets it as a
+   request in flight (section Where requests meet).
 
 The ring master must keep at most one request to this node in flight, from
 sending it until it receives the response. It may send packets for other

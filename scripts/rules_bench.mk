@@ -1,8 +1,8 @@
-# Rule tests of the scheduler, the error injection and the ring node's banks
+# Rule tests of the scheduler, the error injection, the ring node's banks and its response timing
 
 RULES_BENCH_DIR ?= $(RESULTS_DIR)/checks/rules_bench
 RULES_BENCH_RTL_DIR ?= rtl
-RULES_BENCH_TESTS := mask_change inject_rearm read_data_hold request_in_reset
+RULES_BENCH_TESTS := mask_change inject_rearm read_data_hold request_in_reset response_timing
 RULES_BENCH_PERIODS ?= 1.0 0.909
 RULES_BENCH_SECONDS ?= 120
 
@@ -48,7 +48,8 @@ RULES_BENCH_CASES := \
   mask_mix:mask_change:follows neither mask; \
   inject_rearm_lost:inject_rearm:taken in the cycle of the injection lost its arm; \
   read_data_reset:read_data_hold:read data changed without an acknowledge; \
-  request_in_reset:request_in_reset:acknowledged while the buffer domain holds
+  request_in_reset:request_in_reset:acknowledged while the buffer domain holds; \
+  request_late:response_timing:after the rule 6 bound
 
 rules-bench-case:
 	@echo "rules-bench-case: each restored defect must fail its own rule test at buffer_clk periods $(RULES_BENCH_PERIODS) ns"

@@ -1098,6 +1098,893 @@ module oq_rules_tb;
     $display("request_in_reset: %0d requests sent into a reset, %0d failures", 4 * $size(send_delays), failures);
   endtask
 
+  // Every request of response_timing goes out through the cycle driver below and is judged at
+  // the ports by packet timing rules 5 and 6 (Achinsk-OQ interface, section Packet timing). The
+  // driver owns ring_in for the whole test. It samples ring_out and drives ring_in at each falling
+  // edge of ring_clk, so both carry the number of the cycle that the next rising edge ends.
+
+  localparam logic [7:0] ENQUEUED0 = 8'h10;
+  localparam logic [7:0] FREE_MIN = 8'h39;
+
+  // How a request met its domain's reset
+  localparam int OUTCOME_LOST = 0;
+  localparam int OUTCOME_NORMAL = 1;
+  localparam int OUTCOME_MET = 2;
+  localparam int OUTCOME_HELD = 3;
+  localparam int OUTCOME_WINDOW_MADE = 4;
+  localparam int OUTCOME_WINDOW_HELD = 5;
+
+  localparam int RESPONSE_LIMIT = 600;
+  localparam int RESET_HOLD_CYCLES = 24;
+  localparam int FREE_ROUNDS = 40;
+  localparam int INJECT_FREE_CELLS = 2080;
+
+  // The interface gives no setup time, so a rise this close before a domain edge is taken to
+  // end the reset one edge later
+  localparam real RESET_SETUP = 0.1;
+
+  bit          timing_on;
+  bit          timing_quiet;
+  event        ring_cycle_done;
+  int          ring_cycle;
+  realtime     ring_edge_time;
+  realtime     cycle_begin [int];
+  bit          cycle_free [int];
+
+  int          traffic_percent;
+  int          traffic_from = -1;
+  int          traffic_to = -1;
+  int          passing_count;
+  bit          passing_last;
+  logic [1:0]  passing_kind;
+  logic [15:0] passing_addr;
+  logic [31:0] passing_data;
+
+  bit          send_armed;
+  int          send_cycle;
+  bit          send_write;
+  logic [7:0]  send_offset;
+  logic [31:0] send_data;
+  bit          request_last;
+
+  bit          flight_open;
+  bit          flight_bounced;
+  int          flight_cycle;
+  bit          flight_write;
+  logic [7:0]  flight_offset;
+  int          flight_response_cycle;
+  logic [1:0]  flight_response_kind;
+  logic [15:0] flight_response_addr;
+  logic [31:0] flight_response_data;
+
+  always @(posedge ring_clk)
+    ring_edge_time = $realtime;
+
+  always @(negedge ring_clk) begin
+    if (timing_on) begin
+      ring_cycle++;
+      cycle_begin[ring_cycle] = ring_edge_time;
+      if (timing_quiet) begin
+        ring_in_valid = 1'b0;
+        passing_last = 0;
+        request_last = 0;
+        cycle_free[ring_cycle + 1] = 1;
+      end else begin
+        ring_watch();
+        ring_drive();
+      end
+      -> ring_cycle_done;
+    end
+  end
+
+  // Check ring_out against the ring_in packet of the cycle before
+  function automatic void ring_watch();
+    bit response;
+    if ($isunknown(ring_out_valid)) begin
+      fail($sformatf("ring_out_valid is %b in ring cycle %0d", ring_out_valid, ring_cycle));
+      return;
+    end
+    response = ring_out_valid && ring_out_addr[15:8] == NODE_ID && ring_out_kind[1];
+    if (request_last) begin
+      if (ring_out_valid && ring_out_kind == (flight_write ? KIND_WRITE : KIND_READ) &&
+          ring_out_addr == {NODE_ID, flight_offset}) begin
+        fail($sformatf("request for offset %h of cycle %0d passed on, though the node had no request in flight",
+                       flight_offset, ring_cycle - 1));
+        flight_bounced = 1;
+        flight_open = 0;
+      end else if (ring_out_valid) begin
+        fail($sformatf("ring_out carries kind %0d addr %h in cycle %0d, the cycle after a request was taken off",
+                       ring_out_kind, ring_out_addr, ring_cycle));
+      end
+      return;
+    end
+    if (passing_last) begin
+      if (!ring_out_valid || ring_out_kind != passing_kind || ring_out_addr != passing_addr || ring_out_data != passing_data)
+        fail($sformatf("packet kind %0d addr %h of cycle %0d is not on ring_out unchanged in the next cycle (%s)",
+                       passing_kind, passing_addr, ring_cycle - 1,
+                       $sformatf("valid %b kind %0d addr %h", ring_out_valid, ring_out_kind, ring_out_addr)));
+    end else if (ring_out_valid && !response) begin
+      fail($sformatf("ring_out carries kind %0d addr %h in cycle %0d after an empty ring_in", ring_out_kind,
+                     ring_out_addr, ring_cycle));
+    end
+
+    // Take the response, even one sent over a passing packet, so that its timing is judged too
+    if (response) begin
+      if (!flight_open) begin
+        fail($sformatf("response kind %0d addr %h in cycle %0d with no request in flight, a request answered twice",
+                       ring_out_kind, ring_out_addr, ring_cycle));
+      end else begin
+        flight_open = 0;
+        flight_response_cycle = ring_cycle;
+        flight_response_kind = ring_out_kind;
+        flight_response_addr = ring_out_addr;
+        flight_response_data = ring_out_data;
+      end
+    end
+  endfunction
+
+  // Drive this cycle's ring_in packet: the armed request, a packet for another node, or nothing
+  function automatic void ring_drive();
+    request_last = 0;
+    passing_last = 0;
+    ring_in_valid = 1'b0;
+    if (send_armed && !flight_open && (send_cycle < 0 || send_cycle <= ring_cycle)) begin
+      if (send_cycle >= 0 && send_cycle != ring_cycle)
+        fail($sformatf("bench: request due in cycle %0d sent in cycle %0d", send_cycle, ring_cycle));
+      ring_in_valid = 1'b1;
+      ring_in_kind = send_write ? KIND_WRITE : KIND_READ;
+      ring_in_addr = {NODE_ID, send_offset};
+      ring_in_data = send_data;
+      flight_open = 1;
+      flight_bounced = 0;
+      flight_cycle = ring_cycle;
+      flight_write = send_write;
+      flight_offset = send_offset;
+      send_armed = 0;
+      request_last = 1;
+    end else if ((ring_cycle >= traffic_from && ring_cycle <= traffic_to) || $urandom_range(99) < traffic_percent) begin
+      logic [7:0] node;
+      node = 8'($urandom_range(254));
+      if (node >= NODE_ID)
+        node++;
+      passing_kind = 2'($urandom_range(3));
+      passing_addr = {node, 8'($urandom_range(255))};
+      passing_data = $urandom;
+      ring_in_valid = 1'b1;
+      ring_in_kind = passing_kind;
+      ring_in_addr = passing_addr;
+      ring_in_data = passing_data;
+      passing_last = 1;
+      passing_count++;
+    end
+    cycle_free[ring_cycle + 1] = !passing_last;
+  endfunction
+
+  task automatic wait_cycle(int cycle);
+    while (ring_cycle < cycle)
+      @(ring_cycle_done);
+  endtask
+
+  // First cycle that begins after a moment, or -1 if it has not begun yet
+  function automatic int cycle_after(realtime moment, int from);
+    for (int cycle = from; cycle <= ring_cycle; cycle++)
+      if (cycle_begin.exists(cycle) && cycle_begin[cycle] > moment)
+        return cycle;
+    return -1;
+  endfunction
+
+  // First cycle from a given one on in which ring_out is free
+  task automatic wait_free(int from, output int cycle);
+    cycle = -1;
+    while (cycle < 0) begin
+      for (int step = from; step <= ring_cycle + 1; step++)
+        if (cycle_free.exists(step) && cycle_free[step]) begin
+          cycle = step;
+          break;
+        end
+      if (cycle < 0) begin
+        if (ring_cycle > from + 2000) begin
+          fail($sformatf("bench: no free ring cycle from cycle %0d on", from));
+          cycle = ring_cycle;
+          return;
+        end
+        @(ring_cycle_done);
+      end
+    end
+  endtask
+
+  // Reset context of the running trial
+  bit      trial_on;
+  bit      trial_fabric;
+  realtime trial_fall;
+  realtime trial_rise;
+  realtime trial_out;
+  bit      trial_rise_known;
+  int      trial_first_cycle;
+
+  // Measured figures, by domain (0 buffer, 1 fabric) and rule (0 rule 5, 1 rule 6)
+  int margin_worst [2][2];
+  int margin_free_worst [2][2];
+  int judged [2][2];
+  int judged_free [2][2];
+  int latency_low [2][2];
+  int latency_high [2][2];
+  int window_made [2];
+  int window_held [2];
+  int near_rise_rule5 [2];
+  int requests_judged;
+  int inject_link_checks;
+  int inject_free_checks;
+  bit timing_detail;
+
+  function automatic void timing_figures_clear();
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int rule = 0; rule < 2; rule++) begin
+        margin_worst[domain][rule] = 1000;
+        margin_free_worst[domain][rule] = 1000;
+        judged[domain][rule] = 0;
+        judged_free[domain][rule] = 0;
+        latency_low[domain][rule] = 1000;
+        latency_high[domain][rule] = -1000;
+      end
+      window_made[domain] = 0;
+      window_held[domain] = 0;
+      near_rise_rule5[domain] = 0;
+    end
+  endfunction
+
+  // Name a cycle counted from t or r
+  function automatic string cycle_name(string base, int offset);
+    return $sformatf("%s %s %0d", base, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OUTCOME_NORMAL: return "rule 5";
+      OUTCOME_MET: return "rule 5, taken before the fall";
+      OUTCOME_HELD: return "rule 6, held";
+      OUTCOME_WINDOW_MADE: return "taken after the fall, made before the reset";
+      OUTCOME_WINDOW_HELD: return "taken after the fall, held";
+      default: return "lost";
+    endcase
+  endfunction
+
+  // Judge the response of the request of cycle t, sent in cycle response
+  task automatic judge_response(int t, int response, bit fabric, string label, output int outcome);
+    realtime take;
+    bit in_trial;
+    int fall_cycle;
+    int rise_cycle;
+    int bound5;
+    int bound6;
+    int bound;
+    int rule;
+    int margin;
+    int latency;
+    bit unhindered;
+
+    take = cycle_begin[t + 1];
+    in_trial = trial_on && trial_fabric == fabric;
+    if (in_trial && take > trial_fall)
+      wait (trial_rise_known);
+    wait_free(t + 11, bound5);
+    bound6 = -1;
+    rise_cycle = -1;
+    outcome = OUTCOME_NORMAL;
+
+    // Classify by where the take edge lies against the reset port
+    if (in_trial && take < trial_fall) begin
+      outcome = OUTCOME_MET;
+    end else if (in_trial) begin
+      fall_cycle = cycle_after(trial_fall, trial_first_cycle);
+      rise_cycle = cycle_after(trial_rise, fall_cycle);
+      while (rise_cycle < 0) begin
+        @(ring_cycle_done);
+        rise_cycle = cycle_after(trial_rise, fall_cycle);
+      end
+      wait_free(rise_cycle + 14, bound6);
+      if (t + 1 <= fall_cycle + 2)
+        outcome = response <= bound5 ? OUTCOME_WINDOW_MADE : OUTCOME_WINDOW_HELD;
+      else if (take <= trial_out)
+        outcome = OUTCOME_HELD;
+      else if (t <= rise_cycle + 3)
+        near_rise_rule5[fabric]++;
+    end
+
+    // Hold the response against its bound
+    rule = outcome == OUTCOME_HELD || outcome == OUTCOME_WINDOW_HELD;
+    bound = rule ? bound6 : bound5;
+    margin = bound - response;
+    latency = rule ? response - rise_cycle : response - t;
+    unhindered = cycle_free.exists(response - 1) && cycle_free[response - 1];
+    if (margin < 0) begin
+      if (outcome == OUTCOME_WINDOW_HELD)
+        fail($sformatf("%s: response in cycle %s, after the rule 5 bound %s and after the rule 6 bound %s (cycle %s)",
+                       label, cycle_name("t", response - t), cycle_name("t", bound5 - t),
+                       cycle_name("r", bound6 - rise_cycle), cycle_name("t", bound6 - t)));
+      else if (rule)
+        fail($sformatf("%s: response in cycle %s, %0d cycles after the rule 6 bound %s", label,
+                       cycle_name("r", response - rise_cycle), -margin, cycle_name("r", bound6 - rise_cycle)));
+      else
+        fail($sformatf("%s: response in cycle %s, %0d cycles after the rule 5 bound %s", label,
+                       cycle_name("t", response - t), -margin, cycle_name("t", bound5 - t)));
+    end
+    if (rule && cycle_begin[response] <= trial_out)
+      fail($sformatf("%s: held request answered in cycle %s, before %s had left reset", label,
+                     cycle_name("r", response - rise_cycle), fabric ? "the fabric domain" : "the buffer domain"));
+
+    if (timing_detail)
+      progress($sformatf("%s: %s, t = %0d, response %s, rule 5 bound %s%s", label, outcome_name(outcome), t,
+                         cycle_name("t", response - t), cycle_name("t", bound5 - t), rise_cycle < 0 ? "" :
+                         $sformatf(", r = %s, response %s, rule 6 bound %s", cycle_name("t", rise_cycle - t),
+                                   cycle_name("r", response - rise_cycle), cycle_name("r", bound6 - rise_cycle))));
+
+    // Keep the figures
+    requests_judged++;
+    judged[fabric][rule]++;
+    if (margin < margin_worst[fabric][rule])
+      margin_worst[fabric][rule] = margin;
+    if (unhindered) begin
+      judged_free[fabric][rule]++;
+      if (margin < margin_free_worst[fabric][rule])
+        margin_free_worst[fabric][rule] = margin;
+    end
+    if (latency < latency_low[fabric][rule])
+      latency_low[fabric][rule] = latency;
+    if (latency > latency_high[fabric][rule])
+      latency_high[fabric][rule] = latency;
+    if (outcome == OUTCOME_WINDOW_MADE)
+      window_made[fabric]++;
+    if (outcome == OUTCOME_WINDOW_HELD)
+      window_held[fabric]++;
+  endtask
+
+  // Requests are served by one process, so that the simulator's build holds a single copy of
+  // the judging code however many places post a request
+  bit          posted_busy;
+  bit          posted_write;
+  logic [7:0]  posted_offset;
+  logic [31:0] posted_value;
+  int          posted_cycle;
+  string       posted_label;
+  logic [31:0] posted_data;
+  int          posted_outcome;
+
+  initial forever begin
+    wait (posted_busy);
+    serve_access();
+    posted_busy = 0;
+  end
+
+  // Send one request in cycle at_cycle, or in the next cycle for -1, and judge its response
+  task automatic timed_access(bit write, logic [7:0] offset, logic [31:0] value, int at_cycle, string label,
+                              output logic [31:0] data, output int outcome);
+    posted_write = write;
+    posted_offset = offset;
+    posted_value = value;
+    posted_cycle = at_cycle;
+    posted_label = label;
+    posted_busy = 1;
+    wait (!posted_busy);
+    data = posted_data;
+    outcome = posted_outcome;
+  endtask
+
+  task automatic serve_access();
+    int t;
+    bit fabric;
+    fabric = posted_offset[7:2] == 6'b001000;
+    posted_data = '0;
+    posted_outcome = OUTCOME_LOST;
+    send_write = posted_write;
+    send_offset = posted_offset;
+    send_data = posted_write ? posted_value : 32'h5A5A_0000 | 32'(posted_offset);
+    send_cycle = posted_cycle;
+    send_armed = 1;
+    while (send_armed)
+      @(ring_cycle_done);
+    t = flight_cycle;
+    while (flight_open && ring_cycle < t + RESPONSE_LIMIT)
+      @(ring_cycle_done);
+    if (flight_bounced)
+      return;
+
+    // Clear the node with a ring reset so that the next request is judged apart
+    if (flight_open) begin
+      fail($sformatf("%s: no response in the %0d ring cycles after the request of cycle %0d", posted_label,
+                     RESPONSE_LIMIT, t));
+      timing_quiet = 1;
+      ring_rst_n = 1'b0;
+      wait_ring(3);
+      ring_rst_n = 1'b1;
+      wait_ring(8);
+      flight_open = 0;
+      timing_quiet = 0;
+      return;
+    end
+
+    posted_data = flight_response_data;
+    if (flight_response_addr != {NODE_ID, posted_offset})
+      fail($sformatf("%s: response addr %h for a request to %h", posted_label, flight_response_addr,
+                     {NODE_ID, posted_offset}));
+    if (flight_response_kind != (posted_write ? KIND_WRITE_ACKNOWLEDGE : KIND_READ_RESPONSE))
+      fail($sformatf("%s: response kind %0d to a %s", posted_label, flight_response_kind,
+                     posted_write ? "write" : "read"));
+    if (posted_write && posted_data != posted_value)
+      fail($sformatf("%s: write acknowledge data %h for data %h", posted_label, posted_data, posted_value));
+    judge_response(t, flight_response_cycle, fabric, posted_label, posted_outcome);
+  endtask
+
+  task automatic timed_write(logic [7:0] offset, logic [31:0] value, string label);
+    logic [31:0] data;
+    int outcome;
+    timed_access(1, offset, value, -1, label, data, outcome);
+  endtask
+
+  task automatic timed_read(logic [7:0] offset, string label, output logic [31:0] data);
+    int outcome;
+    timed_access(0, offset, 32'd0, -1, label, data, outcome);
+  endtask
+
+  task automatic timed_read_check(logic [7:0] offset, logic [31:0] expected, string label);
+    logic [31:0] data;
+    timed_read(offset, label, data);
+    if (data != expected)
+      fail($sformatf("%s: offset %h reads %h, expected %h", label, offset, data, expected));
+  endtask
+
+  // Rule 5 with the target domain out of reset, on an idle ring, under random passing traffic,
+  // and with bursts of passing packets that end around the response and its bound
+  logic [15:0] written_quantum4;
+  logic [7:0]  written_class_enable;
+
+  task automatic timing_free_running();
+    int pattern_percent [5];
+    int cells_before;
+    pattern_percent = '{0, 30, 60, 90, 0};
+
+    progress("rule 5: three cells of class 0 give the counters known values");
+    cells_before = pm_write_pointer.size();
+    for (int count = 0; count < 3; count++)
+      send_cell(3'd0);
+    wait_pm_writes(cells_before, 3, "rule 5 set-up");
+    wait_buffer(100);
+
+    for (int round = 0; round < FREE_ROUNDS; round++) begin
+      int pattern;
+      pattern = round % 5;
+      traffic_percent = pattern_percent[pattern];
+      for (int item = 0; item < 10; item++) begin
+        logic [31:0] value;
+        logic [31:0] data;
+        int outcome;
+        int at;
+        string label;
+        bit write;
+        logic [7:0] offset;
+
+        // Move the ring phase against both fast clocks
+        ring_stretch = real'($urandom_range(900)) / 1000.0;
+        wait_cycle(ring_cycle + 2);
+        at = ring_cycle + 2;
+        if (pattern == 4) begin
+          traffic_from = at + 1;
+          traffic_to = at + 5 + (round / 5 + item) % 10;
+        end
+
+        case (item)
+          0: begin write = 1; offset = QUANTUM4; value = 32'(16'($urandom_range(65535, 64))); end
+          1: begin write = 0; offset = QUANTUM4; end
+          2: begin write = 1; offset = CLASS_ENABLE; value = 32'(8'($urandom)); end
+          3: begin write = 0; offset = CLASS_ENABLE; end
+          4: begin write = 0; offset = ENQUEUED0; end
+          5: begin write = 1; offset = ENQUEUED0; value = $urandom; end
+          6: begin write = 1; offset = FREE_MIN; value = $urandom; end
+          7: begin write = 0; offset = FREE_MIN; end
+          8: begin write = 0; offset = LANE_BEATS0; end
+          default: begin write = 1; offset = LANE_BEATS0; value = $urandom; end
+        endcase
+        label = $sformatf("round %0d, %s of offset %h with %s", round, write ? "write" : "read", offset,
+                          pattern == 4 ? $sformatf("passing packets in cycles t + 1 to t + %0d", traffic_to - at) :
+                                         $sformatf("%0d%% passing packets", traffic_percent));
+        timed_access(write, offset, value, at, label, data, outcome);
+        traffic_from = -1;
+        traffic_to = -1;
+        if (outcome == OUTCOME_LOST)
+          continue;
+
+        // Check the values that the access rules fix
+        case (item)
+          1: if (data != 32'(written_quantum4))
+               fail($sformatf("%s: reads %h, not the value written %h", label, data, written_quantum4));
+          3: if (data != 32'(written_class_enable))
+               fail($sformatf("%s: reads %h, not the value written %h", label, data, written_class_enable));
+          4: if (data != 32'd3) fail($sformatf("%s: ENQUEUED0 reads %0d, expected 3", label, data));
+          7: if (data != 32'd2048) fail($sformatf("%s: FREE_MIN reads %0d after a restart with all pointers free", label, data));
+          8: if (data != 32'd6) fail($sformatf("%s: LANE_BEATS0 reads %0d, expected 6", label, data));
+          default: ;
+        endcase
+        if (item == 0)
+          written_quantum4 = 16'(value);
+        if (item == 2)
+          written_class_enable = 8'(value);
+      end
+      if (round % 10 == 9)
+        progress($sformatf("rule 5: %0d rounds done, %0d requests judged", round + 1, requests_judged));
+    end
+    traffic_percent = 0;
+    ring_stretch = 0.0;
+  endtask
+
+  // Register of a reset trial: its offset, the value it holds before the reset, its reset value,
+  // and for a write the value written and the value a later read returns
+  typedef struct {
+    string       name;
+    bit          write;
+    logic [7:0]  offset;
+    logic [31:0] prior;
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    logic [31:0] read_back;
+    logic [7:0]  read_offset;
+  } trial_kind_t;
+
+  function automatic trial_kind_t trial_kind(int kind);
+    trial_kind_t entry;
+    case (kind)
+      0: entry = '{"QUANTUM4 write", 1, QUANTUM4, 32'h1111, 32'd256, 32'h30EB, 32'h30EB, QUANTUM4};
+      1: entry = '{"QUANTUM4 read", 0, QUANTUM4, 32'h1111, 32'd256, 32'd0, 32'd0, QUANTUM4};
+      2: entry = '{"CLASS_ENABLE write", 1, CLASS_ENABLE, 32'hA5, 32'hFF, 32'h5A, 32'h5A, CLASS_ENABLE};
+      3: entry = '{"CLASS_ENABLE read", 0, CLASS_ENABLE, 32'hA5, 32'hFF, 32'd0, 32'd0, CLASS_ENABLE};
+      4: entry = '{"ERROR_INJECT write (link memory)", 1, ERROR_INJECT, 32'h0, 32'h0, 32'h10004, 32'h10004, ERROR_INJECT};
+      5: entry = '{"ERROR_INJECT write (free memory)", 1, ERROR_INJECT, 32'h0, 32'h0, 32'h12004, 32'h12004, ERROR_INJECT};
+      6: entry = '{"LANE_BEATS0 read", 0, LANE_BEATS0, 32'd4, 32'd0, 32'd0, 32'd0, LANE_BEATS0};
+      default: entry = '{"LANE_BEATS0 write", 1, LANE_BEATS0, 32'd4, 32'd0, 32'h0BAD_CAFE, 32'd0, LANE_BEATS0};
+    endcase
+    return entry;
+  endfunction
+
+  localparam int PLACE_INSIDE = 0;
+  localparam int PLACE_RISE = 1;
+  localparam int PLACE_FALL = 2;
+
+  // One request sent across a reset of its domain. The fall and the rise of the reset port are
+  // placed at a phase into a ring cycle, and the request in a cycle counted from one of them.
+  task automatic reset_trial(bit fabric, int kind, int place, int shift, real phase, int trial);
+    trial_kind_t entry;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    int outcome;
+    int base;
+    int fall_cycle;
+    int rise_cycle;
+    int request_cycle;
+    real fall_phase;
+    real rise_phase;
+    string label;
+    string where;
+    bit lenient;
+
+    entry = trial_kind(kind);
+    traffic_percent = trial % 2 == 1 ? 40 : 0;
+    ring_stretch = 0.173 * real'(trial % 6);
+
+    // Give the register a value that differs from its reset value
+    if (fabric) begin
+      int cells_before;
+      cells_before = pm_write_pointer.size();
+      send_cell(3'd1);
+      send_cell(3'd1);
+      wait_pm_writes(cells_before, 2, "fabric trial set-up");
+      timed_read_check(LANE_BEATS0, 32'd4, "fabric trial set-up");
+    end else if (entry.offset != ERROR_INJECT) begin
+      timed_write(entry.offset, entry.prior, "buffer trial set-up");
+    end
+
+    // Place the fall, the rise and the request
+    base = ring_cycle + 4;
+    fall_cycle = base;
+    rise_cycle = base + RESET_HOLD_CYCLES;
+    fall_phase = place == PLACE_FALL ? phase : 1.7;
+    rise_phase = place == PLACE_FALL ? 2.3 : phase;
+    case (place)
+      PLACE_INSIDE: begin
+        request_cycle = base + 10;
+        where = "sent 10 ring cycles into the reset";
+      end
+      PLACE_RISE: begin
+        request_cycle = rise_cycle + 1 + shift;
+        where = $sformatf("sent in cycle r %s %0d, rise %0.2f ns into its ring cycle", shift < 0 ? "-" : "+",
+                          shift < 0 ? -shift : shift, phase);
+      end
+      default: begin
+        request_cycle = fall_cycle + shift;
+        if (shift == 0)
+          where = "sent in the ring cycle of the fall";
+        else
+          where = $sformatf("sent %0d ring cycles %s the one of the fall", shift < 0 ? -shift : shift,
+                            shift < 0 ? "before" : "after");
+        where = $sformatf("%s, fall %0.2f ns into its ring cycle", where, phase);
+      end
+    endcase
+    label = $sformatf("trial %0d, %s %s, %s", trial, entry.name, where, fabric ? "fabric_rst_n" : "buffer_rst_n");
+
+    trial_on = 1;
+    trial_fabric = fabric;
+    trial_fall = 1.0e12;
+    trial_rise = 1.0e12;
+    trial_out = 1.0e12;
+    trial_rise_known = 0;
+    trial_first_cycle = ring_cycle;
+    fork
+      begin
+        wait_cycle(fall_cycle - 1);
+        @(posedge ring_clk);
+        #(fall_phase);
+        if (fabric)
+          fabric_rst_n = 1'b0;
+        else
+          buffer_rst_n = 1'b0;
+        trial_fall = $realtime;
+        wait_cycle(rise_cycle - 1);
+        @(posedge ring_clk);
+        #(rise_phase);
+        if (fabric)
+          fabric_rst_n = 1'b1;
+        else
+          buffer_rst_n = 1'b1;
+        trial_rise = $realtime;
+        domain_reset_end(fabric);
+        trial_rise_known = 1;
+      end
+      timed_access(entry.write, entry.offset, entry.value, request_cycle, label, data, outcome);
+    join
+    traffic_percent = 0;
+    wait_cycle(ring_cycle + 2);
+    if (outcome == OUTCOME_LOST) begin
+      trial_on = 0;
+      return;
+    end
+
+    // Judge what the access did. A request that the reset may have met in flight has a free
+    // outcome, and one held over the reset must take effect after it.
+    lenient = outcome == OUTCOME_MET || outcome == OUTCOME_WINDOW_MADE;
+    if (entry.write) begin
+      timed_read(entry.read_offset, $sformatf("%s, read back", label), read_data);
+      if (!lenient && read_data != entry.read_back)
+        fail($sformatf("%s: reads back %h after the response, not %h", label, read_data, entry.read_back));
+      if (lenient && read_data != entry.read_back && read_data != entry.reset_value)
+        fail($sformatf("%s: reads back %h, neither the value written %h nor the reset value %h", label, read_data,
+                       entry.read_back, entry.reset_value));
+    end else begin
+      if (!lenient && data != entry.reset_value)
+        fail($sformatf("%s: returned %h, not the value %h after the reset", label, data, entry.reset_value));
+      if (lenient && data != 32'd0 && data != entry.prior && data != entry.reset_value)
+        fail($sformatf("%s: returned %h, neither 0, the value before the reset %h nor the reset value %h", label, data,
+                       entry.prior, entry.reset_value));
+    end
+    if (kind == 4 && !lenient) begin
+      inject_link_made(label);
+      inject_link_checks++;
+    end
+    if (kind == 5 && !lenient) begin
+      inject_free_seen(label);
+      inject_free_checks++;
+    end
+    trial_on = 0;
+  endtask
+
+  // Note when the domain's reset ends, counted from the rise of its port
+  task automatic domain_reset_end(bit fabric);
+    realtime first_edge;
+    realtime edges [4];
+    for (int edge_count = 0; edge_count < 4; edge_count++) begin
+      if (fabric)
+        @(posedge fabric_clk);
+      else
+        @(posedge buffer_clk);
+      edges[edge_count] = $realtime;
+    end
+    first_edge = edges[0];
+    trial_out = first_edge - trial_rise < RESET_SETUP ? edges[3] : edges[2];
+  endtask
+
+  // The link setting written during the reset is made on the next link write, the enqueue of a
+  // second cell into a class. That word is never read back, so the check is the arm clearing.
+  task automatic inject_link_made(string label);
+    logic [31:0] data;
+    int cells_before;
+    timed_write(CLASS_ENABLE, 32'hFB, $sformatf("%s, class 2 off", label));
+    cells_before = pm_write_pointer.size();
+    send_cell(3'd2);
+    wait_pm_writes(cells_before, 1, label);
+    wait_buffer(10);
+    timed_read(ERROR_INJECT, $sformatf("%s, arm before the link write", label), data);
+    if (data != 32'h10004)
+      fail($sformatf("%s: ERROR_INJECT reads %h with one cell queued, expected 00010004", label, data));
+    send_cell(3'd2);
+    wait_pm_writes(cells_before, 2, label);
+    wait_buffer(10);
+    timed_read(ERROR_INJECT, $sformatf("%s, arm after the link write", label), data);
+    if (data != 32'h00004)
+      fail($sformatf("%s: ERROR_INJECT reads %h after the link write, expected the arm made (00000004)", label, data));
+    timed_write(CLASS_ENABLE, 32'hFF, $sformatf("%s, classes on", label));
+    wait_buffer(60);
+  endtask
+
+  // The free setting written during the reset is made on the first pair of releases, and that
+  // word is read once the never-used pointers run out, which ECC_SINGLE counts.
+  task automatic inject_free_seen(string label);
+    logic [31:0] data;
+    int cells_before;
+    int waited;
+    progress($sformatf("%s: %0d cells to reach the injected free word", label, INJECT_FREE_CELLS));
+    lanes_used = LANES;
+    cells_before = pm_write_pointer.size();
+    for (int count = 0; count < INJECT_FREE_CELLS; count++)
+      send_cell(3'(count % 4));
+    waited = 0;
+    while (pm_write_pointer.size() < cells_before + INJECT_FREE_CELLS && waited < 20 * INJECT_FREE_CELLS) begin
+      wait_buffer(1);
+      waited++;
+    end
+    if (pm_write_pointer.size() < cells_before + INJECT_FREE_CELLS)
+      fail($sformatf("%s: only %0d of %0d cells reached packet memory", label, pm_write_pointer.size() - cells_before,
+                     INJECT_FREE_CELLS));
+    wait_buffer(100);
+    lanes_used = 1;
+    timed_read(ERROR_INJECT, $sformatf("%s, arm after the traffic", label), data);
+    if (data != 32'h02004)
+      fail($sformatf("%s: ERROR_INJECT reads %h after the traffic, expected the arm made (00002004)", label, data));
+    timed_read(ECC_SINGLE, $sformatf("%s, ECC_SINGLE", label), data);
+    if (data != 32'd1)
+      fail($sformatf("%s: ECC_SINGLE reads %0d after the injected free word was read, expected 1", label, data));
+    else
+      progress($sformatf("%s: the injected free word counted once in ECC_SINGLE", label));
+  endtask
+
+  // Trials of the reset sweeps, planned first and run from one loop to keep the build small
+  typedef struct {
+    bit  fabric;
+    int  kind;
+    int  place;
+    int  shift;
+    real phase;
+  } trial_plan_t;
+
+  trial_plan_t trial_plans [$];
+
+  function automatic void plan_trial(bit fabric, int kind, int place, int shift, real phase);
+    trial_plan_t plan;
+    plan.fabric = fabric;
+    plan.kind = kind;
+    plan.place = place;
+    plan.shift = shift;
+    plan.phase = phase;
+    trial_plans.push_back(plan);
+  endfunction
+
+  // Plan the sends across resets of each domain: well inside the reset, around its rise and
+  // around its fall, with the reset port stepped through eight phases of the ring cycle
+  function automatic void plan_reset_sweeps();
+    int kinds [$];
+    int shifts [$];
+    real phases [$];
+    for (int step = 0; step < 8; step++)
+      phases.push_back(0.13 + 0.47 * step);
+    for (int domain = 0; domain < 2; domain++) begin
+      bit fabric;
+      fabric = domain == 1;
+      for (int place = PLACE_INSIDE; place <= PLACE_FALL; place++) begin
+        int shift_low;
+        int shift_high;
+        if (fabric)
+          kinds = '{6, 7};
+        else if (place == PLACE_INSIDE)
+          kinds = '{0, 1, 2, 3, 4};
+        else
+          kinds = '{0, 1, 2, 3};
+        shift_low = place == PLACE_INSIDE ? 0 : place == PLACE_RISE ? -3 : -2;
+        shift_high = place == PLACE_INSIDE ? 0 : place == PLACE_RISE ? 3 : 4;
+        shifts.delete();
+        for (int shift = shift_low; shift <= shift_high; shift++)
+          shifts.push_back(shift);
+        foreach (phases[step])
+          foreach (shifts[shift])
+            foreach (kinds[index])
+              plan_trial(fabric, kinds[index], place, shifts[shift], phases[step]);
+
+        // One free memory injection, which takes a full turn of the pointers to read back
+        if (!fabric && place == PLACE_INSIDE)
+          plan_trial(fabric, 5, PLACE_INSIDE, 0, 1.31);
+      end
+    end
+  endfunction
+
+  task automatic timing_reset_sweeps();
+    string place_names [3];
+    place_names = '{"sent well inside a held reset", "sent in the ring cycles around the rise",
+                    "sent in the ring cycles around the fall"};
+    trial_plans.delete();
+    plan_reset_sweeps();
+    foreach (trial_plans[trial]) begin
+      trial_plan_t plan;
+      plan = trial_plans[trial];
+
+      // Start each domain from its own reset, so that the lane 0 counter holds only what a
+      // trial sends, and with every class on
+      if (trial == 0 || plan.fabric != trial_plans[trial - 1].fabric) begin
+        if (plan.fabric) begin
+          fabric_rst_n = 1'b0;
+          wait_ring(4);
+          fabric_rst_n = 1'b1;
+          wait_ring(8);
+        end
+        timed_write(CLASS_ENABLE, 32'hFF, "domain set-up");
+      end
+      if (trial == 0 || plan.fabric != trial_plans[trial - 1].fabric || plan.place != trial_plans[trial - 1].place)
+        progress($sformatf("%s domain: requests %s", plan.fabric ? "fabric" : "buffer", place_names[plan.place]));
+      reset_trial(plan.fabric, plan.kind, plan.place, plan.shift, plan.phase, trial);
+    end
+  endtask
+
+  function automatic string margin_text(int domain, int rule);
+    string bound;
+    bound = rule == 0 ? "t" : "r";
+    if (judged[domain][rule] == 0)
+      return $sformatf("rule %0d, no requests", rule == 0 ? 5 : 6);
+    return {$sformatf("rule %0d, %0d requests: responses in %s + %0d to %s + %0d, worst margin %0d cycles, ",
+                      rule == 0 ? 5 : 6, judged[domain][rule], bound, latency_low[domain][rule], bound,
+                      latency_high[domain][rule], margin_worst[domain][rule]),
+            $sformatf("%0d where the slot before the response was free (%0d requests)", margin_free_worst[domain][rule],
+                      judged_free[domain][rule])};
+  endfunction
+
+  task automatic test_response_timing();
+    lanes_used = 1;
+    dq_ready_mode = 1;
+    release_auto = 1;
+    grant_mode = GRANT_ALTERNATE;
+    timing_figures_clear();
+    timing_detail = $test$plusargs("timing_detail");
+    timing_on = 1;
+    wait_ring(4);
+
+    timing_free_running();
+    timing_reset_sweeps();
+    traffic_percent = 0;
+    wait_ring(40);
+    timing_on = 0;
+
+    // Fail a sweep that never produced the case it is there for
+    if (inject_link_checks == 0 || inject_free_checks == 0)
+      fail($sformatf("ERROR_INJECT writes held over a reset were followed up %0d times (link) and %0d times (free)",
+                     inject_link_checks, inject_free_checks));
+    for (int domain = 0; domain < 2; domain++) begin
+      string name;
+      name = domain == 1 ? "fabric" : "buffer";
+      if (judged_free[domain][0] == 0 || judged_free[domain][1] == 0)
+        fail($sformatf("%s domain: a rule was never measured on a free ring", name));
+      if (window_made[domain] + window_held[domain] == 0)
+        fail($sformatf("%s domain: no request was taken in the first three ring cycles after a fall", name));
+      if (near_rise_rule5[domain] == 0)
+        fail($sformatf("%s domain: no request was taken just after the domain left reset", name));
+    end
+
+    for (int domain = 0; domain < 2; domain++) begin
+      string name;
+      name = domain == 1 ? "fabric" : "buffer";
+      $display("response_timing: %s domain, %s", name, margin_text(domain, 0));
+      $display("response_timing: %s domain, %s", name, margin_text(domain, 1));
+      $display("response_timing: %s domain, %0d requests taken in the three ring cycles after a fall, %s", name,
+               window_made[domain] + window_held[domain],
+               $sformatf("%0d made before the reset and %0d held over it; %0d judged by rule 5 in the three cycles after r",
+                         window_made[domain], window_held[domain], near_rise_rule5[domain]));
+    end
+    $display("response_timing: %0d requests judged in %0d reset trials, %0d passing packets, %0d failures", requests_judged,
+             trial_plans.size(), passing_count, failures);
+  endtask
+
   // Run control
   initial begin
     lane_data = '{default: '0};
@@ -1111,6 +1998,7 @@ module oq_rules_tb;
       "inject_rearm": test_inject_rearm();
       "read_data_hold": test_read_data_hold();
       "request_in_reset": test_request_in_reset();
+      "response_timing": test_response_timing();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
