@@ -245,9 +245,9 @@ in one cycle. A request for a domain that is held in reset (QUANTUM,
 CLASS_ENABLE and the other buffer-domain registers while ``buffer_rst_n`` is
 low, LANE_BEATS while ``fabric_rst_n`` is low) waits in the node, with no
 response, until that domain has left reset, and is then made once. Its
-response comes within 14 ``ring_clk`` cycles after the reset port rises, or
-at the first free slot after that (interface specification, section Packet
-timing). Time your ring master's response timeout accordingly, or sequence
+response comes no later than the first free slot from 15 ``ring_clk``
+cycles after the reset port rises (interface specification, section Packet
+timing, rule 6). Time your ring master's response timeout accordingly, or sequence
 the resets so that no request is sent during them.
 
 FREE_MIN at offset 0x39 holds the lowest FREE_COUNT since the last buffer

@@ -51,6 +51,13 @@ Each test failed on its own rule alone. ``make rules-bench-case`` restores
 each defect into the mended RTL and passes because each case fails its own
 test at both periods.
 
+A fifth test, response_timing (commit 87a6abd), judges packet timing rules 5
+and 6 at the ports over 400 requests out of reset and 729 reset trials. On an
+idle ring the responses came 4 ring cycles before the rule 5 bound (t + 6 to
+t + 7) and 7 before the rule 6 bound (r + 6 to r + 7), at both periods and in
+both domains. Its case, a node that waits 8 more ring cycles after the reset
+ends, fails it at r + 15.
+
 Two earlier cases moved with the RTL. The bench case's fault, a node that
 reloads its held response, now takes the held value again, because read data
 changes only with an acknowledge, and the ``buffer_reset`` run no longer
@@ -111,3 +118,36 @@ Not covered or not checked
   domain is in reset (packet timing rule 6). No locked bench run sends a
   request into a held reset long enough to meet it, so it passed at both
   grades in S24.
+
+Release run S25
+---------------
+
+S25 is ``make signoff SIGNOFF_ARGS=--release`` at commit 87a6abd (the rule
+bench with its fifth test, over b839a27's recorded figures and inventory),
+from a clean clone into an empty build folder, in 47 minutes (15:46 to
+16:33). The routed DEF equalled S24's byte for byte. It ended::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    signoff: grade 1000: SIGNOFF PASS achinsk_oq: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: grade 1100: SIGNOFF PASS achinsk_oq_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: grades 1000 1100 passed, each with its sign-off run and own checks
+
+Every own check passed, the rule tests among them (``rules-bench: all 10 runs
+passed``), and every figure equalled S24's.
+
+Worst path of each clock in S24 and S25, from ``scripts/worst_paths.py`` (ps,
+setup at SS, hold at FF, worst of the three modes):
+
+==========  ===============  ===============  ======
+Clock       Setup, 1000      Setup, 1100      Hold
+==========  ===============  ===============  ======
+fabric_clk  +58.3            +58.3            +7.8
+buffer_clk  +145.4           +54.4            +9.1
+ring_clk    +1317.2          +1317.2          +14.2
+scan_clk    +4054.2          +4054.2          +7.8
+==========  ===============  ===============  ======
+
+The worst ``fabric_clk`` setup path is the input ``lane0_valid`` into
+``u_skid0.next_beat``, and the worst ``buffer_clk`` path at grade 1100 a
+deficit update from QUANTUM1 (``u_scheduler.deficit_q[1][16]``).

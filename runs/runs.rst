@@ -760,3 +760,13 @@ column.
      - 0 (drc and routing passed)
      - 55,355 cells; 57.82 / 60.27 mW
      - ``j1_ring_and_scheduler_mend``, ``c2_clock_derates``
+   * - S25
+     - 87a6abd, clean checkout, ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS with the release bars at both grades, 30 checks each (record and rebuilt included), and every own check (16 at grade 1000 with the five rule tests, 3 at grade 1100); the routed DEF of S24 byte for byte; release 3.1 signed off
+     - as S24
+     - 0
+     - as S24
+     - none
+     - 0 (drc and routing passed)
+     - as S24
+     - ``j1_ring_and_scheduler_mend``
