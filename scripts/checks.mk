@@ -97,10 +97,10 @@ BENCH_CASE_DIR ?= build/bench_case
 BENCH_CASE_PATCH := tests/cases/oq_ring_node_response_cleared.patch
 BENCH_CASE_RTL := $(patsubst rtl/oq_ring_node.sv,$(BENCH_CASE_DIR)/oq_ring_node.sv,$(RTL_FILES))
 
-# Build the top-level bench in the simulator into folder $(1) from the RTL and bench
-# files $(2), for the case named $(3)
+# Build a bench in the simulator into folder $(1) from the RTL and bench files $(2), for
+# the case named $(3), with top module $(4) (oq_tb when left out)
 build_case_bench = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
-  -j 4 --top-module oq_tb --Mdir $(1)/obj -o bench $(wildcard sim/*.sv) $(2) > $(1)/build.log 2>&1 \
+  -j 4 --top-module $(or $(4),oq_tb) --Mdir $(1)/obj -o bench $(wildcard sim/*.sv) $(2) > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; echo "$(3): the bench did not build"; exit 1; }
 
 .PHONY: bench-case

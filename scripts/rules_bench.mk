@@ -7,10 +7,7 @@ RULES_BENCH_PERIODS ?= 1.0 0.909
 RULES_BENCH_SECONDS ?= 120
 
 # Build oq_rules_tb into folder $(1) from the RTL in folder $(2), for the target named $(3)
-rules_bench_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL \
-  -j 4 --top-module oq_rules_tb --Mdir $(1)/obj -o bench $(wildcard sim/*.sv) $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) \
-  tb/oq_rules_tb.sv > $(1)/build.log 2>&1 \
-  || { tail -20 $(1)/build.log; echo "$(3): the bench did not build"; exit 1; }
+rules_bench_build = $(call build_case_bench,$(1),$(patsubst rtl/%,$(2)/%,$(RTL_FILES)) tb/oq_rules_tb.sv,$(3),oq_rules_tb)
 
 # Print the first failures of a run log and the lines that tell its verdict
 rules_bench_show = { grep "FAIL:" $(1) | head -4; grep -E "^RULES|^[a-z_]+: [0-9]+ |^[a-z_]+: [a-z]+ (memory|domain)|%Error" $(1); } \

@@ -326,6 +326,17 @@ module oq_rules_tb;
   logic [7:0]  ring_answer_class_enable;
   int      ring_passes;
 
+  // Check a response's address, kind and, for a write, its acknowledge data
+  function automatic void check_response(string label, bit write, logic [7:0] offset, logic [31:0] value,
+                                         logic [1:0] kind, logic [15:0] addr, logic [31:0] data);
+    if (addr != {NODE_ID, offset})
+      fail($sformatf("%s: response addr %h for a request to %h", label, addr, {NODE_ID, offset}));
+    if (kind != (write ? KIND_WRITE_ACKNOWLEDGE : KIND_READ_RESPONSE))
+      fail($sformatf("%s: response kind %0d to a %s", label, kind, write ? "write" : "read"));
+    if (write && data != value)
+      fail($sformatf("%s: write acknowledge data %h for data %h", label, data, value));
+  endfunction
+
   task automatic ring_access(bit write, logic [7:0] offset, logic [31:0] value, output logic [31:0] data,
                              output bit ok);
     logic [1:0] kind;
@@ -361,13 +372,7 @@ module oq_rules_tb;
     waited = 0;
     while (waited < 1000) begin
       if (ring_out_valid === 1'b1) begin
-        if (ring_out_addr != {NODE_ID, offset}) begin
-          fail($sformatf("response addr %h for a request to %h", ring_out_addr, {NODE_ID, offset}));
-        end else if (ring_out_kind != (write ? KIND_WRITE_ACKNOWLEDGE : KIND_READ_RESPONSE)) begin
-          fail($sformatf("response kind %0d to a request of kind %0d", ring_out_kind, kind));
-        end else if (write && ring_out_data != value) begin
-          fail($sformatf("write acknowledge data %h for data %h", ring_out_data, value));
-        end
+        check_response("ring access", write, offset, value, ring_out_kind, ring_out_addr, ring_out_data);
         data = ring_out_data;
         ring_answer_time = $realtime;
         ring_answer_buffer_reset = !buffer_rst_n;
@@ -1504,14 +1509,8 @@ module oq_rules_tb;
     end
 
     posted_data = flight_response_data;
-    if (flight_response_addr != {NODE_ID, posted_offset})
-      fail($sformatf("%s: response addr %h for a request to %h", posted_label, flight_response_addr,
-                     {NODE_ID, posted_offset}));
-    if (flight_response_kind != (posted_write ? KIND_WRITE_ACKNOWLEDGE : KIND_READ_RESPONSE))
-      fail($sformatf("%s: response kind %0d to a %s", posted_label, flight_response_kind,
-                     posted_write ? "write" : "read"));
-    if (posted_write && posted_data != posted_value)
-      fail($sformatf("%s: write acknowledge data %h for data %h", posted_label, posted_data, posted_value));
+    check_response(posted_label, posted_write, posted_offset, posted_value, flight_response_kind,
+                   flight_response_addr, flight_response_data);
     judge_response(t, flight_response_cycle, fabric, posted_label, posted_outcome);
   endtask
 
